@@ -1,0 +1,436 @@
+Garcinia-TICAL specification
+============================
+
+Garcinia-TICAL is the background mismatch calibrator of a 14-bit, 840 MS/s,
+eight-way time-interleaved ADC. It removes the offset and gain of each of the
+eight sub-ADCs from the output stream, and it estimates the sampling skew and
+the bandwidth of each sub-ADC and returns them to the converter as trim codes.
+The estimates come from a slower reference converter that samples the same
+input. The block is built for sky130 (sky130_fd_sc_hd cells and
+sky130_sram_macros) as one flat hardened level, ``tical``, closed at 105 MHz.
+An IHP SG13G2 synthesis of the same RTL is kept as the reference of the port.
+
+Ports, registers, resets and the outcome of colliding requests are given in
+the interface description (:doc:`interface`). This document gives the
+function, the arithmetic, the pipelines and the physical plan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Relation
+   * - core
+     - ``clk_core``
+     - 105 MHz (sample rate / 8)
+     - 9.523 ns
+     - main clock
+   * - reference
+     - ``clk_ref``
+     - 75.46875 MHz (23/256 of the sample rate)
+     - 13.25 ns
+     - frequency-locked, asynchronous at the boundary
+   * - register port
+     - ``clk_reg``
+     - 25 MHz
+     - 40 ns
+     - asynchronous
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - 9.523, 13.25 and 40 ns
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 40 ns (25 MHz)
+
+Timing is signed off at ss_100C_1v60 with 5% on-chip variation, and hold also
+at ff_n40C_1v95. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps in
+both modes.
+
+Sample numbering
+----------------
+
+Samples are two's complement. The sub-ADC bus carries eight samples per core
+cycle, sub-channel k in ``adc_data[14k+13:14k]``. Sample n = 8m + k is
+sub-channel k of the word presented in core cycle m. A frame is 256 sample
+periods, which is 32 core cycles and 23 reference cycles (46 reference
+samples). ``adc_frame`` is high in the core cycle that carries sample 0 of a
+frame, and ``ref_frame`` in the reference cycle that carries reference sample 0
+of a frame (in ``ref_data[11:0]``, the older of the two).
+
+The core time base counts the cycle in the frame, c (0 to 31), and the frame
+number, f (16 bits, wrapping). Both restart on the first ``adc_frame`` after
+core reset, where c = 0 and f = 0. Every later ``adc_frame`` sets c to 0 and
+increments f, and c otherwise counts up and wraps from 31 to 0 with f
+incremented, so a missing strobe leaves the count running. The position of
+sample n in its frame is s = 8c + k.
+
+The reference of sample s of frame f lies at reference index
+
+    I = 46 f + floor((23 s + A) / 128)
+
+with phase
+
+    p = (23 s + A) mod 128
+
+where A is the signed alignment (register ``ALIGN``, -8192 to 8191, in units of
+1/128 of a reference period). Reference indices are 16-bit and wrap. The
+reference sample of index i = 46 f + 2 w + h is word w (0 to 22) of reference
+frame f, half h (0 older, 1 newer). A is programmed once for the pair of
+converters and changes only while ``RUN`` is 0.
+
+Correction path
+---------------
+
+Each sub-channel k has an offset term o (16-bit signed, units of 1/16 LSB) and
+a gain term g (16-bit unsigned, 16384 = 1.0). The corrected sample is
+
+    o_int = (o + 8) >>> 4                (13-bit signed)
+    d     = x - o_int                     (16-bit signed)
+    y     = sat16((d * g + 2048) >>> 12)  (16-bit signed)
+
+so that ``cor_data[16k+15:16k]`` carries the corrected sample with two
+fractional bits. sat16 clamps to -32768 and 32767. The path has six register
+stages and the same latency for every sub-channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register holds, in cycle m + stage
+   * - 1
+     - x of word m (port register at the north edge)
+   * - 2
+     - d, from the offset operand register
+   * - 3
+     - partial products of d times the gain operand register, compressed to two rows
+   * - 4
+     - the product (carry-propagate add)
+   * - 5
+     - y, rounded and saturated
+   * - 6
+     - ``cor_data`` (output register at the south edge)
+
+Word m takes the offset operand as it stands in cycle m + 1 and the gain
+operand as it stands in cycle m + 2. It leaves in cycle m + 6, a correction
+latency of 6 cycles. The
+operand registers o_int and g of sub-channel k are loaded from the term
+registers through one transport register. The correction path is never
+clock-gated.
+
+Pick schedule
+-------------
+
+At LANES lanes a comparison takes T = 48/LANES core cycles (2 at the planned
+24 lanes). The schedule position is the cycle count
+
+    t = (32 f + c) mod 64 T^2
+
+which restarts every 8T frames (every 256 cycles at T = 2). Cycle t belongs to
+slot q = floor(t / T) (0 to 64 T - 1), in block b = floor(q / 8) at position
+pp = q mod 8. The slot takes one pick, in the cycle of the slot with
+t mod T = floor(b / 8), of sub-channel
+
+    k = (pp + b) mod 8
+
+At T = 2 there are 16 blocks of 8 picks in a period of 128 picks. Blocks 0 to
+7 pick in the even cycle of each pair and blocks 8 to 15 in the odd cycle. The
+schedule meets the four rules of the plan:
+
+- exactly one pick in every slot of T core cycles,
+- a sub-channel recurs no sooner than seven picks (7T cycles) later,
+- over one period every sub-channel meets all 16 of its phases, because
+  c mod 16 takes every value for each sub-channel,
+- successive picks advance by 2 to 18 samples at T = 2, so the window base
+  moves by 0 to 4 reference samples between comparisons.
+
+The RTL asserts the recurrence and the advance bounds. Picks are numbered j
+from 0, the first pick after the first ``adc_frame`` following core reset, and
+j is 16-bit.
+
+Selector
+--------
+
+The selector takes the pick's raw sample x from stage 1 of the correction path
+and its three regressor signs from corrected samples at stage 6:
+
+    slope = y(n+1) - y(n-1)
+    curv  = y(n+1) - 2 y(n) + y(n-1)
+
+The neighbours n-1 and n+1 are the adjacent samples of the stream, from
+neighbouring sub-channels and, for k = 0 and k = 7, from the previous or next
+word. Corrected neighbours are used because raw neighbours carry their own
+offsets, which would bias the curvature sign. The sample sign is the sign of
+the raw x. A sign is 1 for a negative value and 0 for zero or positive.
+
+The pick is over range when x, x(n-1) or x(n+1) is at an end code (8191 or
+-8192). It is settled when the trim codes of its sub-channel have been
+unchanged for at least ``SETTLE`` core cycles, counted as below.
+
+Each sub-channel has a settle counter that is cleared in the cycle after its
+``trim_skew`` or ``trim_bw`` output changes and otherwise counts up to 255 and
+holds. A pick of word m is settled when the counter of its sub-channel is at
+least ``SETTLE`` in cycle m + 1.
+
+The pick word is held until the next even cycle of the schedule (t even) that
+is at least 8 cycles after the pick's word m, and written to the sample
+history at address j mod 256. Its layout is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 13:0
+     - raw sample x
+   * - 21:14
+     - position s in the frame
+   * - 27:22
+     - frame number f, low six bits
+   * - 28
+     - slope sign
+   * - 29
+     - curvature sign
+   * - 30
+     - over range
+   * - 31
+     - settled
+
+Write cycle of pick j: W_j = m_j + 8 + (1 if the pick was taken in an odd
+cycle, else 0), where m_j is the word's cycle.
+
+Reference front end
+-------------------
+
+In the reference domain ``ref_data`` and ``ref_frame`` are captured at port
+registers. A word counter w restarts at 0 on ``ref_frame`` and counts to 22.
+Words are pushed into an eight-entry FIFO with Gray-coded pointers, tagged
+with w, from the first ``ref_frame`` after reference reset on. The FIFO is
+cleared while either domain's reset, synchronized into the other domain, is
+asserted.
+
+The core side pops one word in every cycle in which the FIFO is not empty. A
+word with w = 0 takes the current core frame number f as its reference frame
+number fr, and the following words keep it. The word is written to the
+reference history at address (23 fr + w) mod 256, with the older sample in bits
+11:0, the newer in 23:12, and an over-range flag for each in bits 24 and 25 (a
+reference sample at 2047 or -2048 is over range). The head index H is the
+index of the newest sample written.
+
+A pop of a w = 0 word in a core cycle with c outside 2 to 29 sets the sticky
+status bit ``FRAME_ERR``. The integration must keep that arrival inside 4 to
+27, as the integration notes derive.
+
+History continuity. A restart happens at core reset, while the FIFO is
+cleared, when a word arrives whose w is not the successor of the previous
+word's (mod 23, with a new frame at 0), and when no word has been popped for
+``TIMEOUT`` core cycles. After a restart words are dropped until a word with
+w = 0, and the fresh base F0 is set to 46 fr of that word, the index of its
+older sample. The live status bit ``REF_LOST`` is 1 from a timeout until the
+next word is popped.
+
+Comparison pipeline
+-------------------
+
+Pick j is read back from the sample history in cycle R_j = W_j + 2 LAG + 1, an
+odd cycle, where ``LAG`` (8 to 200 picks) leaves time for the reference words
+of the pick's window to arrive. The pipeline then runs at a fixed cadence,
+one comparison every T cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register holds
+   * - R
+     - sample history address of pick j (port 0, odd cycle)
+   * - R + 2
+     - pick word, with the frame number rebuilt from its six stored bits
+   * - R + 3
+     - j, k, p, I and the window base B = I - 23, with the pick's fields
+   * - R + 4, R + 5
+     - tap address 2p in the two transport registers to the macros
+   * - R + 6
+     - the window at base B (it moves at the end of R + 6)
+   * - R + 7, R + 8
+     - lane tap registers with taps of h = 0 and h = 1
+   * - R + 8 to R + 10
+     - lane multiplies (two stages each, one product per cycle)
+   * - R + 11
+     - lane sum of the two products
+   * - R + 12 to R + 16
+     - five adder tree levels; the sum S is in its register in R + 16
+   * - R + 13 to R + 16
+     - correction of the stored sample (d, partial products, product, y), from the terms in R + 12
+   * - R + 17
+     - error e and its sign
+   * - R + 18
+     - term registers after the step and saturation
+   * - R + 19
+     - transport registers, and the trim output registers
+   * - R + 20
+     - operand registers in the correction path
+
+The stored sample's correction reads the terms in R + 12, four cycles before
+the sum register, and the loop from the sum register to the operand registers
+is four cycles, within the bound of seven. A term stepped by comparison j is
+visible from U_j = R_j + 18. The next comparison of the same sub-channel reads
+its terms no earlier than R_j + 14 + 12, so every comparison sees the offset
+and gain of all earlier comparisons of its sub-channel. This does not hold for
+skew and bandwidth, whose effect returns through the converter, which is why
+those steps are taken only on settled picks.
+
+Window and staging
+------------------
+
+The window holds 48 reference samples, indices B to B + 47, with an
+over-range flag each. Lane l holds positions 2l and 2l + 1 and multiplies them
+with taps 2l and 2l + 1 of phase p in cycles h = 0 and h = 1. Each comparison
+moves the window by its advance B_j - B_(j-1) (0 to 4), shifting samples down
+by that many positions and taking the new ones from the staging buffer.
+
+The staging buffer holds up to 16 samples beyond the window. It reads the
+reference history through port 1 at one word (two samples) a cycle, in index
+order from a fetch index, never past H and never below F0.
+
+A reload sets the fetch index to B of the current comparison rounded down to
+even, empties window and staging, and drops a first sample below B. The
+window then fills at up to four samples a cycle, and once full it moves
+towards the wanted base at up to four samples a cycle until it stands at B.
+A reload happens after every reset, at the rise of ``RUN``, at every restart of
+the history, and when B - (window base) is negative or greater than 256.
+
+A comparison is valid when, in R + 7, the window is full and stands at B, B - F0 is not negative (16-bit difference), ``RUN`` is 1
+and ``REF_LOST`` is 0. Only valid comparisons are counted in ``COMPARISONS``
+and may step a term. ``FIRST_PICK`` holds j of the first valid comparison
+after the last reload.
+
+Interpolation
+-------------
+
+Taps are 16-bit signed (16384 = 1.0). With window samples w_i of indices B + i,
+
+    S = sum over i = 0..47 of tap_i(p) * w_i    (34-bit signed, exact)
+    r = sat18((S + 512) >>> 10)
+
+so that r has the scale of the corrected bus (the reference LSB is four ADC
+LSBs, and y carries two fractional bits). Tap i of phase p is stored in tap
+macro floor(i / 4) at address 2p + (i mod 2), in the low half when
+floor(i / 2) is even and in the high half when it is odd. The ideal taps
+interpolate the reference at index I + p/128, that is at window position
+23 + p/128.
+
+LMS update
+----------
+
+For a valid comparison of sub-channel k, with stored sample x and its
+corrected value y (the correction path's arithmetic with the terms read in
+R + 12),
+
+    e = y - r    (19-bit signed), sgn(e) in {-1, 0, +1}
+
+and, with sgn(v) = -1 for a set sign bit and +1 otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Width and range
+     - Step
+     - Condition
+   * - offset o
+     - 16-bit signed, -32768 to 32767
+     - o + sgn(e) 2^STEP_OFFSET
+     - ``EN_OFFSET``
+   * - gain g
+     - 16-bit, 12288 to 20480
+     - g - sgn(e) sgn(x) 2^STEP_GAIN
+     - ``EN_GAIN``
+   * - skew
+     - 12-bit signed, -2048 to 2047
+     - skew + sgn(e) sgn(slope) 2^STEP_SKEW
+     - ``EN_SKEW`` and settled
+   * - bandwidth
+     - 10-bit signed, -512 to 511
+     - bw + sgn(e) sgn(curv) 2^STEP_BW
+     - ``EN_BW`` and settled
+
+Each result saturates to its range. No term steps when the pick is over range
+or when any window sample is over range, since clipped samples carry no
+mismatch information. ``trim_skew[7k+6:7k]`` is skew[11:5] and
+``trim_bw[5k+4:5k]`` is bw[9:5], both two's complement, from output registers
+loaded in the cycle after the term changes.
+
+The converter's trims act on its conversions as follows, and the bench's
+sub-ADC model is built to it. A positive ``trim_skew`` code advances the
+sampling instant of its sub-channel, and a positive ``trim_bw`` code reduces
+the coefficient of the input's second derivative in its samples. The
+converter must settle within ``SETTLE`` core cycles of a code change.
+
+Status counters
+---------------
+
+While ``RUN`` is 1 the block counts core cycles (``CYCLES``) and valid
+comparisons (``COMPARISONS``), both cleared when ``RUN`` rises. A write to
+``SNAP`` copies both, with j and r of the last valid comparison, into the
+snapshot registers in one cycle. The comparison interval is the ratio of two
+snapshots' differences, and at 24 lanes it is 2.000 once the window is full.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core outline
+     - 3.5 to 1, set from the measured area at 55% starting utilization
+   * - Macros
+     - 14 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5 um, in two rows of seven
+   * - Columns west to east
+     - register port logic, tap columns W2, W1, W0, correction slice, history column, E0, E1, E2
+   * - Macro channels
+     - 60 um between columns, at least 20 um to the north and south core edges
+   * - Orientation
+     - north-row tap macros R0, south-row MX, so every port-0 edge faces the band between the rows
+   * - Pins
+     - ``adc_*``, ``ref_*``, ``trim_*`` north over the correction slice, ``cor_data`` south below it, the register port, clocks, resets and scan west
+   * - Routing
+     - signals on met1 to met4, power grid met1 rails, met4 and met5 straps
+
+The band between the macro rows holds the lanes, four per tap column, two
+beside each macro. The window enters at the centre from the staging buffer
+and runs east along the north half of the band and back along the south
+half, and the same on the west side. The adder tree reduces from both ends to
+its root in the history column, beside the LMS. The selector sits at the north
+end of the correction slice and the output registers at its south end.
+
+Clock tree. The clock enters at mid-height of the west edge and is taken to
+the centre of the strip before the tree is built, with the SRAM clock pins on
+the register tree. Core insertion delay is at most 4.5 ns and skew at most
+0.7 ns.
+
+Power. The grid is met1 rails, met4 vertical straps and met5 horizontal straps
+that cross the macros and reach their met4 supply pins. Static drop is at
+most 3% per rail with 4 mW in each SRAM.
+
+Scan. Every flop is replaced by a scan flop, in 16 chains stitched by location
+after global placement. A chain never changes clock domain without a lockup
+latch, and no chain ends on a synchronizer's first stage. In ``scan_mode`` the
+reset synchronizers are bypassed and every clock gate is enabled by
+``scan_en``.

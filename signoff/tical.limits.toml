@@ -1,0 +1,96 @@
+# Garcinia-TICAL on sky130hd: the specification's limits.
+# Corners are the kit's defaults: ss_100C_1v60 (setup, hold), tt_025C_1v80, ff_n40C_1v95 (hold).
+
+kind = "block"
+kit = "sky130hd"
+
+# planned size 80,000 cells before scan; ceiling at twice that
+cells = 160000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met5"
+
+[power]
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.0
+
+# functional clocks
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 9.523
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk_ref"
+modes = ["func"]
+period_ns = 13.25
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk_reg"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# scan shift at 25 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# sub-ADC bus and its frame strobe, north
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+
+# reference converter and its frame strobe, north
+[[timing.port]]
+name = "ref_*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+# corrected bus, south
+[[timing.port]]
+name = "cor_data"
+modes = ["func"]
+output_ns = [0.0, 4.8]
+
+# analog trim codes, north
+[[timing.port]]
+name = "trim_*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+# register port, west
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# scan data at the register port's 25 MHz budget, west
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+
+# one comparison every two core cycles, from the workload run's FIGURE comparison_interval_cycles
+[[goal]]
+figure = "bench_comparison_interval_cycles"
+max = 2.0
+
+# sub-ADC sample to corrected bus, from FIGURE correction_latency_cycles
+[[goal]]
+figure = "bench_correction_latency_cycles"
+max = 6
