@@ -177,7 +177,7 @@ words. Reads of addresses not listed return 0, and writes to them are ignored.
      - ``LAG``
      - RW
      - 24
-     - 7:0 picks between the write and the read-back of a pick (8 to 200)
+     - 7:0 picks between the write and the read-back of a pick (16 to 160)
    * - 0x0018
      - ``TIMEOUT``
      - RW

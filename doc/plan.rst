@@ -99,7 +99,7 @@ Correction path
 Each sub-channel k has an offset term o (16-bit signed, units of 1/16 LSB) and
 a gain term g (16-bit unsigned, 16384 = 1.0). The corrected sample is
 
-    o_int = (o + 8) >>> 4                (13-bit signed)
+    o_int = (o + 8) >>> 4                (13-bit signed, no overflow)
     d     = x - o_int                     (16-bit signed)
     y     = sat16((d * g + 2048) >>> 12)  (16-bit signed)
 
@@ -152,13 +152,17 @@ At T = 2 there are 16 blocks of 8 picks in a period of 128 picks. Blocks 0 to
 schedule meets the four rules of the plan:
 
 - exactly one pick in every slot of T core cycles,
-- a sub-channel recurs no sooner than seven picks (7T cycles) later,
+- a sub-channel recurs no sooner than seven picks later (13 cycles at the
+  period boundary, and its comparisons are always 14 cycles apart),
 - over one period every sub-channel meets all 16 of its phases, because
   c mod 16 takes every value for each sub-channel,
 - successive picks advance by 2 to 18 samples at T = 2, so the window base
   moves by 0 to 4 reference samples between comparisons.
 
-The RTL asserts the recurrence and the advance bounds. Picks are numbered j
+At 16 lanes (T = 3) the schedule leaves two phases of every sub-channel
+unused, so LANES takes the values 24, 12 and 8. At 12 and 8 lanes every phase
+is used and the window moves by up to 7 and 9 samples. The RTL asserts the
+recurrence and the advance bounds. Picks are numbered j
 from 0, the first pick after the first ``adc_frame`` following core reset, and
 j is 16-bit.
 
@@ -181,14 +185,14 @@ The pick is over range when x, x(n-1) or x(n+1) is at an end code (8191 or
 -8192). It is settled when the trim codes of its sub-channel have been
 unchanged for at least ``SETTLE`` core cycles, counted as below.
 
-Each sub-channel has a settle counter that is cleared in the cycle after its
-``trim_skew`` or ``trim_bw`` output changes and otherwise counts up to 255 and
-holds. A pick of word m is settled when the counter of its sub-channel is at
-least ``SETTLE`` in cycle m + 1.
+Each sub-channel has a settle counter that is 0 after reset and in the cycle
+after its ``trim_skew`` or ``trim_bw`` output takes a new code, and otherwise
+counts up to 255 and holds. A pick of word m is settled when the counter of
+its sub-channel is at least ``SETTLE`` in cycle m + 1.
 
-The pick word is held until the next even cycle of the schedule (t even) that
-is at least 8 cycles after the pick's word m, and written to the sample
-history at address j mod 256. Its layout is:
+The pick word is held and written to the sample history at address j mod 256
+in the first even cycle of the schedule (t even) that is at least 9 cycles
+after the pick's word m. Its layout is:
 
 .. list-table::
    :header-rows: 1
@@ -210,8 +214,11 @@ history at address j mod 256. Its layout is:
    * - 31
      - settled
 
-Write cycle of pick j: W_j = m_j + 8 + (1 if the pick was taken in an odd
-cycle, else 0), where m_j is the word's cycle.
+The write cycle of pick j is therefore W_j = m_j + 10 for a pick taken in an
+even cycle and m_j + 9 for one taken in an odd cycle, where m_j is the cycle
+of the pick's word. Successive picks are written exactly two cycles apart.
+(A gap of 8 would put the last pick of a period and the first of the next one
+into the same cycle, because they are taken one cycle apart.)
 
 Reference front end
 -------------------
@@ -247,7 +254,7 @@ Comparison pipeline
 -------------------
 
 Pick j is read back from the sample history in cycle R_j = W_j + 2 LAG + 1, an
-odd cycle, where ``LAG`` (8 to 200 picks) leaves time for the reference words
+odd cycle, where ``LAG`` (16 to 160 picks) leaves time for the reference words
 of the pick's window to arrive. The pipeline then runs at a fixed cadence,
 one comparison every T cycles:
 
