@@ -160,8 +160,10 @@ schedule meets the four rules of the plan:
   moves by 0 to 4 reference samples between comparisons.
 
 At 16 lanes (T = 3) the schedule leaves two phases of every sub-channel
-unused, so LANES takes the values 24, 12 and 8. At 12 and 8 lanes every phase
-is used and the window moves by up to 7 and 9 samples. The RTL asserts the
+unused, and at 8 lanes each lane would need its own macro of 768 words, so
+the RTL takes LANES of 24 or 12. At 12 lanes every phase is used, the tap
+macros are 512 words deep (address 4p + h, h = 0 to 3), and the window moves
+by up to 8 samples a comparison. The RTL asserts the
 recurrence and the advance bounds. Picks are numbered j
 from 0, the first pick after the first ``adc_frame`` following core reset, and
 j is 16-bit.
@@ -247,7 +249,9 @@ cleared, when a word arrives whose w is not the successor of the previous
 word's (mod 23, with a new frame at 0), and when no word has been popped for
 ``TIMEOUT`` core cycles. After a restart words are dropped until a word with
 w = 0, and the fresh base F0 is set to 46 fr of that word, the index of its
-older sample. The live status bit ``REF_LOST`` is 1 from a timeout until the
+older sample. From then on F0 is advanced so that H - F0 never exceeds 1024,
+which keeps the 16-bit comparison of a window base with F0 unambiguous,
+since the history holds only 512 samples. The live status bit ``REF_LOST`` is 1 from a timeout until the
 next word is popped.
 
 Comparison pipeline

@@ -1,0 +1,457 @@
+module tical_interp #(
+  parameter int LANES = 24
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+  input  logic                                run,
+  input  logic                                pk_valid,
+  input  logic [15:0]                         pk_j,
+  input  logic [6:0]                          pk_phase,
+  input  logic [15:0]                         pk_base,
+  input  logic [15:0]                         hist_head,
+  input  logic [15:0]                         hist_fresh,
+  input  logic                                hist_fresh_ok,
+  input  logic                                hist_restart,
+  input  logic                                ref_lost,
+  output logic                                hist_rd_en,
+  output logic [7:0]                          hist_rd_addr,
+  input  logic [31:0]                         hist_rd_data,
+  input  logic                                tap_req,
+  input  logic                                tap_write,
+  input  logic [3:0]                          tap_macro,
+  input  logic [$clog2(128*48/LANES)-1:0]     tap_addr,
+  input  logic [31:0]                         tap_wdata,
+  output logic                                tap_ack,
+  output logic [31:0]                         tap_rdata,
+  output logic                                sum_valid,
+  output logic signed [33:0]                  sum,
+  output logic                                sum_win_ok,
+  output logic                                sum_win_over,
+  output logic [15:0]                         first_pick,
+  output logic                                window_valid
+);
+
+  localparam int T = 48 / LANES;
+  localparam int MACROS = LANES / 2;
+  localparam int SELECT_BITS = $clog2(MACROS);
+  localparam int TAP_DEPTH = (128 * T > 256) ? 512 : 256;
+  localparam int TAP_BITS = $clog2(TAP_DEPTH);
+  localparam int STEP_BITS = $clog2(T);
+  localparam int MOVE_MAX = 2 * T;
+  localparam int MOVE_BITS = $clog2(MOVE_MAX + 1);
+  localparam int STAGE_DEPTH = 16;
+  localparam int COUNT_BITS = $clog2(STAGE_DEPTH + 1);
+  localparam int LANE_WIDTH = 28 + $clog2(T);
+  localparam int TREE_LEVELS = 7 - T;
+  localparam int RESULT_DEPTH = 9;
+
+  logic                        run_hold;
+  logic                        run_clock_en;
+  logic                        tap_clock_en;
+  logic                        pipe_clk;
+  logic                        window_clk;
+  logic                        staging_clk;
+  logic                        tree_clk;
+  logic                        tap_clk;
+
+  logic                        compare4;
+  logic                        compare5;
+  logic                        compare6;
+  logic                        compare7;
+  logic [15:0]                 base4;
+  logic [15:0]                 base5;
+  logic [15:0]                 pick4;
+  logic [15:0]                 pick5;
+  logic [15:0]                 pick6;
+  logic [15:0]                 pick7;
+  logic [15:0]                 last_base;
+  logic [15:0]                 advance;
+  logic signed [15:0]          fresh_gap;
+  logic                        fresh4;
+  logic                        fresh5;
+  logic                        fresh6;
+  logic                        fresh7;
+  logic signed [9:0]           advance5;
+  logic                        far5;
+
+  logic                        tap_enable;
+  logic                        tap_write_stage;
+  logic                        tap_access;
+  logic [STEP_BITS-1:0]        tap_step;
+  logic [TAP_BITS-1:0]         tap_address;
+  logic [3:0]                  tap_select;
+  logic [31:0]                 tap_data;
+  logic [3:0]                  tap_busy;
+  logic [31:0]                 tap_word [2**SELECT_BITS];
+
+  logic [STEP_BITS-1:0]        lane_step;
+  logic [LANES*LANE_WIDTH-1:0] lane_sum;
+
+  logic                        window_reload;
+  logic                        window_flush;
+  logic [MOVE_BITS-1:0]        window_move;
+  logic                        window_pending;
+  logic                        window_full;
+  logic                        window_aligned;
+  logic [48*12-1:0]            window_samples;
+  logic                        window_over;
+  logic [COUNT_BITS-1:0]       stage_count_next;
+  logic [MOVE_MAX*13-1:0]      stage_head;
+
+  logic                        window_ok;
+  logic                        first_armed;
+  logic [15:0]                 first_candidate;
+  logic [RESULT_DEPTH-1:0]     result_valid;
+  logic [RESULT_DEPTH-1:0]     result_ok;
+  logic [RESULT_DEPTH-1:0]     result_first;
+  logic [RESULT_DEPTH-2:0]     result_over;
+
+  // clock gates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_hold <= 1'b0;
+    end else begin
+      run_hold <= run;
+    end
+  end
+
+  // the run gates pass one more edge after run falls, and valid bits clear on it
+  assign run_clock_en = run || run_hold;
+  assign tap_clock_en = run || tap_req || (|tap_busy) || tap_ack;
+
+  tical_clock_gate u_pipe_gate (
+    .clk     (clk),
+    .en      (run_clock_en),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  tical_clock_gate u_window_gate (
+    .clk     (clk),
+    .en      (run_clock_en),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  tical_clock_gate u_staging_gate (
+    .clk     (clk),
+    .en      (run_clock_en),
+    .test_en (scan_en),
+    .gclk    (staging_clk)
+  );
+
+  tical_clock_gate u_tree_gate (
+    .clk     (clk),
+    .en      (run_clock_en),
+    .test_en (scan_en),
+    .gclk    (tree_clk)
+  );
+
+  tical_clock_gate u_tap_gate (
+    .clk     (clk),
+    .en      (tap_clock_en),
+    .test_en (scan_en),
+    .gclk    (tap_clk)
+  );
+
+  // pick pipeline, R+4 to R+7
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare4 <= 1'b0;
+      compare5 <= 1'b0;
+      compare6 <= 1'b0;
+      compare7 <= 1'b0;
+    end else if (!run) begin
+      compare4 <= 1'b0;
+      compare5 <= 1'b0;
+      compare6 <= 1'b0;
+      compare7 <= 1'b0;
+    end else begin
+      compare4 <= pk_valid;
+      compare5 <= compare4;
+      compare6 <= compare5;
+      compare7 <= compare6;
+    end
+  end
+
+  assign advance = base4 - last_base;
+  assign fresh_gap = base4 - hist_fresh;
+  assign fresh4 = hist_fresh_ok && !hist_restart && (fresh_gap >= 0);
+
+  always_ff @(posedge pipe_clk) begin
+    base4 <= pk_base;
+    pick4 <= pk_j;
+    if (compare4) begin
+      last_base <= base4;
+    end
+    base5 <= base4;
+    pick5 <= pick4;
+    advance5 <= advance[9:0];
+    far5 <= (advance[15:9] != 7'h00) && (advance[15:9] != 7'h7F);
+    fresh5 <= fresh4;
+    pick6 <= pick5;
+    fresh6 <= fresh5;
+    pick7 <= pick6;
+    fresh7 <= fresh6;
+  end
+
+  // tap transport, first stage at R+4
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_enable <= 1'b0;
+      tap_write_stage <= 1'b0;
+      tap_access <= 1'b0;
+      tap_step <= '0;
+    end else if (tap_req) begin
+      tap_enable <= 1'b1;
+      tap_write_stage <= tap_write;
+      tap_access <= 1'b1;
+    end else if (pk_valid && run) begin
+      tap_enable <= 1'b1;
+      tap_write_stage <= 1'b0;
+      tap_access <= 1'b0;
+      tap_step <= '0;
+    end else if (tap_enable && !tap_access && (tap_step != STEP_BITS'(T - 1))) begin
+      tap_step <= tap_step + 1'b1;
+    end else begin
+      tap_enable <= 1'b0;
+      tap_write_stage <= 1'b0;
+      tap_access <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_req) begin
+      tap_address <= tap_addr;
+      tap_select <= tap_macro;
+      tap_data <= tap_wdata;
+    end else if (pk_valid) begin
+      tap_address <= TAP_BITS'(pk_phase * T);
+    end else begin
+      tap_address <= tap_address + 1'b1;
+    end
+  end
+
+  // register access handshake
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_busy <= '0;
+      tap_ack <= 1'b0;
+    end else begin
+      tap_busy <= {tap_busy[2:0], tap_req};
+      tap_ack <= tap_busy[3];
+    end
+  end
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_busy[3]) begin
+      tap_rdata <= tap_word[tap_select[SELECT_BITS-1:0]];
+    end
+  end
+
+  // tap macros, each with its address, write and read registers
+  for (genvar m = 0; m < MACROS; m++) begin : gen_tap
+    logic                macro_clk;
+    logic                enable;
+    logic                write;
+    logic [TAP_BITS-1:0] address;
+    logic [31:0]         data;
+    logic [31:0]         read_data;
+    logic [31:0]         word;
+
+    tical_clock_gate u_tap_gate (
+      .clk     (clk),
+      .en      (tap_clock_en),
+      .test_en (scan_en),
+      .gclk    (macro_clk)
+    );
+
+    always_ff @(posedge macro_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        enable <= tap_enable && (!tap_access || (tap_select == 4'(m)));
+        write <= tap_write_stage && (tap_select == 4'(m));
+      end
+    end
+
+    always_ff @(posedge macro_clk) begin
+      address <= tap_address;
+      data <= tap_data;
+    end
+
+    tical_ram_sp #(
+      .DEPTH (TAP_DEPTH)
+    ) u_tap_ram (
+      .clk   (macro_clk),
+      .en    (enable),
+      .we    (write),
+      .addr  (address),
+      .wdata (data),
+      .rdata (read_data)
+    );
+
+    always_ff @(posedge macro_clk) begin
+      word <= read_data;
+    end
+
+    assign tap_word[m] = word;
+  end
+
+  for (genvar m = MACROS; m < 2**SELECT_BITS; m++) begin : gen_no_tap
+    assign tap_word[m] = '0;
+  end
+
+  // lanes step through the taps of one comparison from R+7
+  always_ff @(posedge pipe_clk) begin
+    if (compare5 || (lane_step == STEP_BITS'(T - 1))) begin
+      lane_step <= '0;
+    end else begin
+      lane_step <= lane_step + 1'b1;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_lane
+    logic lane_clk;
+
+    tical_clock_gate u_lane_gate (
+      .clk     (clk),
+      .en      (run_clock_en),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
+
+    tical_lane #(
+      .TAPS (T)
+    ) u_lane (
+      .clk       (lane_clk),
+      .step_next (lane_step),
+      .tap       (tap_word[l/2][(l%2)*16 +: 16]),
+      .samples   (window_samples[l*T*12 +: T*12]),
+      .sum       (lane_sum[l*LANE_WIDTH +: LANE_WIDTH])
+    );
+  end
+
+  // window and staging
+  tical_window #(
+    .TAPS        (T),
+    .STAGE_DEPTH (STAGE_DEPTH)
+  ) u_window (
+    .clk              (window_clk),
+    .rst_n            (rst_n),
+    .run              (run),
+    .restart          (hist_restart),
+    .compare          (compare5),
+    .compare_advance  (advance5),
+    .compare_far      (far5),
+    .compare_fresh    (fresh5),
+    .stage_count_next (stage_count_next),
+    .stage_head       (stage_head),
+    .reload           (window_reload),
+    .flush            (window_flush),
+    .move             (window_move),
+    .pending          (window_pending),
+    .full             (window_full),
+    .aligned          (window_aligned),
+    .samples          (window_samples),
+    .over_any         (window_over)
+  );
+
+  tical_staging #(
+    .HEADS (MOVE_MAX),
+    .DEPTH (STAGE_DEPTH)
+  ) u_staging (
+    .clk          (staging_clk),
+    .rst_n        (rst_n),
+    .reload       (window_reload),
+    .flush        (window_flush),
+    .reload_base  (base5),
+    .move         (window_move),
+    .hist_head    (hist_head),
+    .hist_rd_en   (hist_rd_en),
+    .hist_rd_addr (hist_rd_addr),
+    .hist_rd_data (hist_rd_data),
+    .count_next   (stage_count_next),
+    .head         (stage_head)
+  );
+
+  // adder tree, sum in R+16
+  tical_adder_tree #(
+    .INPUTS    (LANES),
+    .IN_WIDTH  (LANE_WIDTH),
+    .LEVELS    (TREE_LEVELS),
+    .OUT_WIDTH (34)
+  ) u_tree (
+    .clk      (tree_clk),
+    .operands (lane_sum),
+    .sum      (sum)
+  );
+
+  // comparison validity in R+7, carried to the sum
+  assign window_ok = compare7 && window_full && window_aligned && fresh7 && run && !ref_lost;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_armed <= 1'b1;
+      result_valid <= '0;
+      result_ok <= '0;
+      result_first <= '0;
+    end else if (!run) begin
+      first_armed <= 1'b1;
+      result_valid <= '0;
+      result_ok <= '0;
+      result_first <= '0;
+    end else begin
+      if (window_reload || window_flush) begin
+        first_armed <= 1'b1;
+      end else if (window_ok) begin
+        first_armed <= 1'b0;
+      end
+      result_valid <= {result_valid[RESULT_DEPTH-2:0], compare7};
+      result_ok <= {result_ok[RESULT_DEPTH-2:0], window_ok};
+      result_first <= {result_first[RESULT_DEPTH-2:0], window_ok && first_armed};
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    result_over <= {result_over[RESULT_DEPTH-3:0], window_over};
+    if (window_ok && first_armed) begin
+      first_candidate <= pick7;
+    end
+  end
+
+  assign sum_valid = result_valid[RESULT_DEPTH-1];
+  assign sum_win_ok = result_ok[RESULT_DEPTH-1];
+  assign sum_win_over = result_over[RESULT_DEPTH-2];
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_pick <= '0;
+      window_valid <= 1'b0;
+    end else begin
+      if (sum_valid && result_first[RESULT_DEPTH-1]) begin
+        first_pick <= first_candidate;
+      end
+      if (!run) begin
+        window_valid <= 1'b0;
+      end else if (sum_valid) begin
+        window_valid <= sum_win_ok;
+      end
+    end
+  end
+
+  // tap access only while stopped
+  assert property (@(posedge clk) disable iff (!rst_n)
+    tap_req |-> !run);
+
+  // a settled window moves at most one step per comparison, but for a reload
+  assert property (@(posedge clk) disable iff (!rst_n)
+    compare5 && !window_pending && window_full && window_aligned && !window_reload |-> (advance5 >= 0) && (advance5 <= 10'(MOVE_MAX)));
+
+  // a comparison counts only on a full window at its base
+  assert property (@(posedge clk) disable iff (!rst_n)
+    sum_valid && sum_win_ok |-> $past(compare7 && window_full && window_aligned, RESULT_DEPTH));
+
+endmodule
