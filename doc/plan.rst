@@ -240,8 +240,10 @@ reference history at address (23 fr + w) mod 256, with the older sample in bits
 reference sample at 2047 or -2048 is over range). The head index H is the
 index of the newest sample written.
 
-A pop of a w = 0 word in a core cycle with c outside 2 to 29 sets the sticky
-status bit ``FRAME_ERR``. The integration must keep that arrival inside 4 to
+The time base runs from the captured strobe, so in any cycle it shows c and f
+of the word that was at the port two cycles earlier, and the front end uses
+those values. A pop of a w = 0 word while the time base shows c outside 2 to
+29 sets the sticky status bit ``FRAME_ERR``. The integration must keep that arrival inside 4 to
 27, as the integration notes derive.
 
 History continuity. A restart happens at core reset, while the FIFO is

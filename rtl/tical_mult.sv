@@ -65,8 +65,8 @@ module tical_mult #(
     end
   end
 
-  // Sign extension is replaced by the constant -sum(2^(AW+2i)), folded into
-  // each row as the inverted sign and a leading one. The two's complement
+  // sign extension is replaced by the constant -sum(2^(AW+2i)), folded into
+  // each row as the inverted sign and a leading one. the two's complement
   // increment of row i rides in the empty low bits of row i+1.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
