@@ -1,0 +1,23 @@
+proc read_views {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(SRAM_LIB)
+}
+
+proc read_constraints {} {
+  read_sdc $::env(FLOW_SDC)
+  # the flow times both modes in one: the shift enable and scan data stay free so that shift paths get
+  # repair too, while scan_mode stays low, since no mode times a reset through its bypass
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  source $::kit/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+proc write_stage {stage} {
+  file mkdir $::build/$stage
+  write_db $::build/$stage/$::design.odb
+  write_def $::build/$stage/$::design.def
+  write_verilog $::build/$stage/$::design.v
+}

@@ -1,0 +1,32 @@
+source flow/tical/setup.tcl
+foreach library {read scan_swap scan_stitch place} {
+  source flow/lib/$library.tcl
+}
+
+read_views
+read_db $build/floorplan/$design.odb
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, which only orders the scan chains
+global_placement -density $place_density
+set chains [stitch_scan_chains $scan_chains clk_reg clk_core]
+file mkdir $build/place
+set report [open $build/place/scan_chains.txt w]
+puts $report [join $chains "\n"]
+close $report
+
+# placement with the chains
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+buffer_ports
+repair_design
+legalize
+repair_timing -setup
+# timing repair rebuilds cones and can leave long nets behind, so slew and load are repaired once more
+repair_design
+legalize
+check_placement
+
+report_stage place
+write_stage place
