@@ -1,0 +1,57 @@
+module tical_ram_sp #(
+  parameter int DEPTH = 256
+) (
+  input  logic                     clk,
+  input  logic                     en,
+  input  logic                     we,
+  input  logic [$clog2(DEPTH)-1:0] addr,
+  input  logic [31:0]              wdata,
+  output logic [31:0]              rdata
+);
+
+  localparam int ABITS = $clog2(DEPTH);
+
+  // read enable only without a write, so a write never drives the output
+  if (DEPTH == 512) begin : gen_512
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (en),
+      .A_WEN       (we),
+      .A_REN       (!we),
+      .A_ADDR      (addr),
+      .A_DIN       (wdata),
+      .A_DLY       (1'b1),
+      .A_DOUT      (rdata),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ({ABITS{1'b0}}),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0)
+    );
+  end else begin : gen_256
+    RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+      .A_CLK       (clk),
+      .A_MEN       (en),
+      .A_WEN       (we),
+      .A_REN       (!we),
+      .A_ADDR      (addr),
+      .A_DIN       (wdata),
+      .A_DLY       (1'b1),
+      .A_DOUT      (rdata),
+      .A_BM        ({32{1'b1}}),
+      .A_BIST_CLK  (1'b0),
+      .A_BIST_EN   (1'b0),
+      .A_BIST_MEN  (1'b0),
+      .A_BIST_WEN  (1'b0),
+      .A_BIST_REN  (1'b0),
+      .A_BIST_ADDR ({ABITS{1'b0}}),
+      .A_BIST_DIN  (32'd0),
+      .A_BIST_BM   (32'd0)
+    );
+  end
+
+endmodule
