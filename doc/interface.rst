@@ -137,8 +137,9 @@ the core domain by a synchronized request level, with address and data held by
 the register domain, and the acknowledge returns the same way, so an access
 takes about 3 register cycles and 5 core cycles each way.
 
-Every register is in the core domain. Addresses are byte addresses of 32-bit
-words. Reads of addresses not listed return 0, and writes to them are ignored.
+Every register is in the core domain. The control registers stand at
+multiples of 4, and each tap word takes one address of its own. Reads of
+addresses not listed return 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +245,10 @@ words. Reads of addresses not listed return 0, and writes to them are ignored.
      - undefined
      - word a of tap macro m (0 to 11): taps 4m + (a mod 2) in 15:0 and 4m + 2 + (a mod 2) in 31:16 of phase floor(a / 2). At 12 lanes the macros hold 512 words at 0x1000 + 512 m + a.
 
-Term writes are saturated to the term's range. A read of a signed field
-returns it sign-extended to 32 bits.
+A term write takes ``reg_wdata`` as a signed 32-bit number and saturates it
+to the term's range. A read of a signed field returns it sign-extended to 32
+bits. ``WINDOW_VALID`` is 1 while the last comparison that reached the LMS
+was valid, and 0 after reset and while ``RUN`` is 0.
 
 Colliding requests
 ------------------
@@ -275,8 +278,8 @@ Resets
 
 Each domain has its own active-low reset, asserted asynchronously and
 released through a two-stage synchronizer in its domain. Every reset must be
-held low for at least 8 ``clk_reg`` cycles (320 ns, which is 34 core and 24
-reference cycles), with all three clocks running, so that the reset reaches
+held low for at least 8 ``clk_reg`` cycles (320 ns, which is more than 33 core
+and 24 reference cycles), with all three clocks running, so that the reset reaches
 both sides of every crossing that it clears. No port accepts a transfer while
 the logic behind it is in reset.
 

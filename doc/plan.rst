@@ -248,8 +248,10 @@ those values. A pop of a w = 0 word while the time base shows c outside 2 to
 
 History continuity. A restart happens at core reset, while the FIFO is
 cleared, when a word arrives whose w is not the successor of the previous
-word's (mod 23, with a new frame at 0), and when no word has been popped for
-``TIMEOUT`` core cycles. After a restart words are dropped until a word with
+word's (mod 23), when a word 0 would take a frame number other than the
+previous frame's plus one, and when no word has been popped for ``TIMEOUT``
+core cycles. Words that arrive before the time base has started are
+dropped. After a restart words are dropped until a word with
 w = 0, and the fresh base F0 is set to 46 fr of that word, the index of its
 older sample. From then on F0 is advanced so that H - F0 never exceeds 1024,
 which keeps the 16-bit comparison of a window base with F0 unambiguous,

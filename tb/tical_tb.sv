@@ -1,0 +1,1355 @@
+`timescale 1ns/1ps
+
+module tical_tb;
+  import tical_tb_pkg::*;
+
+  logic         clk_core = 1'b0;
+  logic         clk_ref = 1'b0;
+  logic         clk_reg = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ref_n = 1'b0;
+  logic         rst_reg_n = 1'b0;
+  logic [111:0] adc_data;
+  logic         adc_frame;
+  logic [23:0]  ref_data;
+  logic         ref_frame;
+  logic [55:0]  trim_skew;
+  logic [39:0]  trim_bw;
+  logic [127:0] cor_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic [15:0]  scan_out;
+  longint       cycle;
+  longint       ref_index = 0;
+
+  tical dut (
+    .clk_core  (clk_core),
+    .clk_ref   (clk_ref),
+    .clk_reg   (clk_reg),
+    .rst_core_n(rst_core_n),
+    .rst_ref_n (rst_ref_n),
+    .rst_reg_n (rst_reg_n),
+    .adc_data  (adc_data),
+    .adc_frame (adc_frame),
+    .ref_data  (ref_data),
+    .ref_frame (ref_frame),
+    .trim_skew (trim_skew),
+    .trim_bw   (trim_bw),
+    .cor_data  (cor_data),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (1'b0),
+    .scan_mode (1'b0),
+    .scan_in   (16'h0000),
+    .scan_out  (scan_out)
+  );
+
+  tical_adc_model adc (
+    .clk_core (clk_core),
+    .trim_skew(trim_skew),
+    .trim_bw  (trim_bw),
+    .adc_data (adc_data),
+    .adc_frame(adc_frame),
+    .cycle    (cycle)
+  );
+
+  tical_ref_model reference (
+    .clk_ref  (clk_ref),
+    .rst_ref_n(rst_ref_n),
+    .index    (ref_index),
+    .ref_data (ref_data),
+    .ref_frame(ref_frame)
+  );
+
+  tical_reg_host host (
+    .clk_reg  (clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req  (reg_req),
+    .reg_write(reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  string test = "workload";
+  real core_period = 9.523;
+  real reg_period = 40.0;
+  real ref_offset = 6.5;
+  real core_start = 50.0;
+  bit ref_running = 1'b1;
+  int errors = 0;
+  int checks = 0;
+
+  int align = 0;
+  int lag = 24;
+  int step_skew = 2;
+  longint core_base_frame = 0;
+  longint core_release_cycle = 1 << 40;
+
+  int terms [8][4];
+  int expected [8][4];
+  int tolerance [4];
+
+  // clocks: both data clocks are placed from absolute frame times, so they never drift apart
+  function automatic real core_edge_time(longint k);
+    return core_start + real'(k) * core_period;
+  endfunction
+
+  function automatic real ref_edge_time(longint e);
+    return core_edge_time(32 * (e / 23)) + ref_offset * core_period + real'(e % 23) * 32.0 * core_period / 23.0;
+  endfunction
+
+  initial begin
+    for (longint k = 0; ; k++) begin
+      #(core_edge_time(k) - $realtime);
+      clk_core = 1'b1;
+      #(core_period / 2.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    real wait_time;
+    forever begin
+      wait (ref_running);
+      wait_time = ref_edge_time(ref_index) - $realtime;
+      if (wait_time < 1.0)
+        wait_time = 1.0;
+      #(wait_time);
+      if (ref_running) begin
+        clk_ref = 1'b1;
+        #(16.0 * core_period / 23.0);
+        clk_ref = 1'b0;
+        ref_index = ref_index + 1;
+      end
+    end
+  end
+
+  initial begin
+    #1.234;
+    forever begin
+      #(reg_period / 2.0);
+      clk_reg = ~clk_reg;
+    end
+  end
+
+  function automatic void fail(string message);
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+    errors++;
+  endfunction
+
+  function automatic void expect_equal(string what, longint actual, longint wanted);
+    checks++;
+    if (actual != wanted)
+      fail($sformatf("%s: expected %0d (%h), read %0d (%h)", what, wanted, wanted, actual, actual));
+  endfunction
+
+  task automatic wait_cycles(longint count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_frame_cycle(int position);
+    @(posedge clk_core);
+    while ((cycle + 1) % 32 != position)
+      @(posedge clk_core);
+  endtask
+
+  function automatic longint design_cycle();
+    return cycle - 32 * core_base_frame;
+  endfunction
+
+  function automatic real reset_length();
+    real length = 34.0 * core_period;
+    if (8.0 * reg_period > length)
+      length = 8.0 * reg_period;
+    return length + 0.5;
+  endfunction
+
+  // register access
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    host.write(address, data);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] data);
+    host.read(address, data);
+  endtask
+
+  task automatic check_register(string name, logic [15:0] address, logic [31:0] wanted);
+    logic [31:0] data;
+    host.read(address, data);
+    expect_equal(name, data, wanted);
+  endtask
+
+  function automatic logic [15:0] tap_address(int word);
+    return ADDR_TAPS + 16'(word);
+  endfunction
+
+  task automatic load_taps();
+    for (int a = 0; a < TAP_WORDS; a++)
+      host.write(tap_address(a), taps[a]);
+  endtask
+
+  task automatic read_taps_back();
+    logic [31:0] data;
+    int mismatches = 0;
+    for (int a = 0; a < TAP_WORDS; a++) begin
+      host.read(tap_address(a), data);
+      checks++;
+      if (data !== taps[a]) begin
+        if (mismatches < 8)
+          fail($sformatf("TAP_%0d[%0d] reads %h, written %h", a / 256, a % 256, data, taps[a]));
+        mismatches++;
+      end
+    end
+    if (mismatches > 8)
+      fail($sformatf("%0d tap words read back wrong in all", mismatches));
+  endtask
+
+  task automatic read_terms(output int values [8][4]);
+    logic [31:0] data;
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < 4; t++) begin
+        host.read(term_address(k, t), data);
+        checks++;
+        case (t)
+          TERM_OFFSET: begin
+            values[k][t] = int'($signed(data[15:0]));
+            if (data[31:16] !== {16{data[15]}})
+              fail($sformatf("OFFSET_%0d reads %h, not sign-extended", k, data));
+          end
+          TERM_GAIN: begin
+            values[k][t] = int'(data[15:0]);
+            if (data[31:16] !== 16'h0 || data[15:0] < 12288 || data[15:0] > 20480)
+              fail($sformatf("GAIN_%0d reads %h, outside 12288 to 20480", k, data));
+          end
+          TERM_SKEW: begin
+            values[k][t] = int'($signed(data[11:0]));
+            if (data[31:12] !== {20{data[11]}})
+              fail($sformatf("SKEW_%0d reads %h, not sign-extended", k, data));
+          end
+          default: begin
+            values[k][t] = int'($signed(data[9:0]));
+            if (data[31:10] !== {22{data[9]}})
+              fail($sformatf("BW_%0d reads %h, not sign-extended", k, data));
+          end
+        endcase
+      end
+  endtask
+
+  // trims are the top bits of the skew and bandwidth terms
+  task automatic check_trims(int values [8][4]);
+    for (int k = 0; k < 8; k++) begin
+      expect_equal($sformatf("trim_skew of sub-channel %0d", k), int'($signed(trim_skew[7 * k +: 7])), values[k][TERM_SKEW] >>> 5);
+      expect_equal($sformatf("trim_bw of sub-channel %0d", k), int'($signed(trim_bw[5 * k +: 5])), values[k][TERM_BW] >>> 5);
+    end
+  endtask
+
+  // snapshots
+  longint snap_cycles;
+  longint snap_comparisons;
+  int snap_pick;
+  int snap_ref;
+  int first_pick;
+  longint snap_design_cycle;
+  int ref_checks = 0;
+
+  task automatic snapshot();
+    logic [31:0] data;
+    host.write(ADDR_SNAP, 32'h0);
+    snap_design_cycle = design_cycle();
+    host.read(ADDR_SNAP_CYCLES, data);
+    snap_cycles = data;
+    host.read(ADDR_SNAP_COMPARISONS, data);
+    snap_comparisons = data;
+    host.read(ADDR_SNAP_LAST_PICK, data);
+    snap_pick = int'(data[15:0]);
+    if (data[31:16] !== 16'h0)
+      fail($sformatf("SNAP_LAST_PICK reads %h", data));
+    host.read(ADDR_SNAP_LAST_REF, data);
+    snap_ref = int'(data);
+    if (data[31:17] !== {15{data[17]}})
+      fail($sformatf("SNAP_LAST_REF reads %h, not a sign-extended 18-bit value", data));
+  endtask
+
+  function automatic longint full_pick(int pick, longint at_cycle);
+    longint now = at_cycle / 2;
+    return now - ((now - longint'(pick)) & 64'hFFFF);
+  endfunction
+
+  function automatic void pick_window(longint j, output longint base, output int phase, output longint compare_cycle);
+    longint pick_cycle;
+    longint absolute;
+    int sub;
+    int position;
+    int weighted;
+    pick_place(j, pick_cycle, sub);
+    absolute = pick_cycle + 32 * core_base_frame;
+    position = 8 * int'(absolute % 32) + sub;
+    weighted = 23 * position + align;
+    base = 46 * (absolute / 32) + floor_div(weighted, 128) - 23;
+    phase = weighted - 128 * floor_div(weighted, 128);
+    compare_cycle = pick_cycle + 8 + (pick_cycle % 2) + 2 * lag + 1;
+  endfunction
+
+  // the last valid comparison against the bench's own interpolation of the samples it delivered
+  longint restart_cycle = -(64'd1 << 40);
+  int restart_epoch = 0;
+
+  task automatic check_snapshot_ref();
+    longint j;
+    longint base;
+    longint compare_cycle;
+    int phase;
+    int wanted;
+    if (snap_comparisons == 0)
+      return;
+    j = full_pick(snap_pick, snap_design_cycle);
+    pick_window(j, base, phase, compare_cycle);
+    checks++;
+    ref_checks++;
+    if (!interpolate(base, phase, wanted)) begin
+      fail($sformatf("pick %0d was compared on reference samples %0d to %0d, not delivered in one stretch", j, base, base + 47));
+      return;
+    end
+    if (compare_cycle > restart_cycle + 8 && ref_epoch[int'(base % RING)] < restart_epoch)
+      fail($sformatf("pick %0d, compared in cycle %0d, used history from before the restart in cycle %0d", j, compare_cycle, restart_cycle));
+    if (wanted != snap_ref)
+      fail($sformatf("r of pick %0d (phase %0d, base %0d): expected %0d, read %0d", j, phase, base, wanted, snap_ref));
+  endtask
+
+  task automatic check_counts();
+    logic [31:0] data;
+    if (snap_comparisons == 0) begin
+      fail("no valid comparison since RUN rose");
+      return;
+    end
+    host.read(ADDR_FIRST_PICK, data);
+    first_pick = int'(data[15:0]);
+    expect_equal($sformatf("SNAP_COMPARISONS against SNAP_LAST_PICK %0d - FIRST_PICK %0d + 1", snap_pick, first_pick),
+                 snap_comparisons, ((snap_pick - first_pick) & 16'hFFFF) + 1);
+  endtask
+
+  // exact correction while the terms stand still, and the latency that gives it
+  longint history_x [1024][8];
+  longint history_y [1024][8];
+  int correction_latency = -1;
+
+  task automatic check_correction(int values [8][4], int count);
+    longint start;
+    int matched;
+    int found = -1;
+    int previous_mode = adc.mode;
+    adc.mode = ADC_RANDOM;
+    wait_cycles(16);
+    start = cycle + 1;
+    for (int i = 0; i < count + 16; i++) begin
+      @(posedge clk_core);
+      for (int k = 0; k < 8; k++) begin
+        history_x[int'(cycle % 1024)][k] = int'($signed(adc_data[14 * k +: 14]));
+        history_y[int'(cycle % 1024)][k] = int'($signed(cor_data[16 * k +: 16]));
+      end
+    end
+    for (int latency = 1; latency <= 12; latency++) begin
+      matched = 0;
+      for (longint m = start; m < start + count; m++)
+        for (int k = 0; k < 8; k++)
+          if (history_y[int'((m + latency) % 1024)][k] == correct(int'(history_x[int'(m % 1024)][k]), values[k][TERM_OFFSET], values[k][TERM_GAIN]))
+            matched++;
+      if (matched == 8 * count && found < 0)
+        found = latency;
+    end
+    checks++;
+    if (found < 0) begin
+      for (int k = 0; k < 8; k++)
+        $display("  sub-channel %0d: x %0d, offset %0d, gain %0d, expected %0d, cor_data six cycles later %0d", k,
+                 history_x[int'(start % 1024)][k], values[k][TERM_OFFSET], values[k][TERM_GAIN],
+                 correct(int'(history_x[int'(start % 1024)][k]), values[k][TERM_OFFSET], values[k][TERM_GAIN]),
+                 history_y[int'((start + 6) % 1024)][k]);
+      fail("cor_data matches the correction of adc_data at no latency from 1 to 12 cycles");
+    end else begin
+      correction_latency = found;
+      expect_equal("correction latency in core cycles", found, 6);
+    end
+    adc.mode = previous_mode;
+  endtask
+
+  // observers
+  bit watch_trims = 1'b0;
+  longint trim_changed [8];
+  logic [55:0] trim_skew_before;
+  logic [39:0] trim_bw_before;
+  int trim_changes = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && cycle > core_release_cycle + 3) begin
+      if ($isunknown(trim_skew) || $isunknown(trim_bw))
+        fail("trim outputs unknown out of reset");
+      if (cycle > core_release_cycle + 12 && $isunknown(cor_data))
+        fail("cor_data unknown more than six words after reset");
+    end
+    if (watch_trims && rst_core_n) begin
+      for (int k = 0; k < 8; k++) begin
+        if (trim_skew[7 * k +: 7] != trim_skew_before[7 * k +: 7] || trim_bw[5 * k +: 5] != trim_bw_before[5 * k +: 5]) begin
+          trim_changes++;
+          if (cycle - trim_changed[k] < 13)
+            fail($sformatf("trims of sub-channel %0d changed twice within 13 cycles", k));
+          if (step_skew <= 5 && (int'($signed(trim_skew[7 * k +: 7])) - int'($signed(trim_skew_before[7 * k +: 7])) > 1 ||
+                                 int'($signed(trim_skew[7 * k +: 7])) - int'($signed(trim_skew_before[7 * k +: 7])) < -1))
+            fail($sformatf("trim_skew of sub-channel %0d moved by more than one code", k));
+          trim_changed[k] = cycle;
+        end
+      end
+    end
+    trim_skew_before <= trim_skew;
+    trim_bw_before <= trim_bw;
+  end
+
+  // setups
+  task automatic use_workload_signal();
+    tone_count = 4;
+    tone_amplitude[0] = 2800.0;
+    tone_frequency[0] = 0.0137;
+    tone_phase[0] = 0.3;
+    tone_amplitude[1] = 2300.0;
+    tone_frequency[1] = 0.0313;
+    tone_phase[1] = 1.9;
+    tone_amplitude[2] = 1700.0;
+    tone_frequency[2] = 0.0479;
+    tone_phase[2] = 4.1;
+    tone_amplitude[3] = 900.0;
+    tone_frequency[3] = 0.0581;
+    tone_phase[3] = 2.6;
+    signal_scale = 1.0;
+  endtask
+
+  task automatic inject_workload_mismatch();
+    real offsets [8] = '{12.0, -9.0, 17.0, -4.0, 6.0, -15.0, 3.0, 10.0};
+    real gains [8] = '{0.008, -0.006, 0.003, -0.009, 0.005, -0.002, 0.007, -0.004};
+    int skews [8] = '{2, -3, 1, 4, -2, 0, -4, 3};
+    int widths [8] = '{1, -2, 3, 0, -3, 2, -1, 4};
+    for (int k = 0; k < 8; k++) begin
+      adc.offset_lsb[k] = offsets[k];
+      adc.gain_error[k] = gains[k];
+      adc.skew_ns[k] = skews[k] * SKEW_LSB_NS;
+      adc.bw_ns2[k] = widths[k] * BW_LSB_NS2;
+    end
+  endtask
+
+  // terms that cancel the injected mismatch
+  task automatic expect_cancelling_terms(real tap_gain);
+    for (int k = 0; k < 8; k++) begin
+      expected[k][TERM_OFFSET] = $rtoi(adc.offset_lsb[k] * 16.0 + (adc.offset_lsb[k] < 0 ? -0.5 : 0.5));
+      expected[k][TERM_GAIN] = $rtoi(16384.0 * tap_gain / (1.0 + adc.gain_error[k]) + 0.5);
+      expected[k][TERM_SKEW] = $rtoi(adc.skew_ns[k] / SKEW_LSB_NS + (adc.skew_ns[k] < 0 ? -0.5 : 0.5));
+      expected[k][TERM_BW] = $rtoi(adc.bw_ns2[k] / BW_LSB_NS2 + (adc.bw_ns2[k] < 0 ? -0.5 : 0.5));
+    end
+    tolerance[TERM_OFFSET] = 32;
+    tolerance[TERM_GAIN] = 82;
+    tolerance[TERM_SKEW] = 2;
+    tolerance[TERM_BW] = 2;
+  endtask
+
+  task automatic check_convergence(string when, bit offset_gain, bit skew_bw);
+    string names [4] = '{"offset", "gain", "skew trim", "bandwidth trim"};
+    int value;
+    read_terms(terms);
+    for (int k = 0; k < 8; k++) begin
+      $display("  %s: sub-channel %0d offset %0d (%0d) gain %0d (%0d) skew %0d trim %0d (%0d) bw %0d trim %0d (%0d)", when, k,
+               terms[k][0], expected[k][0], terms[k][1], expected[k][1], terms[k][2], terms[k][2] >>> 5, expected[k][2],
+               terms[k][3], terms[k][3] >>> 5, expected[k][3]);
+      for (int t = 0; t < 4; t++) begin
+        if ((t < 2 && !offset_gain) || (t >= 2 && !skew_bw))
+          continue;
+        value = t < 2 ? terms[k][t] : (terms[k][t] >>> 5);
+        checks++;
+        if (value > expected[k][t] + tolerance[t] || value < expected[k][t] - tolerance[t])
+          fail($sformatf("%s: %s of sub-channel %0d is %0d, expected %0d within %0d", when, names[t], k, value, expected[k][t], tolerance[t]));
+      end
+    end
+  endtask
+
+  task automatic load_tap_file();
+    int file;
+    file = $fopen("tests/cases/taps.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/taps.hex cannot be read");
+      for (int a = 0; a < TAP_WORDS; a++)
+        taps[a] = 32'h0;
+      return;
+    end
+    $fclose(file);
+    $readmemh("tests/cases/taps.hex", taps);
+  endtask
+
+  // resets
+  task automatic hold_resets(bit core, bit ref_domain, bit reg_domain, real length);
+    longint asserted = design_cycle();
+    if (core) rst_core_n = 1'b0;
+    if (ref_domain) rst_ref_n = 1'b0;
+    if (reg_domain) rst_reg_n = 1'b0;
+    #(length);
+    if (core) begin
+      rst_core_n = 1'b1;
+      core_release_cycle = cycle;
+      core_base_frame = (cycle + 4) / 32 + 1;
+    end
+    if (ref_domain) rst_ref_n = 1'b1;
+    if (reg_domain) rst_reg_n = 1'b1;
+    if (core || ref_domain) begin
+      reference.restart();
+      restart_epoch = reference.epoch;
+      restart_cycle = core ? -16 : asserted;
+    end
+  endtask
+
+  // asserts the resets at frame position 12 so that each release falls mid-frame
+  task automatic reset_domains(bit core, bit ref_domain, bit reg_domain, real phase);
+    wait_frame_cycle(12);
+    #(phase);
+    hold_resets(core, ref_domain, reg_domain, reset_length());
+  endtask
+
+  // the time base starts after the tap load, so that the run meets the reference index wrap late
+  task automatic start_frames();
+    @(posedge clk_core);
+    core_base_frame = (cycle + 8) / 32 + 1;
+    adc.frames_on = 1'b1;
+    start_reference_frames();
+    wait_cycles(96);
+  endtask
+
+  // the first reference frame follows the adc_frame that starts the time base, never precedes it
+  task automatic start_reference_frames();
+    while (cycle < 32 * core_base_frame)
+      @(posedge clk_core);
+    reference.restart();
+    restart_epoch = reference.epoch;
+    reference.frames_on = 1'b1;
+  endtask
+
+  task automatic start_closed_loop();
+    use_workload_signal();
+    inject_workload_mismatch();
+    expect_cancelling_terms(1.0);
+    load_tap_file();
+    adc.mode = ADC_SIGNAL;
+    reference.mode = REF_SIGNAL;
+    reference.align = align;
+    adc.frames_on = 1'b0;
+    reference.frames_on = 1'b0;
+    wait_cycles(40);
+    reset_domains(1, 1, 1, 0.7);
+    wait_cycles(4);
+    load_taps();
+    write_register(ADDR_CTRL, 32'hF0);
+    start_frames();
+  endtask
+
+  task automatic set_run(bit run);
+    write_register(ADDR_CTRL, run ? 32'hF1 : 32'hF0);
+  endtask
+
+  task automatic run_with_snapshots(longint count, int interval, bit counts);
+    longint stop = cycle + count;
+    longint previous = -1;
+    while (cycle < stop) begin
+      wait_cycles(interval);
+      snapshot();
+      check_snapshot_ref();
+      if (counts) begin
+        check_counts();
+        if (snap_comparisons == previous)
+          fail($sformatf("no valid comparison in the %0d cycles before the snapshot, SNAP_LAST_PICK %0d", interval, snap_pick));
+        previous = snap_comparisons;
+      end
+    end
+  endtask
+
+  // every phase of every sub-channel among the picks compared since the last reload
+  task automatic check_phase_coverage(longint from_pick, longint to_pick);
+    bit seen [8][128];
+    int phases;
+    int total = 0;
+    longint base;
+    longint compare_cycle;
+    int phase;
+    longint pick_cycle;
+    int sub;
+    for (int k = 0; k < 8; k++)
+      for (int p = 0; p < 128; p++)
+        seen[k][p] = 0;
+    for (longint j = from_pick; j <= to_pick; j++) begin
+      pick_place(j, pick_cycle, sub);
+      pick_window(j, base, phase, compare_cycle);
+      seen[sub][phase] = 1;
+    end
+    for (int k = 0; k < 8; k++) begin
+      phases = 0;
+      for (int p = 0; p < 128; p++)
+        phases += seen[k][p];
+      total += phases;
+      expect_equal($sformatf("phases met by sub-channel %0d", k), phases, 16);
+    end
+    expect_equal("phases met by all sub-channels", total, 128);
+  endtask
+
+  // run 1: sustained workload
+  task automatic test_workload();
+    longint cycles_before;
+    longint comparisons_before;
+    longint cycles_after;
+    longint comparisons_after;
+    longint first;
+    reg_period = 5.0;
+    start_closed_loop();
+    watch_trims = 1'b1;
+    set_run(1);
+    run_with_snapshots(40000, 2000, 1);
+    snapshot();
+    check_snapshot_ref();
+    check_counts();
+    cycles_before = snap_cycles;
+    comparisons_before = snap_comparisons;
+    run_with_snapshots(20200, 4000, 1);
+    snapshot();
+    check_snapshot_ref();
+    check_counts();
+    cycles_after = snap_cycles;
+    comparisons_after = snap_comparisons;
+    checks++;
+    if (comparisons_after - comparisons_before < 10000)
+      fail($sformatf("only %0d comparisons between the snapshots", comparisons_after - comparisons_before));
+    else
+      $display("FIGURE comparison_interval_cycles %0.3f", real'(cycles_after - cycles_before) / real'(comparisons_after - comparisons_before));
+    first = full_pick(first_pick, snap_design_cycle);
+    check_phase_coverage(first, full_pick(snap_pick, snap_design_cycle));
+    check_convergence("workload", 1, 1);
+    watch_trims = 1'b0;
+    set_run(0);
+    wait_cycles(64);
+    read_terms(terms);
+    check_trims(terms);
+    check_correction(terms, 256);
+    if (correction_latency > 0)
+      $display("FIGURE correction_latency_cycles %0d", correction_latency);
+  endtask
+
+  // run 2: taps through the register port
+  task automatic test_taps();
+    logic [31:0] data;
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_5555, 32'h5555_AAAA};
+    reg_period = 5.0;
+    load_tap_file();
+    use_workload_signal();
+    inject_workload_mismatch();
+    expect_cancelling_terms(1.0);
+    adc.frames_on = 1'b1;
+    reference.frames_on = 1'b1;
+    wait_cycles(40);
+    reset_domains(1, 1, 1, 2.1);
+    for (int m = 0; m < 12; m++)
+      for (int i = 0; i < 4; i++) begin
+        host.write(tap_address(256 * m + 37 * i + 5), patterns[i]);
+        host.read(tap_address(256 * m + 37 * i + 5), data);
+        expect_equal($sformatf("TAP_%0d[%0d] pattern", m, 37 * i + 5), data, patterns[i]);
+      end
+    load_taps();
+    read_taps_back();
+    write_register(ADDR_CTRL, 32'hF0);
+    set_run(1);
+    run_with_snapshots(8000, 400, 1);
+
+    check_register("STATUS while running", ADDR_STATUS, STATUS_WINDOW_VALID);
+    host.write(tap_address(3 * 256 + 17), ~taps[3 * 256 + 17]);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED after a refused tap write", data & ~STATUS_WINDOW_VALID, STATUS_TAP_REFUSED);
+    write_register(ADDR_STATUS, STATUS_TAP_REFUSED);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED after clearing it", data & ~STATUS_WINDOW_VALID, 0);
+    check_register("refused tap read", tap_address(7 * 256 + 200), 32'h0);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED after a refused tap read", data & ~STATUS_WINDOW_VALID, STATUS_TAP_REFUSED);
+    run_with_snapshots(1000, 250, 1);
+    set_run(0);
+    check_register("tap word after the refused write", tap_address(3 * 256 + 17), taps[3 * 256 + 17]);
+    check_register("tap word after the refused read", tap_address(7 * 256 + 200), taps[7 * 256 + 200]);
+  endtask
+
+  // run 3: open loop against the model's cases
+  logic [31:0] open_config [10];
+  logic [31:0] open_pick_ref [65536];
+  logic [31:0] open_terms [32768];
+
+  task automatic test_open();
+    int file;
+    longint frames;
+    longint run_cycle;
+    int low;
+    int count;
+    int candidate;
+    longint end_cycle;
+    logic [31:0] data;
+    reg_period = 5.0;
+    file = $fopen("tests/cases/open_config.hex", "r");
+    if (file == 0) begin
+      fail("tests/cases/open_config.hex cannot be read");
+      return;
+    end
+    $fclose(file);
+    $readmemh("tests/cases/open_config.hex", open_config);
+    frames = open_config[0];
+    align = int'($signed(open_config[2][13:0]));
+    lag = int'(open_config[4][7:0]);
+    step_skew = int'(open_config[3][11:8]);
+    run_cycle = open_config[7];
+    low = int'(open_config[8]);
+    count = int'(open_config[9]);
+    if (frames < 4 || 32 * frames > 65536 || count < 1 || 32 * count > 32768) begin
+      fail("open_config.hex holds sizes outside the bench's arrays");
+      return;
+    end
+    $readmemh("tests/cases/open_pick_ref.hex", open_pick_ref, 0, int'(16 * frames) - 1);
+    $readmemh("tests/cases/open_terms.hex", open_terms, 0, 32 * count - 1);
+    load_tap_file();
+
+    adc.frames_on = 1'b0;
+    reference.frames_on = 1'b0;
+    adc.mode = ADC_FILE;
+    reference.mode = REF_FILE;
+    wait_cycles(40);
+    reset_domains(1, 1, 1, 3.3);
+    wait_cycles(4);
+    load_taps();
+    read_taps_back();
+    write_register(ADDR_ALIGN, open_config[2]);
+    write_register(ADDR_STEP, open_config[3]);
+    write_register(ADDR_LAG, open_config[4]);
+    write_register(ADDR_TIMEOUT, open_config[5]);
+    write_register(ADDR_SETTLE, open_config[6]);
+    write_register(ADDR_CTRL, open_config[1] & ~32'h1);
+
+    // both streams start at the next frame edge, which becomes cycle 0
+    @(posedge clk_core);
+    core_base_frame = (cycle + 8) / 32 + 1;
+    adc.load("tests/cases/open_adc.hex", 32 * core_base_frame, 32 * frames);
+    reference.load("tests/cases/open_ref.hex", 23 * core_base_frame, 23 * frames);
+    adc.frames_on = 1'b1;
+    start_reference_frames();
+
+    while (design_cycle() < run_cycle - 1)
+      @(posedge clk_core);
+    @(posedge clk_reg);
+    host.present(1'b1, ADDR_CTRL, open_config[1]);
+    host.raise();
+    @(posedge clk_reg);
+    host.finish(data);
+
+    end_cycle = 32 * frames + 4 * lag + 256;
+    while (design_cycle() < 32 * frames) begin
+      wait_cycles(300);
+      snapshot();
+      if (snap_comparisons == 0)
+        continue;
+      if (snap_pick < 16 * frames && open_pick_ref[snap_pick] != 32'h8000_0000) begin
+        ref_checks++;
+        expect_equal($sformatf("r of pick %0d", snap_pick), snap_ref, int'(open_pick_ref[snap_pick]));
+      end
+      check_counts();
+    end
+    while (design_cycle() < end_cycle)
+      @(posedge clk_core);
+
+    read_register(ADDR_FIRST_PICK, data);
+    candidate = int'(data[15:0]) - low;
+    $display("  FIRST_PICK %0d, candidate %0d of %0d", data[15:0], candidate, count);
+    read_terms(terms);
+    checks++;
+    if (candidate < 0 || candidate >= count)
+      fail($sformatf("FIRST_PICK %0d lies outside the model's candidates %0d to %0d", data[15:0], low, low + count - 1));
+    else
+      for (int k = 0; k < 8; k++)
+        for (int t = 0; t < 4; t++)
+          expect_equal($sformatf("term %0d of sub-channel %0d after the open-loop run", t, k), terms[k][t],
+                       int'(open_terms[32 * candidate + 4 * k + t]));
+    check_trims(terms);
+    check_correction(terms, 1000);
+  endtask
+
+  // run 4: registers and colliding requests
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [15:0] unlisted [8] = '{16'h0020, 16'h0024, 16'h002C, 16'h0044, 16'h00FC, 16'h0180, 16'h4000, 16'hFFFC};
+    int first_value;
+    int values [4] = '{8000, -8000, 0, 1};
+    reg_period = 40.0;
+    use_workload_signal();
+    inject_workload_mismatch();
+    adc.frames_on = 1'b1;
+    reference.frames_on = 1'b1;
+    wait_cycles(40);
+    reset_domains(1, 1, 1, 1.9);
+
+    check_register("ID", ADDR_ID, 32'h5443_0018);
+    check_register("CTRL after reset", ADDR_CTRL, 32'h0000_00F0);
+    read_register(ADDR_STATUS, data);
+    expect_equal("STATUS sticky bits after reset", data & 32'hFFFF_FFFE, 0);
+    check_register("ALIGN after reset", ADDR_ALIGN, 0);
+    check_register("STEP after reset", ADDR_STEP, 32'h3322);
+    check_register("LAG after reset", ADDR_LAG, 24);
+    check_register("TIMEOUT after reset", ADDR_TIMEOUT, 256);
+    check_register("SETTLE after reset", ADDR_SETTLE, 24);
+    check_register("SNAP_CYCLES after reset", ADDR_SNAP_CYCLES, 0);
+    check_register("SNAP_COMPARISONS after reset", ADDR_SNAP_COMPARISONS, 0);
+    check_register("SNAP_LAST_PICK after reset", ADDR_SNAP_LAST_PICK, 0);
+    check_register("SNAP_LAST_REF after reset", ADDR_SNAP_LAST_REF, 0);
+    check_register("FIRST_PICK after reset", ADDR_FIRST_PICK, 0);
+    for (int k = 0; k < 8; k++) begin
+      check_register($sformatf("OFFSET_%0d after reset", k), term_address(k, TERM_OFFSET), 0);
+      check_register($sformatf("GAIN_%0d after reset", k), term_address(k, TERM_GAIN), 16384);
+      check_register($sformatf("SKEW_%0d after reset", k), term_address(k, TERM_SKEW), 0);
+      check_register($sformatf("BW_%0d after reset", k), term_address(k, TERM_BW), 0);
+    end
+    expect_equal("trim_skew after reset", trim_skew, 0);
+    expect_equal("trim_bw after reset", trim_bw, 0);
+
+    // unlisted addresses
+    for (int i = 0; i < 8; i++) begin
+      write_register(unlisted[i], 32'hFFFF_FFFF);
+      check_register($sformatf("unlisted address %h", unlisted[i]), unlisted[i], 0);
+    end
+    check_register("CTRL after writes to unlisted addresses", ADDR_CTRL, 32'hF0);
+    check_register("STEP after writes to unlisted addresses", ADDR_STEP, 32'h3322);
+    check_register("GAIN_0 after writes to unlisted addresses", term_address(0, TERM_GAIN), 16384);
+
+    // fields
+    write_register(ADDR_CTRL, 32'hFFFF_FFFE);
+    check_register("CTRL fields", ADDR_CTRL, 32'hF0);
+    write_register(ADDR_CTRL, 32'h0);
+    check_register("CTRL cleared", ADDR_CTRL, 32'h0);
+    write_register(ADDR_ALIGN, 32'h0000_2000);
+    check_register("ALIGN -8192", ADDR_ALIGN, 32'hFFFF_E000);
+    write_register(ADDR_ALIGN, 32'hFFFF_1FFF);
+    check_register("ALIGN 8191", ADDR_ALIGN, 32'h0000_1FFF);
+    write_register(ADDR_ALIGN, 32'h0);
+    write_register(ADDR_STEP, 32'hFFFF_FFFF);
+    check_register("STEP fields", ADDR_STEP, 32'h0000_FFFF);
+    write_register(ADDR_STEP, 32'h3322);
+    write_register(ADDR_LAG, 32'hFFFF_FF08);
+    check_register("LAG 8", ADDR_LAG, 8);
+    write_register(ADDR_LAG, 200);
+    check_register("LAG 200", ADDR_LAG, 200);
+    write_register(ADDR_LAG, 24);
+    write_register(ADDR_TIMEOUT, 32'hFFFF_ABCD);
+    check_register("TIMEOUT fields", ADDR_TIMEOUT, 32'h0000_ABCD);
+    write_register(ADDR_TIMEOUT, 256);
+    write_register(ADDR_SETTLE, 32'hFFFF_FFC3);
+    check_register("SETTLE fields", ADDR_SETTLE, 32'hC3);
+    write_register(ADDR_SETTLE, 24);
+    write_register(ADDR_SNAP_CYCLES, 32'h1234);
+    check_register("SNAP_CYCLES is read-only", ADDR_SNAP_CYCLES, 0);
+    write_register(ADDR_ID, 0);
+    check_register("ID is read-only", ADDR_ID, 32'h5443_0018);
+
+    // terms and their saturation
+    for (int k = 0; k < 8; k++) begin
+      write_register(term_address(k, TERM_OFFSET), 32'h0000_7FFF);
+      check_register($sformatf("OFFSET_%0d 32767", k), term_address(k, TERM_OFFSET), 32'h0000_7FFF);
+      write_register(term_address(k, TERM_OFFSET), 32'hFFFF_8000);
+      check_register($sformatf("OFFSET_%0d -32768", k), term_address(k, TERM_OFFSET), 32'hFFFF_8000);
+      write_register(term_address(k, TERM_GAIN), 32'h0000_0000);
+      check_register($sformatf("GAIN_%0d written 0", k), term_address(k, TERM_GAIN), 12288);
+      write_register(term_address(k, TERM_GAIN), 32'h0000_FFFF);
+      check_register($sformatf("GAIN_%0d written 65535", k), term_address(k, TERM_GAIN), 20480);
+      write_register(term_address(k, TERM_GAIN), 20480 - k);
+      check_register($sformatf("GAIN_%0d in range", k), term_address(k, TERM_GAIN), 20480 - k);
+      write_register(term_address(k, TERM_SKEW), 32'hFFFF_F800);
+      check_register($sformatf("SKEW_%0d -2048", k), term_address(k, TERM_SKEW), 32'hFFFF_F800);
+      expect_equal($sformatf("trim_skew %0d at -2048", k), int'($signed(trim_skew[7 * k +: 7])), -64);
+      write_register(term_address(k, TERM_SKEW), 32'h0000_07FF);
+      check_register($sformatf("SKEW_%0d 2047", k), term_address(k, TERM_SKEW), 32'h0000_07FF);
+      expect_equal($sformatf("trim_skew %0d at 2047", k), int'($signed(trim_skew[7 * k +: 7])), 63);
+      write_register(term_address(k, TERM_BW), 32'hFFFF_FE00);
+      check_register($sformatf("BW_%0d -512", k), term_address(k, TERM_BW), 32'hFFFF_FE00);
+      expect_equal($sformatf("trim_bw %0d at -512", k), int'($signed(trim_bw[5 * k +: 5])), -16);
+      write_register(term_address(k, TERM_BW), 32'h0000_01FF);
+      check_register($sformatf("BW_%0d 511", k), term_address(k, TERM_BW), 32'h0000_01FF);
+      expect_equal($sformatf("trim_bw %0d at 511", k), int'($signed(trim_bw[5 * k +: 5])), 15);
+    end
+
+    // written terms reach the correction path
+    for (int k = 0; k < 8; k++) begin
+      write_register(term_address(k, TERM_OFFSET), 32'(-37 * k + 131));
+      write_register(term_address(k, TERM_GAIN), 13000 + 900 * k);
+      write_register(term_address(k, TERM_SKEW), 32'(100 * k - 400));
+      write_register(term_address(k, TERM_BW), 32'(50 * k - 200));
+    end
+    read_terms(terms);
+    for (int k = 0; k < 8; k++) begin
+      expect_equal($sformatf("OFFSET_%0d written", k), terms[k][TERM_OFFSET], -37 * k + 131);
+      expect_equal($sformatf("GAIN_%0d written", k), terms[k][TERM_GAIN], 13000 + 900 * k);
+    end
+    check_trims(terms);
+    check_correction(terms, 200);
+    for (int k = 0; k < 8; k++) begin
+      write_register(term_address(k, TERM_OFFSET), 32'h7FFF);
+      write_register(term_address(k, TERM_GAIN), 12288);
+    end
+    read_terms(terms);
+    check_correction(terms, 100);
+    for (int k = 0; k < 8; k++) begin
+      write_register(term_address(k, TERM_OFFSET), 32'hFFFF_8000);
+      write_register(term_address(k, TERM_GAIN), 20480);
+    end
+    read_terms(terms);
+    check_correction(terms, 100);
+    for (int k = 0; k < 8; k++) begin
+      write_register(term_address(k, TERM_OFFSET), 0);
+      write_register(term_address(k, TERM_GAIN), 16384);
+      write_register(term_address(k, TERM_SKEW), 0);
+      write_register(term_address(k, TERM_BW), 0);
+    end
+
+    // counters follow RUN
+    reg_period = 5.0;
+    load_tap_file();
+    load_taps();
+    expect_cancelling_terms(1.0);
+    write_register(ADDR_CTRL, 32'hF1);
+    wait_cycles(600);
+    snapshot();
+    checks++;
+    if (snap_cycles < 560 || snap_cycles > 700)
+      fail($sformatf("SNAP_CYCLES %0d some 600 cycles after RUN rose", snap_cycles));
+    set_run(0);
+    snapshot();
+    first_value = int'(snap_cycles);
+    wait_cycles(200);
+    snapshot();
+    expect_equal("SNAP_CYCLES with RUN at 0", snap_cycles, first_value);
+    set_run(1);
+    snapshot();
+    checks++;
+    if (snap_cycles > 100)
+      fail($sformatf("SNAP_CYCLES %0d just after RUN rose again", snap_cycles));
+
+    // a snapshot taken in the cycle in which a comparison is counted holds the counts before it
+    wait_cycles(300);
+    for (int i = 0; i < 60; i++) begin
+      wait_cycles($urandom_range(1, 23));
+      snapshot();
+      check_counts();
+      check_snapshot_ref();
+    end
+
+    // a term write that meets an LMS step keeps the written value
+    for (int i = 0; i < 48; i++) begin
+      int k = i % 8;
+      write_register(term_address(k, TERM_OFFSET), 32'(values[i % 2]));
+      read_register(term_address(k, TERM_OFFSET), data);
+      checks++;
+      if (int'($signed(data[15:0])) - values[i % 2] > 64 || int'($signed(data[15:0])) - values[i % 2] < -64)
+        fail($sformatf("OFFSET_%0d written %0d while running reads %0d", k, values[i % 2], int'($signed(data[15:0]))));
+      write_register(term_address(k, TERM_GAIN), (i % 2) ? 20480 : 12288);
+      read_register(term_address(k, TERM_GAIN), data);
+      checks++;
+      if (int'(data) - ((i % 2) ? 20480 : 12288) > 128 || int'(data) - ((i % 2) ? 20480 : 12288) < -128)
+        fail($sformatf("GAIN_%0d written while running reads %0d", k, data));
+    end
+
+    // tap access while running
+    host.write(tap_address(5), 32'h1234_5678);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED after a tap write while running", data & STATUS_TAP_REFUSED, STATUS_TAP_REFUSED);
+    write_register(ADDR_STATUS, ~STATUS_TAP_REFUSED);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED kept by a write of the other bits", data & STATUS_TAP_REFUSED, STATUS_TAP_REFUSED);
+    write_register(ADDR_STATUS, STATUS_TAP_REFUSED);
+    read_register(ADDR_STATUS, data);
+    expect_equal("TAP_REFUSED cleared", data & STATUS_TAP_REFUSED, 0);
+    set_run(0);
+    check_register("tap word after a refused write", tap_address(5), taps[5]);
+  endtask
+
+  // run 5: each reset alone in mid-traffic
+  task automatic test_resets();
+    logic [31:0] data;
+    real phases [3] = '{0.4, 3.7, 7.9};
+    int earlier [8][4];
+    reg_period = 5.0;
+    start_closed_loop();
+    set_run(1);
+    run_with_snapshots(24000, 3000, 1);
+    check_convergence("before the resets", 1, 0);
+    reg_period = 40.0;
+
+    for (int i = 0; i < 3; i++) begin
+      // register domain: a write in flight, then an access in the first cycle after release
+      read_terms(earlier);
+      wait_cycles(37 * i + 11);
+      @(posedge clk_reg);
+      host.present(1'b1, ADDR_SETTLE, 30 + i);
+      host.raise();
+      repeat (i) @(posedge clk_reg);
+      #(phases[i]);
+      fork
+        hold_resets(0, 0, 1, reset_length());
+        host.finish(data);
+      join
+      host.present(1'b0, ADDR_SETTLE, 0);
+      @(posedge clk_reg);
+      host.raise();
+      host.finish(data);
+      checks++;
+      if (data != 24 && data != 30 + i)
+        fail($sformatf("SETTLE reads %0d after a register reset during its write", data));
+      write_register(ADDR_SETTLE, 24);
+      check_register("CTRL after a register reset", ADDR_CTRL, 32'hF1);
+      expect_equal("reg_ack low after the register reset", reg_ack, 0);
+      read_terms(terms);
+      for (int k = 0; k < 8; k++) begin
+        checks++;
+        if (terms[k][TERM_GAIN] - earlier[k][TERM_GAIN] > 200 || terms[k][TERM_GAIN] - earlier[k][TERM_GAIN] < -200 ||
+            terms[k][TERM_OFFSET] - earlier[k][TERM_OFFSET] > 200 || terms[k][TERM_OFFSET] - earlier[k][TERM_OFFSET] < -200)
+          fail($sformatf("terms of sub-channel %0d lost across a register reset", k));
+      end
+    end
+
+    for (int i = 0; i < 3; i++) begin
+      // reference domain
+      wait_frame_cycle(9 + 5 * i);
+      #(phases[i]);
+      hold_resets(0, 1, 0, reset_length());
+      @(posedge clk_reg);
+      host.present(1'b0, ADDR_CTRL, 0);
+      host.raise();
+      host.finish(data);
+      expect_equal("CTRL in the first access after a reference reset", data, 32'hF1);
+      run_with_snapshots(3000, 150, 0);
+    end
+    check_convergence("after the reference resets", 1, 0);
+
+    reg_period = 5.0;
+    for (int i = 0; i < 2; i++) begin
+      // core domain, with a request pending across the release
+      wait_frame_cycle(10 + 7 * i);
+      #(phases[i]);
+      fork
+        hold_resets(1, 0, 0, reset_length());
+        begin
+          #(reset_length() / 2.0);
+          expect_equal("trim_skew in core reset", trim_skew, 0);
+          expect_equal("trim_bw in core reset", trim_bw, 0);
+          @(posedge clk_reg);
+          host.present(1'b1, ADDR_CTRL, 32'hF1);
+          host.raise();
+          host.finish(data);
+        end
+      join
+      check_register("CTRL written while the core was in reset", ADDR_CTRL, 32'hF1);
+      check_register("GAIN_0 after core reset", term_address(0, TERM_GAIN), 16384);
+      run_with_snapshots(i == 0 ? 6000 : 24000, 300, 1);
+    end
+    check_convergence("after the core resets", 1, 0);
+  endtask
+
+  // run 6: resets at their minimum length, from a random start
+  task automatic test_reset_min();
+    logic [31:0] data;
+    reg_period = 40.0;
+    adc.mode = ADC_RANDOM;
+    reference.mode = REF_SIGNAL;
+    use_workload_signal();
+    adc.frames_on = 1'b1;
+    reference.frames_on = 1'b1;
+    hold_resets(1, 1, 1, reset_length());
+    @(posedge clk_reg);
+    host.present(1'b0, ADDR_ID, 0);
+    host.raise();
+    host.finish(data);
+    expect_equal("ID in the first cycle after all resets", data, 32'h5443_0018);
+    check_register("CTRL after all resets", ADDR_CTRL, 32'hF0);
+    expect_equal("trims after all resets", {trim_skew, trim_bw}, 0);
+    expect_equal("reg_ack after all resets", reg_ack, 0);
+
+    for (int domain = 0; domain < 3; domain++) begin
+      write_register(ADDR_TIMEOUT, 300 + domain);
+      write_register(term_address(domain, TERM_GAIN), 15000 + domain);
+      reset_domains(domain == 0, domain == 1, domain == 2, 2.2 + domain);
+      @(posedge clk_reg);
+      host.present(1'b0, ADDR_TIMEOUT, 0);
+      host.raise();
+      host.finish(data);
+      expect_equal($sformatf("TIMEOUT after reset of domain %0d alone", domain), data, domain == 0 ? 256 : 300 + domain);
+      check_register($sformatf("GAIN_%0d after reset of domain %0d alone", domain, domain), term_address(domain, TERM_GAIN),
+                     domain == 0 ? 16384 : 15000 + domain);
+    end
+
+    // a reset in each core cycle of a register transfer
+    for (int domain = 0; domain < 3; domain++)
+      for (int offset = 0; offset < (domain == 1 ? 6 : 40); offset++) begin
+        write_register(ADDR_SETTLE, 100 + offset);
+        @(posedge clk_reg);
+        host.present(1'b1, ADDR_SETTLE, 40 + offset);
+        @(posedge clk_reg);
+        host.raise();
+        #(real'(offset) * core_period + 1.3 + 0.7 * domain);
+        fork
+          hold_resets(domain == 0, domain == 1, domain == 2, reset_length());
+          host.finish(data);
+        join
+        host.present(1'b0, ADDR_SETTLE, 0);
+        @(posedge clk_reg);
+        host.raise();
+        host.finish(data);
+        checks++;
+        case (domain)
+          0: if (data != 40 + offset && !(offset > 0 && data == 24))
+               fail($sformatf("SETTLE reads %0d after a core reset in cycle %0d of its write", data, offset));
+          1: if (data != 40 + offset)
+               fail($sformatf("SETTLE reads %0d after a reference reset in cycle %0d of its write", data, offset));
+          default: if (data != 40 + offset && data != 100 + offset)
+               fail($sformatf("SETTLE reads %0d after a register reset in cycle %0d of its write", data, offset));
+        endcase
+        check_register("ID after a reset in a transfer", ADDR_ID, 32'h5443_0018);
+      end
+
+    // all three together at the minimum length, from mid-traffic
+    reset_domains(1, 1, 1, 0.3);
+    check_register("ID after all resets again", ADDR_ID, 32'h5443_0018);
+    check_register("SETTLE after all resets again", ADDR_SETTLE, 24);
+    host.write(tap_address(1000), 32'hC0DE_F00D);
+    check_register("tap word after the resets", tap_address(1000), 32'hC0DE_F00D);
+  endtask
+
+  // run 7: the reference clock stops and restarts
+  task automatic test_refstop();
+    logic [31:0] data;
+    int held [8][4];
+    longint comparisons;
+    reg_period = 5.0;
+    start_closed_loop();
+    set_run(1);
+    run_with_snapshots(20000, 2500, 1);
+    watch_trims = 1'b1;
+
+    wait (ref_index % 23 == 11);
+    ref_running = 1'b0;
+    wait_cycles(120);
+    read_terms(held);
+    wait_cycles(300);
+    check_register("STATUS after the reference stopped", ADDR_STATUS, STATUS_REF_LOST);
+    snapshot();
+    comparisons = snap_comparisons;
+    trim_changes = 0;
+    wait_cycles(600);
+    snapshot();
+    expect_equal("comparisons while the reference is lost", snap_comparisons, comparisons);
+    expect_equal("trim changes while the reference is lost", trim_changes, 0);
+    read_terms(terms);
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < 4; t++)
+        expect_equal($sformatf("term %0d of sub-channel %0d held while the reference is lost", t, k), terms[k][t], held[k][t]);
+
+    reference.restart();
+    restart_epoch = reference.epoch;
+    restart_cycle = design_cycle();
+    ref_index = 23 * ((cycle + 40) / 32 + 1);
+    ref_running = 1'b1;
+    wait_cycles(100);
+    read_register(ADDR_STATUS, data);
+    expect_equal("REF_LOST after the reference restarted", data & STATUS_REF_LOST, 0);
+    run_with_snapshots(16000, 200, 0);
+    read_register(ADDR_FIRST_PICK, data);
+    checks++;
+    if (full_pick(int'(data[15:0]), design_cycle()) * 2 < restart_cycle)
+      fail($sformatf("FIRST_PICK %0d is not after the realignment", data[15:0]));
+    check_convergence("after the reference restarted", 1, 0);
+  endtask
+
+  // run 8: RUN cleared, taps reloaded, RUN set again
+  task automatic test_rerun();
+    reg_period = 5.0;
+    start_closed_loop();
+    set_run(1);
+    run_with_snapshots(16000, 2000, 1);
+    set_run(0);
+    for (int a = 0; a < TAP_WORDS; a++)
+      taps[a] = {16'($signed(taps[a][31:16]) - ($signed(taps[a][31:16]) >>> 3)),
+                 16'($signed(taps[a][15:0]) - ($signed(taps[a][15:0]) >>> 3))};
+    load_taps();
+    set_run(1);
+    run_with_snapshots(24000, 300, 1);
+    expect_cancelling_terms(0.875);
+    check_convergence("after the tap reload", 1, 0);
+  endtask
+
+  // run 9: overload leaves offset and gain in place
+  task automatic test_overload();
+    int earlier [8][4];
+    real fraction;
+    reg_period = 5.0;
+    start_closed_loop();
+    set_run(1);
+    run_with_snapshots(24000, 3000, 1);
+    check_convergence("before the overload", 1, 0);
+    read_terms(earlier);
+    signal_scale = 6.0;
+    adc.samples = 0;
+    adc.clipped = 0;
+    run_with_snapshots(12000, 1000, 1);
+    fraction = real'(adc.clipped) / real'(adc.samples);
+    $display("  clipped fraction %0.3f", fraction);
+    checks++;
+    if (fraction < 0.6 || fraction > 0.75)
+      fail($sformatf("the overload clips %0.3f of the samples", fraction));
+    read_terms(terms);
+    for (int k = 0; k < 8; k++) begin
+      checks++;
+      if (terms[k][TERM_OFFSET] - earlier[k][TERM_OFFSET] > 16 || terms[k][TERM_OFFSET] - earlier[k][TERM_OFFSET] < -16 ||
+          terms[k][TERM_GAIN] - earlier[k][TERM_GAIN] > 32 || terms[k][TERM_GAIN] - earlier[k][TERM_GAIN] < -32)
+        fail($sformatf("overload moved sub-channel %0d from offset %0d gain %0d to offset %0d gain %0d", k,
+                       earlier[k][TERM_OFFSET], earlier[k][TERM_GAIN], terms[k][TERM_OFFSET], terms[k][TERM_GAIN]));
+    end
+  endtask
+
+  // run 10: bandwidth beside alternating offsets
+  task automatic test_curvature();
+    int widths [8] = '{3, -4, 2, -3, 4, -2, 1, -4};
+    reg_period = 5.0;
+    load_tap_file();
+    tone_count = 2;
+    tone_amplitude[0] = 7900.0;
+    tone_frequency[0] = 0.005;
+    tone_phase[0] = 0.0;
+    tone_amplitude[1] = 200.0;
+    tone_frequency[1] = 0.050;
+    tone_phase[1] = 1.0;
+    signal_scale = 1.0;
+    for (int k = 0; k < 8; k++) begin
+      adc.offset_lsb[k] = (k % 2) ? -10.0 : 10.0;
+      adc.gain_error[k] = 0.0;
+      adc.skew_ns[k] = 0.0;
+      adc.bw_ns2[k] = widths[k] * BW_LSB_NS2;
+    end
+    expect_cancelling_terms(1.0);
+    adc.mode = ADC_SIGNAL;
+    reference.mode = REF_SIGNAL;
+    adc.frames_on = 1'b1;
+    reference.frames_on = 1'b1;
+    wait_cycles(40);
+    reset_domains(1, 1, 1, 5.1);
+    load_taps();
+    set_run(1);
+    run_with_snapshots(50000, 5000, 1);
+    check_convergence("bandwidth", 1, 1);
+  endtask
+
+  // run 11: frame errors, and a reference reset just after word 0
+  task automatic test_frames();
+    logic [31:0] data;
+    bit flagged [16];
+    int set_count = 0;
+    int first_set = -1;
+    int last_set = -1;
+    int held [8][4];
+    longint pick_before;
+    reg_period = 5.0;
+    start_closed_loop();
+
+    // move the reference frames earlier one core cycle at a time
+    for (int shift = 0; shift < 16; shift++) begin
+      ref_offset = 6.5 - shift;
+      wait_cycles(96);
+      write_register(ADDR_STATUS, STATUS_FRAME_ERR);
+      wait_cycles(128);
+      read_register(ADDR_STATUS, data);
+      flagged[shift] = data[2];
+      if (data[2]) begin
+        set_count++;
+        last_set = shift;
+        if (first_set < 0)
+          first_set = shift;
+      end
+    end
+    $display("  FRAME_ERR over reference offsets 6.5 down to -8.5 core cycles: %p", flagged);
+    expect_equal("FRAME_ERR at the nominal reference offset", flagged[0], 0);
+    checks++;
+    if (set_count < 3 || set_count > 5 || last_set - first_set + 1 != set_count)
+      fail($sformatf("FRAME_ERR set at %0d offsets (%0d to %0d), not at one run of 3 to 5", set_count, first_set, last_set));
+    ref_offset = 6.5;
+    wait_cycles(96);
+    write_register(ADDR_STATUS, STATUS_FRAME_ERR);
+    check_register("STATUS cleared at the nominal offset", ADDR_STATUS, 0);
+
+    // a reference reset just after word 0 of a frame
+    reset_domains(1, 1, 1, 0.9);
+    set_run(1);
+    run_with_snapshots(20000, 2500, 1);
+    snapshot();
+    pick_before = full_pick(snap_pick, snap_design_cycle);
+    wait (ref_index % 23 == 1);
+    #(1.0);
+    hold_resets(0, 1, 0, reset_length());
+    read_terms(held);
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(20);
+      snapshot();
+      check_snapshot_ref();
+    end
+    run_with_snapshots(6000, 200, 0);
+    check_convergence("after the reference reset", 1, 0);
+  endtask
+
+  task automatic finish_bench();
+    errors += host.errors;
+    $display("test %s: %0d checks, %0d r comparisons, %0d register accesses, %0d errors, %0.1f us",
+             test, checks, ref_checks, host.accesses, errors, $realtime / 1000.0);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  int limit_us = 30000;
+
+  initial begin
+    void'($value$plusargs("limit_us=%d", limit_us));
+    #(real'(limit_us) * 1000.0);
+    fail($sformatf("watchdog: test %s did not finish in %0d us", test, limit_us));
+    finish_bench();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
+    adc.period_ns = core_period;
+    reference.period_ns = core_period;
+    ring_clear();
+    case (test)
+      "workload": test_workload();
+      "taps": test_taps();
+      "open": test_open();
+      "registers": test_registers();
+      "resets": test_resets();
+      "reset_min": test_reset_min();
+      "refstop": test_refstop();
+      "rerun": test_rerun();
+      "overload": test_overload();
+      "curvature": test_curvature();
+      "frames": test_frames();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+endmodule
