@@ -74,7 +74,10 @@ of a frame (in ``ref_data[11:0]``, the older of the two).
 
 The core time base counts the cycle in the frame, c (0 to 31), and the frame
 number, f (16 bits, wrapping). Both restart on the first ``adc_frame`` after
-core reset, where c = 0 and f = 0. Every later ``adc_frame`` sets c to 0 and
+core reset, where c = 0 and f = 0. A strobe counts as after the reset when it
+is at the port in a core cycle that ends at or after the second rising edge
+of ``clk_core`` following the release of ``rst_core_n``, since the reset
+passes a two-stage synchronizer. Every later ``adc_frame`` sets c to 0 and
 increments f, and c otherwise counts up and wraps from 31 to 0 with f
 incremented, so a missing strobe leaves the count running. The position of
 sample n in its frame is s = 8c + k.

@@ -117,8 +117,9 @@ module tical_interp #(
   end
 
   // the run gates pass one more edge after run falls, and valid bits clear on it
-  assign run_clock_en = run || run_hold;
-  assign tap_clock_en = run || tap_req || (|tap_busy) || tap_ack;
+  // the gates also open in reset, so that reset values are clocked in even where no reset edge is seen
+  assign run_clock_en = run || run_hold || !rst_n;
+  assign tap_clock_en = run || tap_req || (|tap_busy) || tap_ack || !rst_n;
 
   tical_clock_gate u_pipe_gate (
     .clk     (clk),

@@ -67,6 +67,7 @@ module tical_reffe (
   logic [31:0] wr_data;
   logic [15:0] head_pend;
   logic [15:0] fresh_pend;
+  logic [15:0] fresh_span;
   logic        fresh_start_pend;
 
   logic        rd_pend;
@@ -228,6 +229,8 @@ module tical_reffe (
     .rd_data (rd_raw)
   );
 
+  assign fresh_span = hist_head - hist_fresh;
+
   // head and fresh base move once the macro holds the word, so a read of index H never meets its write
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -245,8 +248,11 @@ module tical_reffe (
         hist_fresh_ok <= 1'b1;
       end
 
+      // the base trails the head by at most 1024 so that the 16-bit window test never wraps
       if (wr_en && fresh_start_pend) begin
         hist_fresh <= fresh_pend;
+      end else if (fresh_span > 16'd1024) begin
+        hist_fresh <= hist_head - 16'd1024;
       end
     end
   end
