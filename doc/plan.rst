@@ -411,25 +411,52 @@ snapshots' differences, and at 24 lanes it is 2.000 once the window is full.
 Floorplan
 ---------
 
+The first synthesis gives 49,775 cells before scan with 10,241 flops, and
+0.51 mm2 of cell area. The fourteen macros take 2.67 mm2. At the 55% starting
+utilization of the plan the core is 3.18 mm2 / 0.55 = 5.79 mm2, which at 3.5
+to 1 is 4,498 x 1,287 um. The planned 80,000 cells would have given
+4,850 x 1,390 um. The count is lower because the correction path and the
+lanes came out at about half of their estimates, and the outline follows the
+measured size.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Core outline
-     - 3.5 to 1, set from the measured area at 55% starting utilization
+   * - Core
+     - 4,498.34 x 1,286.56 um (3.50 to 1), die 4,518.58 x 1,308.32 um
    * - Macros
      - 14 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5 um, in two rows of seven
    * - Columns west to east
-     - register port logic, tap columns W2, W1, W0, correction slice, history column, E0, E1, E2
+     - register port logic (250 um), tap columns W2, W1, W0 at x = 260.4, 800.4 and 1,340.4 um, correction slice (569.9 um), history column at 2,390.2 um, E0, E1, E2 at 2,930.2, 3,470.2 and 4,010.3 um
    * - Macro channels
-     - 60 um between columns, at least 20 um to the north and south core edges
+     - 60.3 um between columns
+   * - Rows
+     - north tap macros at y = 879.8 um (20.1 um below the core edge), reference history at 838.4 um (61.5 um), south row at 31.1 um (20.2 um); every top edge 0.8 um above a multiple of 6.9 um, which the router needs to reach the pins
+   * - Band between the rows
+     - 451 um
    * - Orientation
-     - north-row tap macros R0, south-row MX, so every port-0 edge faces the band between the rows
+     - north-row tap macros R0, south-row MX, so every port-0 edge faces the band; the reference history MX, so its write pins face north and its read data the band
+   * - Tap macros
+     - W2, W1, W0 north 3, 4, 5 and south 2, 1, 0; E0, E1, E2 north 11, 10, 9 and south 6, 7, 8, following the window's serpentine
    * - Pins
-     - ``adc_*``, ``ref_*``, ``trim_*`` north over the correction slice, ``cor_data`` south below it, the register port, clocks, resets and scan west
+     - 234 north over the correction slice (2.35 um apart, grouped by sub-channel), 128 south below it, 123 west with ``clk_core`` at mid-height, on met2 and met3
    * - Routing
-     - signals on met1 to met4, power grid met1 rails, met4 and met5 straps
+     - signals on met1 to met4
+   * - Power grid
+     - met1 rails, met4 straps 1.6 um wide every 55.2 um, met5 straps 1.6 um wide every 54.4 um over the macros and onto their met4 rings
+
+The macro's port 0 lies on its bottom edge in met4, with address bits 1 to
+7, ``csb0`` and ``web0`` on its west edge near the bottom, so the orientations
+above turn all of port 0 to the band. The read address of the reference
+history (bits 1 to 7) lands on its north and east edges, about 400 um from the
+band, and is driven from registers placed there.
+
+Each macro's address, write and read registers are kept in a 40 um strip
+along its port-0 edge, because its read data arrive half a cycle late and its
+outputs drive less than 30 fF. The macro's two lanes and their four window
+positions fill its half of the band.
 
 The band between the macro rows holds the lanes, four per tap column, two
 beside each macro. The window enters at the centre from the staging buffer
