@@ -13,9 +13,15 @@ module tical_reg_host (
   int errors = 0;
   int accesses = 0;
   bit aborted;
-  bit ack_seen;
+  logic ack_sampled = 1'b0;
+  logic [31:0] rdata_sampled = '0;
   bit req_before;
   bit was_reset = 1'b0;
+
+  logic        req_next = 1'b0;
+  logic        write_next = 1'b0;
+  logic [15:0] addr_next = '0;
+  logic [31:0] wdata_next = '0;
 
   initial begin
     reg_req = 1'b0;
@@ -24,9 +30,10 @@ module tical_reg_host (
     reg_wdata = '0;
   end
 
-  // handshake rules seen from the host
-  always @(posedge clk_reg) begin
-    if (rst_reg_n && was_reset && reg_ack && !ack_seen && !reg_req && !req_before) begin
+  // the host samples and drives on the falling edge, half a cycle from the rising edge at which the block samples
+  // and drives, so that every simulator orders the two alike
+  always @(negedge clk_reg) begin
+    if (rst_reg_n && was_reset && reg_ack && !ack_sampled && !reg_req && !req_before) begin
       $display("ERROR %0.1f ns: reg_ack rose with no request", $realtime);
       errors++;
     end
@@ -36,18 +43,23 @@ module tical_reg_host (
       $display("ERROR %0.1f ns: reg_ack is unknown out of reset", $realtime);
       errors++;
     end
-    ack_seen = reg_ack;
+    ack_sampled = reg_ack;
+    rdata_sampled = reg_rdata;
     req_before = reg_req;
+    reg_req <= req_next;
+    reg_write <= write_next;
+    reg_addr <= addr_next;
+    reg_wdata <= wdata_next;
   end
 
   task automatic present(input bit write, input logic [15:0] address, input logic [31:0] data);
-    reg_write <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
+    write_next = write;
+    addr_next = address;
+    wdata_next = data;
   endtask
 
   task automatic raise();
-    reg_req <= 1'b1;
+    req_next = 1'b1;
   endtask
 
   // waits for the acknowledge of a raised request and completes the handshake
@@ -55,31 +67,31 @@ module tical_reg_host (
     int waited = 0;
     aborted = 0;
     data = '0;
-    while (reg_ack !== 1'b1) begin
+    while (ack_sampled !== 1'b1) begin
       @(posedge clk_reg);
       waited++;
       if (!rst_reg_n) begin
         aborted = 1;
-        reg_req <= 1'b0;
+        req_next = 1'b0;
         return;
       end
       if (waited > ack_limit) begin
         $display("ERROR %0.1f ns: no reg_ack for address %h after %0d cycles", $realtime, reg_addr, waited);
         errors++;
         aborted = 1;
-        reg_req <= 1'b0;
+        req_next = 1'b0;
         return;
       end
     end
-    data = reg_rdata;
+    data = rdata_sampled;
     if ($isunknown(data)) begin
       $display("ERROR %0.1f ns: reg_rdata unknown while reg_ack is high, address %h", $realtime, reg_addr);
       errors++;
     end
-    reg_req <= 1'b0;
+    req_next = 1'b0;
     waited = 0;
     @(posedge clk_reg);
-    while (reg_ack !== 1'b0) begin
+    while (ack_sampled !== 1'b0) begin
       @(posedge clk_reg);
       waited++;
       if (!rst_reg_n) break;

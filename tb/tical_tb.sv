@@ -6,9 +6,9 @@ module tical_tb;
   logic         clk_core = 1'b0;
   logic         clk_ref = 1'b0;
   logic         clk_reg = 1'b0;
-  logic         rst_core_n = 1'b0;
-  logic         rst_ref_n = 1'b0;
-  logic         rst_reg_n = 1'b0;
+  logic         rst_core_n = 1'b1;
+  logic         rst_ref_n = 1'b1;
+  logic         rst_reg_n = 1'b1;
   logic [111:0] adc_data;
   logic         adc_frame;
   logic [23:0]  ref_data;
@@ -459,20 +459,34 @@ module tical_tb;
   endtask
 
   task automatic check_convergence(string when, bit offset_gain, bit skew_bw);
+    check_mean_convergence(when, offset_gain, skew_bw, 1, 0);
+  endtask
+
+  // sign-sign steps leave each term dithering about its converged value, so a run may judge the mean of several reads
+  task automatic check_mean_convergence(string when, bit offset_gain, bit skew_bw, int reads, int spacing);
     string names [4] = '{"offset", "gain", "skew trim", "bandwidth trim"};
-    int value;
-    read_terms(terms);
+    real mean [8][4];
+    for (int k = 0; k < 8; k++)
+      for (int t = 0; t < 4; t++)
+        mean[k][t] = 0.0;
+    for (int i = 0; i < reads; i++) begin
+      if (i > 0)
+        wait_cycles(spacing);
+      read_terms(terms);
+      for (int k = 0; k < 8; k++)
+        for (int t = 0; t < 4; t++)
+          mean[k][t] += real'(t < 2 ? terms[k][t] : (terms[k][t] >>> 5)) / real'(reads);
+    end
     for (int k = 0; k < 8; k++) begin
-      $display("  %s: sub-channel %0d offset %0d (%0d) gain %0d (%0d) skew %0d trim %0d (%0d) bw %0d trim %0d (%0d)", when, k,
-               terms[k][0], expected[k][0], terms[k][1], expected[k][1], terms[k][2], terms[k][2] >>> 5, expected[k][2],
-               terms[k][3], terms[k][3] >>> 5, expected[k][3]);
+      $display("  %s: sub-channel %0d offset %0.1f (%0d) gain %0.1f (%0d) skew trim %0.2f (%0d) bw trim %0.2f (%0d)", when, k,
+               mean[k][0], expected[k][0], mean[k][1], expected[k][1], mean[k][2], expected[k][2], mean[k][3], expected[k][3]);
       for (int t = 0; t < 4; t++) begin
         if ((t < 2 && !offset_gain) || (t >= 2 && !skew_bw))
           continue;
-        value = t < 2 ? terms[k][t] : (terms[k][t] >>> 5);
         checks++;
-        if (value > expected[k][t] + tolerance[t] || value < expected[k][t] - tolerance[t])
-          fail($sformatf("%s: %s of sub-channel %0d is %0d, expected %0d within %0d", when, names[t], k, value, expected[k][t], tolerance[t]));
+        if (mean[k][t] > expected[k][t] + tolerance[t] || mean[k][t] < expected[k][t] - tolerance[t])
+          fail($sformatf("%s: %s of sub-channel %0d is %0.2f, expected %0d within %0d", when, names[t], k, mean[k][t],
+                         expected[k][t], tolerance[t]));
       end
     end
   endtask
@@ -491,16 +505,29 @@ module tical_tb;
   endtask
 
   // resets
+
+  // a release within a few ps of a clk_core edge leaves open which edge is the first after it, so it waits
+  task automatic leave_core_edges();
+    real phase = $realtime - core_start;
+    phase = phase - core_period * $floor(phase / core_period);
+    if (phase < 0.3 || phase > core_period - 0.3)
+      #(0.6);
+  endtask
+
+  // between two clk_core edges cycle is the word at the port, whose period ends at the first edge after a
+  // release; the first strobe of a later period counts, so the time base starts at frame cycle / 32 + 1
   task automatic hold_resets(bit core, bit ref_domain, bit reg_domain, real length);
     longint asserted = design_cycle();
     if (core) rst_core_n = 1'b0;
     if (ref_domain) rst_ref_n = 1'b0;
     if (reg_domain) rst_reg_n = 1'b0;
     #(length);
+    if (core)
+      leave_core_edges();
     if (core) begin
       rst_core_n = 1'b1;
       core_release_cycle = cycle;
-      core_base_frame = (cycle + 4) / 32 + 1;
+      core_base_frame = cycle / 32 + 1;
     end
     if (ref_domain) rst_ref_n = 1'b1;
     if (reg_domain) rst_reg_n = 1'b1;
@@ -520,11 +547,21 @@ module tical_tb;
 
   // the time base starts after the tap load, so that the run meets the reference index wrap late
   task automatic start_frames();
-    @(posedge clk_core);
-    core_base_frame = (cycle + 8) / 32 + 1;
-    adc.frames_on = 1'b1;
+    start_core_frames();
     start_reference_frames();
     wait_cycles(96);
+  endtask
+
+  // frames_on changes in mid-frame and between edges, so the model's next strobe is the one at the base
+  task automatic start_core_frames();
+    wait_mid_frame();
+    core_base_frame = cycle / 32 + 1;
+    adc.frames_on = 1'b1;
+  endtask
+
+  task automatic wait_mid_frame();
+    wait_frame_cycle(16);
+    #(core_period / 4.0);
   endtask
 
   // the first reference frame follows the adc_frame that starts the time base, never precedes it
@@ -738,8 +775,8 @@ module tical_tb;
     write_register(ADDR_CTRL, open_config[1] & ~32'h1);
 
     // both streams start at the next frame edge, which becomes cycle 0
-    @(posedge clk_core);
-    core_base_frame = (cycle + 8) / 32 + 1;
+    wait_mid_frame();
+    core_base_frame = cycle / 32 + 1;
     adc.load("tests/cases/open_adc.hex", 32 * core_base_frame, 32 * frames);
     reference.load("tests/cases/open_ref.hex", 23 * core_base_frame, 23 * frames);
     adc.frames_on = 1'b1;
@@ -1222,20 +1259,22 @@ module tical_tb;
   endtask
 
   // run 10: bandwidth beside alternating offsets
+  // the 50 MHz tone moves a sample by 0.39 LSB per bandwidth code, well above the reference's resolution, and the
+  // offsets of 40 LSB would fix the sign of a curvature taken from raw neighbours
   task automatic test_curvature();
     int widths [8] = '{3, -4, 2, -3, 4, -2, 1, -4};
     reg_period = 5.0;
     load_tap_file();
     tone_count = 2;
-    tone_amplitude[0] = 7900.0;
+    tone_amplitude[0] = 6800.0;
     tone_frequency[0] = 0.005;
     tone_phase[0] = 0.0;
-    tone_amplitude[1] = 200.0;
+    tone_amplitude[1] = 1000.0;
     tone_frequency[1] = 0.050;
     tone_phase[1] = 1.0;
     signal_scale = 1.0;
     for (int k = 0; k < 8; k++) begin
-      adc.offset_lsb[k] = (k % 2) ? -10.0 : 10.0;
+      adc.offset_lsb[k] = (k % 2) ? -40.0 : 40.0;
       adc.gain_error[k] = 0.0;
       adc.skew_ns[k] = 0.0;
       adc.bw_ns2[k] = widths[k] * BW_LSB_NS2;
@@ -1249,8 +1288,8 @@ module tical_tb;
     reset_domains(1, 1, 1, 5.1);
     load_taps();
     set_run(1);
-    run_with_snapshots(50000, 5000, 1);
-    check_convergence("bandwidth", 1, 1);
+    run_with_snapshots(40000, 5000, 1);
+    check_mean_convergence("bandwidth", 1, 1, 16, 1000);
   endtask
 
   // run 11: frame errors, and a reference reset just after word 0
@@ -1335,6 +1374,13 @@ module tical_tb;
     adc.period_ns = core_period;
     reference.period_ns = core_period;
     ring_clear();
+
+    // power-up reset: each reset falls once, as asynchronous resets need an edge to act
+    #(0.5);
+    rst_core_n = 1'b0;
+    rst_ref_n = 1'b0;
+    rst_reg_n = 1'b0;
+
     case (test)
       "workload": test_workload();
       "taps": test_taps();
