@@ -1,0 +1,192 @@
+Port table
+==========
+
+``tical`` is built for sky130 from the same RTL as its IHP SG13G2 reference.
+Both kits read every RTL file alike except the three kit wrappers, which stand
+in ``rtl/sky130/`` and ``rtl/ihp/``: ``tical_ram_sp``, ``tical_ram_dp`` and
+``tical_clock_gate``. The synchronizers (``tical_sync``, ``tical_reset_sync``)
+are kit-neutral and are not remapped. The tables below list every instance
+that the wrappers remap and every constraint that differs between
+``constraints/`` (sky130) and ``constraints/ihp/``.
+
+Remapped instances
+------------------
+
+The instance names are those of the flat netlist. Both synthesized netlists
+hold exactly these 64 wrapper cells under the same names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 20 20 24
+
+   * - Instances
+     - Count
+     - sky130
+     - IHP
+     - Cause
+   * - ``u_interp.gen_tap[0..11].u_tap_ram.gen_256.u_macro``
+     - 12
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0, port 1 off
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, read enable low on a write, BIST off
+     - Each kit's 256x32 macro. sky130 read data follows the falling edge and
+       IHP's the rising edge, so both give one cycle of read latency at the read
+       register.
+   * - ``u_sel.u_smph_ram.gen_256.u_macro``
+     - 1
+     - as the tap macros
+     - as the tap macros
+     - as the tap macros
+   * - ``u_reffe.u_refh_ram.u_macro``
+     - 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``, port 0 writes, port 1 reads
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, port A writes, port B reads
+     - sky130 has one 1rw1r macro for both uses, and IHP a separate two-port
+       macro. The RTL never reads the address that it writes in the same cycle,
+       so the kits' orders of a colliding write and read do not arise.
+   * - ``u_interp.gen_lane[0..23].u_lane_gate.u_cell``
+     - 24
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - ``sg13g2_slgcp_1``
+     - Each kit's latch-based clock gate with a test enable. The IHP library
+       marks its gate dont_use, so the IHP synthesis releases that one cell.
+   * - ``u_interp.gen_tap[0..11].u_tap_gate.u_cell``
+     - 12
+     - as the lane gates
+     - as the lane gates
+     - as the lane gates
+   * - ``u_interp.u_pipe_gate.u_cell``, ``u_window_gate``, ``u_staging_gate``,
+       ``u_tree_gate``, ``u_tap_gate``
+     - 5
+     - as the lane gates
+     - as the lane gates
+     - as the lane gates
+   * - ``u_lms.gen_term[0..7].u_term_gate.u_cell``
+     - 8
+     - as the lane gates
+     - as the lane gates
+     - as the lane gates
+   * - ``u_regs.u_cfg_gate.u_cell``
+     - 1
+     - as the lane gates
+     - as the lane gates
+     - as the lane gates
+
+Synthesis maps all other logic to each kit's own cells, so tie cells
+(``sky130_fd_sc_hd__conb_1`` against ``sg13g2_tiehi`` and ``sg13g2_tielo``)
+and every gate differ by name only. The IHP library has no flip-flop without
+a clear, so the registers that the RTL leaves unreset take ``sg13g2_dfrbpq``
+with the clear tied inactive. In both netlists every clear pin and every
+synchronizer's first register is driven by one cell (a multiplexer, an AND
+gate, a register or a tie cell), at most behind inverters, so no reset or
+crossing can pulse from a choice built of several gates.
+
+Changed constraints
+-------------------
+
+Clocks, uncertainties, derates of the cells, port budgets, port loads, case
+analysis, the crossing bounds and the false paths are the same in both kits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Constraint
+     - sky130
+     - IHP
+     - Cause
+   * - Input drivers (``func``, ``shift``)
+     - ``sky130_fd_sc_hd__buf_4``
+     - ``sg13g2_buf_4``
+     - The kit's buffer of the same drive.
+   * - SRAM cell-delay derate
+     - 0.90 early, 1.10 late
+     - 0.95 early, 1.05 late
+     - The sky130 macro has a typical view only. The IHP macros have a view at
+       the slow corner and take the 5% of the cells.
+   * - Design slew limit
+     - ``set_max_transition 0.5``
+     - none, the library limits apply
+     - No cell meets the sky130 macro's 0.04 ns limit on its address and mask
+       pins. The IHP macro inputs take 0.595 ns, which the cells meet.
+   * - Margin on the adder tree (synthesis script)
+     - 1.2 ns on paths to and from ``u_interp/u_tree``
+     - none
+     - The margin covers wires between macro columns in the sky130 floorplan.
+       The reference is a synthesis without a floorplan.
+   * - Corner
+     - ss_100C_1v60 cells, typical SRAM view
+     - slow_1p08V_125C cells and SRAMs
+     - The slow corner of each kit.
+
+IHP reference synthesis
+-----------------------
+
+The reference is synthesized at slow_1p08V_125C for the cells and both SRAMs,
+with ``constraints/ihp/func.sdc``, the same settings as the sky130 synthesis
+and no floorplan. The timing is synthesis's own, with wires estimated from
+the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - IHP
+   * - Cells (all)
+     - 63,915
+   * - Registers
+     - 10,241
+   * - Clock gates
+     - 50
+   * - SRAM macros
+     - 14 (13 single-port, 1 two-port)
+   * - Area
+     - 1.770 mm2, of which SRAMs 0.740 mm2
+   * - Core clock slack, layout estimate
+     - +0.43 ns
+   * - Worst setup slack, longer wires and less repair
+     - -1.67 ns (TNS -276.6 ns)
+   * - Worst path
+     - lane accumulator, ``first_sum`` to ``sum[28]`` of each lane
+
+The equivalence checker proves the netlist equal to the RTL with the IHP
+wrappers.
+
+Read data after a cycle without a read
+--------------------------------------
+
+The kits' macro models differ after a clocked cycle without a read. The sky130
+model drives its read data unknown, while the IHP model keeps the last word
+read. The reference history's read register loads only after a read. The
+sample history's and the tap macros' read registers load every cycle, but
+their words are used only in the cycles that follow a read. No output, trim or
+register read depends on the difference. In the sustained workload the sky130
+read data are unknown at about 18,500 of 80,700 clock edges of each tap macro
+(mostly while the taps are loaded), 85,300 of 116,800 of the sample history
+and 72,100 of 116,800 of the reference history. Both netlists still give
+identical records, with ``cor_data`` unknown only in the first six cycles.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - What it checks
+   * - ``ihp``
+     - Synthesizes the IHP reference into ``build/ihp/tical.v`` at the slow corner.
+   * - ``ihp-equiv``
+     - Proves the IHP netlist equal to the RTL with the IHP wrappers, with the 14 macros compared at their pins.
+   * - ``port-compare``
+     - Runs the testbench's workload on both netlists with each kit's cell and
+       memory models and compares the records of ``cor_data``, ``trim_skew``,
+       ``trim_bw`` (every core cycle) and every register read bit for bit.
+       ``PORT_STAGE`` picks the sky130 netlist (``synth`` or ``final``, the
+       routed one by default once it exists) and ``PORT_TEST`` the testbench run.
+   * - ``port-isolation``
+     - Shows that the sky130 file lists, kit views, run logs, netlists, layouts,
+       flow scripts, sign-off configuration and every SDC that they source
+       name no IHP cell, macro, file or constraint.
+
+The simulations run without timing, so the comparison covers cycle behaviour
+and not the kits' delays.
