@@ -23,6 +23,11 @@ read_rtl -top $env(TOP) {*}$files
 link_design $env(TOP)
 read_sdc -read_dir /opt/signoff -read_dir constraints $env(SYNTH_SDC)
 
+# the adder tree's levels stand in different macro columns, and wires between them took 1.2 ns at placement,
+# so its adds are built for that much less time
+set_path_margin -to [get_cells u_interp/u_tree/*] 1.2
+set_path_margin -from [get_cells u_interp/u_tree/*] 1.2
+
 synthesize -effort medium -stages $out/stages
 write_netlist -flat -paths $out/$env(TOP).v
 
