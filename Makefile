@@ -13,6 +13,8 @@ export TOP THREADS
 export TECH_LEF := $(KIT)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(KIT)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_LIB := $(BUILD)/kit/$(SRAM).lib
 export SRAM_LEF := $(BUILD)/kit/$(SRAM).lef
 export DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
@@ -25,12 +27,18 @@ export FLOW_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tical/setup.tcl
 
-.PHONY: all synth floorplan place check picture clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views check clock-report utilization ci-flow picture pictures clean FORCE
 all: place
 
 synth: $(BUILD)/synth/stamp
 floorplan: $(BUILD)/floorplan/stamp
 place: $(BUILD)/place/stamp
+cts: $(BUILD)/cts/stamp
+route: $(BUILD)/route/stamp
+eco: $(BUILD)/eco/stamp
+final: $(BUILD)/final/stamp
+gds: $(BUILD)/final/$(TOP).gds
+views: $(BUILD)/views/stamp
 
 # a stage runs again only when the content of its inputs, or a tool, changes
 define stage
@@ -67,8 +75,54 @@ $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
 $(BUILD)/place/stamp: $(BUILD)/floorplan/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/place.tcl,$(PNR_RUN) flow/place.tcl)
 
+$(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
+	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/cts.tcl flow/tical/clock.tcl,$(PNR_RUN) flow/cts.tcl)
+
+$(BUILD)/route/stamp: $(BUILD)/cts/stamp FORCE
+	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
+
+$(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
+	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/eco.tcl flow/tical/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+
+$(BUILD)/final/stamp: $(BUILD)/eco/stamp FORCE
+	$(call stage,$< $(FLOW_LIB) flow/final.tcl,FINAL_FROM=$(BUILD)/eco/$(TOP).odb $(PNR_RUN) flow/final.tcl)
+
+# GDS: the routed DEF with the kit's cell layouts and the SRAM layout
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_VIEWS)/gds/$(SRAM).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
+	klayout -zz -rd design_def=$(BUILD)/final/$(TOP).def -rd lyt=$(KIT)/sky130hd.lyt \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(abspath $(SRAM_LEF))" -rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd out=$@ \
+	  -r flow/lib/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	tail -1 $(BUILD)/final/gds.log
+
+# hand-off views, each corner in a session of its own, from constraints without the slow port drivers
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+$(BUILD)/views/stamp: $(BUILD)/final/stamp flow/views.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	for mode in func shift; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(@D)/$${mode}_views.sdc; done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
+	cp constraints/common.sdc $(@D)/common.sdc
+	cp constraints/func.sdc constraints/shift.sdc $(@D)/
+	touch $@
+
 check: $(BUILD)/place/stamp
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# core clock insertion and skew at ss_100C_1v60, on the routed design
+clock-report: $(BUILD)/route/stamp
+	$(PNR_RUN) scripts/clock_report.tcl | tee $(BUILD)/route/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
+
+utilization: $(BUILD)/route/stamp
+	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \
+	  status=$$?; grep -E '^(pass|FAIL)' $(BUILD)/$$stage/utilization.txt; [ $$status -eq 0 ] || exit 1; done
+
+# the flow at full size through detailed routing, held to the checks that CI asks for
+ci-flow: $(BUILD)/route/stamp
+	for mode in func shift; do CHECK_MODE=$$mode $(PNR_RUN) scripts/flow_check.tcl > $(BUILD)/route/flow_check_$$mode.txt 2>&1; \
+	  status=$$?; grep -E '^(pass|miss|FAIL|pending)|flow check' $(BUILD)/route/flow_check_$$mode.txt; [ $$status -eq 0 ] || exit 1; done
 
 clean:
 	rm -rf $(BUILD)
@@ -84,3 +138,126 @@ $(BUILD)/place/$(TOP).png: $(BUILD)/place/stamp
 	rm $(BUILD)/place/$(TOP).large.png
 
 picture: $(BUILD)/place/$(TOP).png
+
+# routed layout and global-route congestion, small enough to commit
+pictures: $(BUILD)/$(TOP)_layout.png $(BUILD)/$(TOP)_congestion.png
+
+$(BUILD)/$(TOP)_layout.png: $(BUILD)/final/stamp
+	PICTURE_DEF=$(BUILD)/final/$(TOP).def PICTURE_PNG=$(BUILD)/final/$(TOP).large.png PICTURE_WIDTH=7200 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/final/picture.log 2>&1
+	klayout -zz -rd source=$(BUILD)/final/$(TOP).large.png -rd target=$@ -rd width=1200 -r flow/lib/shrink_picture.py
+	rm $(BUILD)/final/$(TOP).large.png
+
+# the route stage writes global routing's report before it can stop, so the picture needs no routed design
+$(BUILD)/$(TOP)_congestion.png: $(BUILD)/route/reports_global/congestion.rpt flow/lib/congestion.py
+	klayout -zz -rd report=$< -rd layout=$(BUILD)/cts/$(TOP).def \
+	  -rd target=$@ -rd width=1200 -r flow/lib/congestion.py
+
+# IHP reference synthesis, from the same RTL with the IHP wrappers
+IHP := build/ihp
+IHP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IHP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+IHP_CONSTRAINTS := $(wildcard constraints/ihp/*.sdc)
+
+IHP_FILES := $(IHP)/files.f
+IHP_SLOW_LIB := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_SRAM_LIBS := $(foreach macro,$(IHP_SRAMS),$(IHP_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# exported to the IHP runs alone, so that no sky130 step sees them
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_OUT := $(IHP)
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_FILES := $(IHP_FILES)
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_SDC := constraints/ihp/func.sdc
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_SLOW_LIB := $(IHP_SLOW_LIB)
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_SRAM_LIBS := $(IHP_SRAM_LIBS)
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_TECH_LEF := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_CELL_LEF := $(IHP_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_SRAM_LEFS := $(foreach macro,$(IHP_SRAMS),$(IHP_KIT)/sg13g2_sram/lef/$(macro).lef)
+$(IHP)/stamp $(IHP)/equiv/stamp: export IHP_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*
+
+.PHONY: ihp ihp-equiv
+ihp: $(IHP)/stamp
+
+# the file list of design.json with each kit wrapper taken from rtl/ihp/
+$(IHP_FILES): FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(DESIGN_JSON) | sed 's#^rtl/sky130/#rtl/ihp/#' > $@.new
+	@for file in $$(cat $@.new); do test -f $$file || { echo "$$file: no such wrapper"; rm $@.new; exit 1; }; done
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(IHP)/stamp: $(IHP_FILES) FORCE
+	$(call stage,$(IHP_FILES) $$(cat $(IHP_FILES)) $(IHP_SYNTH_SCRIPT) $(IHP_CONSTRAINTS) $(IHP_SLOW_LIB) $(IHP_SRAM_LIBS),$(IHP_SYNTH_RUN))
+
+ihp-equiv: $(IHP)/equiv/stamp
+
+$(IHP)/equiv/stamp: $(IHP)/stamp FORCE
+	$(call stage,$< $(IHP)/$(TOP).v $(IHP_EQUIV_SCRIPT),$(IHP_EQUIV_RUN) $(IHP)/$(TOP).v $(IHP)/stages $(IHP_FILES) $(IHP)/equiv)
+
+# port checks
+# the sky130 netlist is the routed one once it exists, else the synthesized one (PORT_STAGE)
+PORT := build/port
+PORT_STAGE ?= $(if $(wildcard $(BUILD)/final/$(TOP).v),final,synth)
+PORT_SKY130_NETLIST := $(BUILD)/$(PORT_STAGE)/$(TOP).v
+PORT_BENCH = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)) tests/port/tical_port_record.sv
+PORT_TEST ?= workload
+PORT_TOPS := tical_port_record
+$(PORT)/sky130.record: PORT_TOPS += tical_port_unknown_reads
+PORT_SKY130_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+  $(PORT)/kit/$(SRAM).v
+PORT_IHP_MODELS := $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(IHP_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(IHP_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach macro,$(IHP_SRAMS),$(IHP_KIT)/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: port-compare port-isolation
+port-compare: $(PORT)/sky130.record $(PORT)/ihp.record
+	@grep -h '^UNKNOWN READ DATA' $(PORT)/sky130.log
+	python3 scripts/port_compare.py $^
+
+# the kit's model reports every access unless VERBOSE is cleared
+$(PORT)/kit/$(SRAM).v: $(SRAM_VIEWS)/verilog/$(SRAM).v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+$(PORT)/sky130.f: $(PORT_SKY130_MODELS) $(PORT_SKY130_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@echo $(PORT_SKY130_MODELS) $(PORT_SKY130_NETLIST) $(PORT_BENCH) tests/port/tical_port_unknown_reads.sv | tr ' ' '\n' > $@
+
+$(PORT)/ihp.f: $(IHP)/stamp FORCE
+	@mkdir -p $(@D)
+	@echo $(PORT_IHP_MODELS) $(IHP)/$(TOP).v $(PORT_BENCH) | tr ' ' '\n' > $@
+
+$(PORT)/%.record: $(PORT)/%.f FORCE
+	@start=$$(date +%s); \
+	if $(PORT_SIM_RUN) -f $< +test=$(PORT_TEST) +record=$@ > $(PORT)/$*.log 2>&1; \
+	then echo "$*: $$(grep -h '^BENCH' $(PORT)/$*.log) in $$(( $$(date +%s) - start )) s"; \
+	else tail -20 $(PORT)/$*.log; rm -f $@; echo "$*: simulation failed, see $(PORT)/$*.log"; exit 1; fi
+
+port-isolation:
+	python3 scripts/port_isolation.py \
+	  --files $(DESIGN_JSON) $(SYNTH_FILES) \
+	  --views $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(CELL_LEF) $(PORT_SKY130_MODELS) \
+	  --logs $(sort $(BUILD)/synth/run.log $(wildcard $(BUILD)/*/run.log)) \
+	  --netlists $(sort $(BUILD)/synth/$(TOP).v $(wildcard $(BUILD)/final/$(TOP).v)) \
+	  --layouts $(wildcard $(BUILD)/*/$(TOP).def) \
+	  --scripts $(SYNTH_SCRIPT) $(wildcard flow/*.tcl flow/*/*.tcl) \
+	  --sdc $(SYNTH_SDC) $(FLOW_SDC) \
+	  --signoff signoff/tical.toml
+
+# continuous integration
+# the flow stops at the clock tree until global routing meets timing, so CI takes it that far
+.PHONY: ci model-check signoff
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+ci: model-check
+	signoff run signoff/tical.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) place check
+	signoff run signoff/tical.toml --early $(BUILD)/place/$(TOP).def
+	$(MAKE) cts
+	$(MAKE) ihp-equiv port-isolation
+
+signoff: gds
+	signoff run signoff/tical.toml

@@ -18,8 +18,13 @@ close $report
 
 # placement with the chains
 global_placement -incremental -timing_driven -density $place_density
+# sky130 read data leaves half a cycle and its pins drive 30 fF at most, so each read register stands at its pin
+place_at_macro_outputs
 estimate_parasitics -placement
 buffer_ports
+# resets, scan_en and the wide enables reach thousands of pins: a fanout bound has repair build them trees
+# rather than chains of repeaters
+set_max_fanout $max_fanout [current_design]
 repair_design
 legalize
 repair_timing -setup

@@ -5,17 +5,91 @@ proc legalize {} {
   set_placement_padding -masters $::tie_master -left 0 -right 0
 }
 
-proc report_stage {stage} {
+proc report_stage {stage {parasitics placement}} {
   set reports $::build/$stage/reports
   file mkdir $reports
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   report_worst_slack -max > $reports/slack.txt
   report_tns >> $reports/slack.txt
   report_worst_slack -min >> $reports/slack.txt
+  if {[llength [sta::corners]] > 1} {
+    foreach corner [sta::corners] {
+      set name [$corner name]
+      exec echo "corner $name" >> $reports/slack.txt
+      report_checks -path_delay max -corner $name -group_path_count 1 -format end >> $reports/slack.txt
+      report_checks -path_delay min -corner $name -group_path_count 1 -format end >> $reports/slack.txt
+    }
+  }
   report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 > $reports/setup.txt
   report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
   report_design_area > $reports/area.txt
   report_cell_usage >> $reports/area.txt
   puts [exec cat $reports/slack.txt $reports/area.txt]
+}
+
+# a macro output with one register behind it gets that register beside its pin, outside the keep-out
+proc single_loads_of_macros {} {
+  set loads {}
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set sinks [lmap other [[$iterm getNet] getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+      if {[llength $sinks] == 1} {
+        lappend loads [lindex $sinks 0]
+      }
+    }
+  }
+  return $loads
+}
+
+proc place_at_macro_outputs {} {
+  set block [ord::get_db_block]
+  # timing-driven placement buffers some read nets; those buffers go, so that the register is the load again
+  set buffers {}
+  foreach load [single_loads_of_macros] {
+    set inst [$load getInst]
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+      lappend buffers [string map {\\ {}} [$inst getName]]
+    }
+  }
+  # remove_buffers without arguments strips every buffer, so it runs only on a list that matched in full
+  set cells [get_cells -quiet $buffers]
+  if {[llength $buffers] && [llength $cells] == [llength $buffers]} {
+    remove_buffers {*}$cells
+  } elseif {[llength $buffers]} {
+    error "read net buffers: [llength $buffers] named, [llength $cells] found"
+  }
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set gap [expr {round(($::macro_halo + 1.0) * $units)}]
+  set moved {}
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [lmap other [[$iterm getNet] getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+      if {[llength $loads] != 1} continue
+      set flop [[lindex $loads 0] getInst]
+      if {[[$flop getMaster] findMTerm CLK] eq "NULL" || [$flop isFixed]} continue
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$flop getMaster] getWidth] / 2}]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set y [expr {[$box yMin] - $gap - [[$flop getMaster] getHeight]}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      $flop setLocation $x $y
+      $flop setPlacementStatus PLACED
+      # repair would size, move or buffer these again, which puts the long wire back onto the macro pin
+      $flop setDoNotTouch 1
+      [$iterm getNet] setDoNotTouch 1
+      lappend moved $flop
+    }
+  }
+  puts "placement: [llength $moved] macro output registers moved to their pins"
+  return $moved
 }

@@ -6,6 +6,18 @@ proc read_views {} {
   read_liberty $::env(SRAM_LIB)
 }
 
+# both corners of timing repair, each with the SRAM's typical view
+proc read_corner_views {} {
+  define_corners ss_100C_1v60 ff_n40C_1v95
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(CELL_LEF)
+  read_lef $::env(SRAM_LEF)
+  read_liberty -corner ss_100C_1v60 $::env(SLOW_LIB)
+  read_liberty -corner ss_100C_1v60 $::env(SRAM_LIB)
+  read_liberty -corner ff_n40C_1v95 $::env(FAST_LIB)
+  read_liberty -corner ff_n40C_1v95 $::env(SRAM_LIB)
+}
+
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
   # the flow times both modes in one: the shift enable and scan data stay free so that shift paths get

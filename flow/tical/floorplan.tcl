@@ -79,12 +79,12 @@ place_sram [find_macro u_sel.u_smph_ram] $column_x(history) $south_top MX
 # sky130 read data comes half a cycle after the clock and its pins drive under 30 fF, so each macro's read,
 # address and write registers stand in a strip along its port-0 edge; the macro's two lanes, with the four
 # window positions that they multiply, fill its half of the band behind that strip, over the width of the
-# macro and half of each channel
+# macro and as far into the channels as the overhang allows
 set band_middle [expr {($north_top - $sram_height + $south_top) / 2}]
 for {set m 0} {$m < 12} {incr m} {
   lassign $tap_site($m) column row
-  set x1 [expr {max($column_x($column) - $macro_channel / 2, $core_x0)}]
-  set x2 [expr {min($column_x($column) + $sram_width + $macro_channel / 2, $core_x1)}]
+  set x1 [expr {max($column_x($column) - $lane_overhang, $core_x0)}]
+  set x2 [expr {min($column_x($column) + $sram_width + $lane_overhang, $core_x1)}]
   if {$row eq "north"} {
     set edge [expr {$north_top - $sram_height - $macro_halo}]
     set strip [expr {$edge - $access_depth}]

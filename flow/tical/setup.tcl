@@ -24,8 +24,12 @@ set macro_halo 2.0
 # a macro's top edge 0.8 um above a multiple of 6.9 um keeps the router's tracks clear at its pins
 set macro_top_grid 6.9
 set macro_top_offset 0.8
-# band-side length of each channel left open for the drivers of the macros' side pins
-set channel_open 200.0
+# band-side length of each channel left open for the drivers of the macros' side pins; logic in the channel
+# mouths took the channels' few vertical tracks and global routing overflowed there, so the mouths stay
+# closed to placement and the drivers stand in the band
+set channel_open 0.0
+# how far each lane region reaches into the channels beside its macro
+set lane_overhang 0.0
 set access_depth 40.0
 
 # pins
@@ -52,3 +56,29 @@ set scan_buffer_master sky130_fd_sc_hd__buf_2
 # placement
 set place_density 0.62
 set placement_padding 1
+set max_fanout 24
+
+# clock tree
+# an even count of inverters keeps the clock's polarity
+set trunk_master sky130_fd_sc_hd__clkinv_16
+set trunk_stages 4
+set gate_small_master sky130_fd_sc_hd__sdlclkp_1
+set gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set gate_column_width 600.0
+set clock_skew_bound 0.25
+# hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
+set hold_margin 0.1
+set setup_margin 0.1
+
+# routing
+# met1 carries the rails and the pins, met4 the straps; the adjustments hold back what those take
+set layer_adjustments {met1 0.4 met2 0.2 met3 0.15 met4 0.2}
+set route_slack_floor 0.1
+set antenna_margin 30
+set antenna_iterations 5
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# eco
+# the last repair aims a little over zero at both corners, for what sign-off's extraction adds
+set eco_target 0.02

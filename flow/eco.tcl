@@ -1,0 +1,19 @@
+source flow/tical/setup.tcl
+foreach library {read place} {
+  source flow/lib/$library.tcl
+}
+
+read_corner_views
+read_db $build/route/$design.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+source flow/tical/eco.tcl
+
+write_stage eco
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+report_stage eco extracted

@@ -1,0 +1,13 @@
+source flow/tical/setup.tcl
+source flow/lib/read.tcl
+
+read_views
+read_db $::env(FINAL_FROM)
+
+# fill
+# plain fill only: decap cells placed after routing can break spacing to the wires
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_stage final

@@ -1,0 +1,152 @@
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set db_master [[ord::get_db] findMaster $trunk_master]
+
+# core trunk
+# the core clock enters at mid-height of the west edge; a row of strong inverters on a double-width rule
+# carries it to the centre of the strip, where its tree starts, so that every branch starts from one point
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+set west [$core xMin]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+set port_net [$block findNet clk_core]
+set sinks [lmap iterm [$port_net getITerms] { set iterm }]
+set net $port_net
+set trunk {}
+for {set stage 0} {$stage < $trunk_stages} {incr stage} {
+  set inst [odb::dbInst_create $block $db_master clk_core_trunk_$stage]
+  [$inst findITerm A] connect $net
+  set net [odb::dbNet_create $block clk_core_trunk_$stage]
+  [$inst findITerm Y] connect $net
+  set x [expr {$west + ($centre - $west) * $stage / ($trunk_stages - 1) - [$db_master getWidth] / 2}]
+  $inst setLocation [expr {max($x, $west)}] $trunk_y
+  $inst setPlacementStatus PLACED
+  lappend trunk $inst
+}
+foreach iterm $sinks {
+  set held [[$iterm getInst] isDoNotTouch]
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  [$iterm getInst] setDoNotTouch $held
+}
+set core_root [$net getName]
+global_connect
+legalize
+foreach inst $trunk {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+}
+
+# clock gates
+# the wrapper's gate is the smallest; the strongest drives its branch's first level
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] eq $gate_small_master} {
+    $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  }
+}
+
+# gate copies
+# the tree, window, staging and pipeline gates each clock registers along the whole strip; a tree below one
+# gate would be as long as the core tree itself, so each gate is copied once for every column of its registers
+# and each copy stands among its own
+set copies 0
+foreach gate [$block getInsts] {
+  set gate_clock [$gate findITerm GCLK]
+  if {$gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} continue
+  set columns {}
+  foreach sink [[$gate_clock getNet] getITerms] {
+    if {$sink eq $gate_clock} continue
+    set column [expr {int(([[[$sink getInst] getBBox] xMin] - [$core xMin]) / $units / $gate_column_width)}]
+    dict lappend columns $column $sink
+  }
+  if {[dict size $columns] < 2} continue
+  set first 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    set sinks [dict get $columns $column]
+    if {$first} {
+      set copy $gate
+      set first 0
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column_$column]
+      foreach iterm [$gate getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ne "GCLK" && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+          [$copy findITerm $name] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block [[$gate_clock getNet] getName]_column_$column]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $sinks {
+        # the read registers at the macro pins are held untouched; their clock pin moves all the same
+        set held [[$sink getInst] isDoNotTouch]
+        [$sink getInst] setDoNotTouch 0
+        $sink disconnect
+        $sink connect $net
+        [$sink getInst] setDoNotTouch $held
+      }
+      incr copies
+    }
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      incr x [$box xMin]
+      incr y [$box yMin]
+    }
+    $copy setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+  }
+}
+global_connect
+legalize
+puts "clock: $copies gate copies"
+
+# gated branches
+# every clock gate's output gets a tree of its own below the gate, which is a sink of its clock's tree
+set gated {}
+foreach inst [$block getInsts] {
+  set gate_clock [$inst findITerm GCLK]
+  if {$gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} continue
+  lappend gated [[$gate_clock getNet] getName]
+}
+
+# SRAM clock pins
+# the tree builder gives macro clock pins leaves of their own, balanced by the macro's insertion delay; each pin
+# comes off before the tree is built and joins the leaf net of the nearest register of its clock afterwards
+set macro_clocks {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set nearest ""
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      if {[[$inst getMaster] findMTerm CLK] eq "NULL" || [[$inst getMaster] findMTerm GCLK] ne "NULL"} continue
+      set box [$inst getBBox]
+      set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $inst
+        set best $distance
+      }
+    }
+    if {$nearest eq ""} continue
+    lappend macro_clocks $iterm $nearest
+    $iterm disconnect
+  }
+}
+
+# trees
+# branches below the gates first: the core tree is then balanced against the time that each branch takes
+clock_tree_synthesis -clk_nets $gated -max_skew $clock_skew_bound -buf_list $clock_cells
+clock_tree_synthesis -clk_nets [list $core_root clk_ref clk_reg] -max_skew $clock_skew_bound -buf_list $clock_cells
+foreach {iterm register} $macro_clocks {
+  $iterm connect [[$register findITerm CLK] getNet]
+}
+puts "clock: trunk of [llength $trunk] inverters to $core_root at x [format %.1f [expr {$centre / $units}]], [llength $gated] gated branches, [expr {[llength $macro_clocks] / 2}] macro clock pins on register leaves"
+

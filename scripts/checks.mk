@@ -1,0 +1,107 @@
+# scan shift, four-state reset, equivalence and reference port timing
+
+CHECKS := build/checks
+CHECK_CPUS ?= 0-2
+CHECK_THREADS ?= 3
+CHECK_PIN := taskset -c $(CHECK_CPUS)
+
+include tools/sim.mk
+include tools/equiv.mk
+
+# the last netlist of the flow; CHECK_STAGE=place, cts or final picks another
+CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final/$(TOP).v),final,place)
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
+SCAN_LISTING ?= $(BUILD)/place/scan_chains.txt
+
+CHECK_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CHECK_SLOW_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
+CHECK_FAST_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CHECK_TYPICAL_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
+CHECK_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
+
+.PHONY: checks scan-sim xprop equiv ref-timing
+checks: scan-sim xprop equiv ref-timing
+
+# cell models
+# functions and state come from the Liberty; the clock gates and the tap cell, which it leaves out, from tests/models
+$(CHECKS)/models/cells.v: $(CHECK_TYPICAL_LIB)
+	@mkdir -p $(@D)
+	$(CHECK_PIN) yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_data_latch $<; write_verilog -noattr $@.new" && mv $@.new $@
+
+# the macro model prints every access unless told not to
+$(CHECKS)/models/$(SRAM).v: $(CHECK_SRAM_MODEL)
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+	@grep -q 'parameter VERBOSE = 0 ;' $@ || { echo "$@: the model's VERBOSE parameter was not found"; rm $@; exit 1; }
+
+GATE_MODELS := $(CHECKS)/models/cells.v tests/models/sky130_fd_sc_hd_extra.v $(CHECKS)/models/$(SRAM).v
+
+# scan shift
+# the netlist is copied first, so that the trace and the simulation read the same file while the flow runs
+scan-sim: $(GATE_MODELS) $(SRAM_LIB)
+	@rm -rf $(CHECKS)/scan
+	@mkdir -p $(CHECKS)/scan
+	@test -f $(CHECK_NETLIST) || { echo "scan shift: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
+	@cp $(CHECK_NETLIST) $(CHECKS)/scan/$(TOP).v
+	@echo "scan shift: $(CHECK_NETLIST), listing $(SCAN_LISTING)"
+	@start=$$(date +%s); \
+	SCAN_NETLIST=$(CHECKS)/scan/$(TOP).v SCAN_LISTING=$(SCAN_LISTING) SCAN_OUT=$(CHECKS)/scan/chains \
+	  CELL_LIB=$(CHECK_SLOW_LIB) SRAM_LIB=$(SRAM_LIB) \
+	  $(CHECK_PIN) sta -no_init -no_splash -exit scripts/scan_chains.tcl > $(CHECKS)/scan/trace.log 2>&1; \
+	trace=$$?; grep -v '^Warning' $(CHECKS)/scan/trace.log; \
+	$(call simulate,tical_scan_tb,$(CHECKS)/scan/chains.f,$(GATE_MODELS) $(CHECKS)/scan/$(TOP).v tests/scan/tical_scan_tb.sv) \
+	  > $(CHECKS)/scan/sim.log 2>&1; \
+	sim=$$?; grep -E '^chain|scan shift|ERROR|rror:' $(CHECKS)/scan/sim.log; \
+	grep -q 'scan shift: PASS' $(CHECKS)/scan/sim.log || sim=1; \
+	echo "scan shift: took $$(( $$(date +%s) - start )) s"; \
+	test $$trace -eq 0 -a $$sim -eq 0
+
+# four-state reset
+# the RTL, the synthesized netlist and the last netlist of the flow, each from an unknown start
+XPROP_RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+XPROP_NETLISTS ?= $(BUILD)/synth/$(TOP).v $(CHECK_NETLIST)
+
+xprop: $(GATE_MODELS)
+	@rm -rf $(CHECKS)/xprop
+	@mkdir -p $(CHECKS)/xprop
+	@failed=0; \
+	for design in rtl $(XPROP_NETLISTS); do \
+	  start=$$(date +%s); \
+	  if [ $$design = rtl ]; then \
+	    log=$(CHECKS)/xprop/rtl.log; \
+	    sources="$(XPROP_RTL_FILES) $(CHECKS)/models/$(SRAM).v tests/models/sky130_fd_sc_hd_extra.v"; \
+	  else \
+	    log=$(CHECKS)/xprop/$$(basename $$(dirname $$design)).log; \
+	    if [ ! -f $$design ]; then echo "xprop $$design: FAIL, no such netlist"; failed=1; continue; fi; \
+	    sources="$(GATE_MODELS) $$design"; \
+	  fi; \
+	  $(call simulate,tical_xprop_tb,,$$sources tests/xprop/tical_xprop_tb.sv) > $$log 2>&1; \
+	  status=$$?; grep -q 'xprop: PASS' $$log || status=1; \
+	  echo "xprop $$design: $$([ $$status -eq 0 ] && echo PASS || echo FAIL) in $$(( $$(date +%s) - start )) s, $$log"; \
+	  grep -E 'unknown|cor_data known|core cycles|no acknowledge|never falls|returned|start was not' $$log | head -12 | sed 's/^/  /'; \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# equivalence of the last netlist with the RTL, scan held inactive
+equiv: $(SRAM_LIB) $(SYNTH_FILES)
+	@$(call prove_equal,$(CHECK_NETLIST),$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv)
+
+# reference port timing from the clk_ref pin
+# on the routed layout with REF_SPEF_SS and REF_SPEF_FF; before routing, parasitics are estimated from placement
+REF_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/cts/$(TOP).def $(BUILD)/place/$(TOP).def))
+REF_SPEF_SS ?=
+REF_SPEF_FF ?=
+
+ref-timing: $(SRAM_LIB) $(SRAM_LEF)
+	@rm -rf $(CHECKS)/ref
+	@mkdir -p $(CHECKS)/ref
+	@start=$$(date +%s); \
+	REF_LAYOUT=$(REF_LAYOUT) REF_SPEF_SS=$(REF_SPEF_SS) REF_SPEF_FF=$(REF_SPEF_FF) \
+	  SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
+	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	  $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl > $(CHECKS)/ref/run.log 2>&1; \
+	status=$$?; grep -v '^\[\(WARNING\|INFO\)' $(CHECKS)/ref/run.log | tee $(CHECKS)/ref/report.txt; \
+	grep -q 'reference timing: PASS' $(CHECKS)/ref/run.log || status=1; \
+	echo "reference timing: took $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0
