@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second reading of the plan added cases 11 to 15. Each row gives
 the failing case, its severity, the fix that the specification now carries,
-and the test or run that covers it. The status column names the run that last
-showed the result.
+and the test or run that covers it. The status column gives the result of the testbench runs of sign-off
+run ``design,bench`` at commit 7b7e94b and of the first placement.
 
 .. list-table::
    :header-rows: 1
@@ -22,55 +22,55 @@ showed the result.
      - serious
      - The tap macros and their access registers have their own gate, enabled by ``RUN`` or a pending tap access.
      - testbench run ``taps``: every tap word loaded and read back with ``RUN`` at 0, then the workload on them
-     - open
+     - passes
    * - 2
      - Both sample counts started at their own reset release, so a release a cycle late moved the reference by 1.44 samples and the terms walked away.
      - serious
      - Frame strobes ``adc_frame`` and ``ref_frame`` restart the counts, and each reference frame is numbered by the core frame in which its first word arrives.
      - testbench run ``resets``: each reset alone in mid-traffic at several phases of the other clocks, r of a snapshot pick against the model
-     - open
+     - passes
    * - 3
      - A stopped ``clk_ref`` left the loop stepping on 512-sample-old history.
      - serious
      - ``TIMEOUT`` sets ``REF_LOST``, stops updates and restarts the history.
      - testbench run ``refstop``
-     - open
+     - passes
    * - 4
      - Setting ``RUN`` resumed a window of power-up values, and after a tap reload the staging address was 410 samples behind.
      - serious
      - The rise of ``RUN`` and every reset reload the staging address from the current pick and refill the window before an update.
      - gate-level runs from random and all-ones starts, and testbench run ``rerun``
-     - open
+     - run ``rerun`` passes; gate-level runs open
    * - 5
      - With picks of period 8 each sub-channel saw 2 of its 16 phases.
      - serious
      - Blocks of eight picks rotate by one, and blocks 8 to 15 take the odd cycle of each pair.
      - RTL assertions on recurrence and advance, the model's phase check, and the testbench's phase count in the workload
-     - open
+     - assertions and run ``workload`` pass
    * - 6
      - The gap above the reference history could not carry the north nets.
      - serious
      - All north pins stand over the correction slice, and the reference history keeps 60 um to the north edge.
      - floorplan check of pin sides, global routing without overflow
-     - open
+     - pin sides pass; global routing open
    * - 7
      - Skew and bandwidth stepped on samples converted before the last trim change.
      - moderate
      - Picks carry a settled flag, and skew and bandwidth step only on settled picks.
      - the testbench's sub-ADC model applies trims after a latency, and the workload converges
-     - open
+     - passes
    * - 8
      - Below 24 lanes the tap map and the pick rate broke.
      - moderate
      - The pick interval and the tap depth scale with 48/LANES.
      - elaboration and a short simulation at 12 lanes
-     - open
+     - elaborates at 12 lanes; short simulation open
    * - 9
      - The stage budget left out skew and wire.
      - moderate
      - Six adder levels a stage, five where a stage crosses 280 um or joins distant branches.
      - placed timing at ss_100C_1v60 within 5% of the period
-     - open
+     - met, -0.40 ns
    * - 10
      - The west pin count and the clock path length were understated.
      - minor
@@ -82,19 +82,19 @@ showed the result.
      - serious
      - A pick whose sample or a neighbour is at an end code, or whose window holds a clipped reference sample, steps no term.
      - testbench run ``overload``
-     - open
+     - passes
    * - 12
      - Curvature signs from raw neighbours carry the neighbours' offsets, and the bandwidth loop stops working.
      - serious
      - Slope and curvature signs come from corrected neighbours at the correction path's output.
      - testbench run ``curvature``
-     - open
+     - passes
    * - 13
      - The offset between the two frame strobes was unbounded, so a reference frame could be numbered one frame off.
      - serious
      - The arrival of a frame's first reference word must lie 4 to 27 cycles into the core frame, ``FRAME_ERR`` flags 2 to 29 being left, and ``ALIGN`` covers 64 reference samples of converter latency.
      - testbench run ``frames``
-     - open
+     - passes
    * - 14
      - Reference bus hold was signed off against the mean clock arrival, but ``clk_ref`` has no insertion target.
      - moderate
@@ -106,4 +106,4 @@ showed the result.
      - serious
      - The front end records the fresh base after every restart, and a comparison counts only when its window lies after it.
      - testbench run ``frames``
-     - open
+     - passes

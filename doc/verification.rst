@@ -47,10 +47,26 @@ port. ``clk_reg`` runs at
 ``reset_min``, and at 5 ns elsewhere, so that the 3,072 tap words load in
 about 50,000 core cycles.
 
-A reset is held for the longer of 8 ``clk_reg`` cycles and 34 core cycles,
-which is 324 ns at the nominal clocks. Resets are asserted at core frame
-position 12, so that every release falls in mid-frame and the bench knows
-which ``adc_frame`` restarts the time base.
+All three resets are high at time 0 and fall 0.5 ns later, as a power-up
+reset does, so that asynchronous resets act from any start state. A reset is
+then held for the longer of 8 ``clk_reg`` cycles and 34 core cycles, which is
+324 ns at the nominal clocks. A core reset is never released within 0.3 ns of
+a ``clk_core`` edge. The bench takes the first ``adc_frame`` at the port in a
+core cycle that ends at or after the second ``clk_core`` edge after the
+release as the start of the time base, which is the rule of the
+specification's section on sample numbering. Most resets are asserted at
+core frame position 12, so that the release falls in mid-frame. Two core
+resets of the run ``resets`` are released in the cycle of a strobe and in the
+cycle before it, where that rule decides between two frames.
+
+The register host drives and samples the port on the falling edge of
+``clk_reg``, and the bench reads ``adc_data``, ``cor_data``, the trims and its
+own cycle count 1 ps after a ``clk_core`` edge or on the falling edge.
+Verilator lets a process woken by a clock edge see the values that the same
+edge assigns, and the simulator does not, so a bench that sampled at the edge
+ran one ``clk_reg`` cycle apart per access in the two. Both now give the same
+simulated time in every run but ``registers``, whose random snapshot gaps
+come from each simulator's own random generator.
 
 Sub-ADC and reference models
 ----------------------------
@@ -62,8 +78,8 @@ x'') + o_k, rounded to 14 bits with clipping, where x'' is the second
 derivative of the input and c_b the ``trim_bw`` code. A positive skew code
 therefore advances the sampling instant, and a positive bandwidth code
 reduces the coefficient of the second derivative. Word m is converted with
-the trim codes present at the port in core cycle m - 13, which is shorter
-than the reset value of ``SETTLE``.
+the trim codes present at the port in core cycle m - 13, taken in mid-cycle,
+which is shorter than the reset value of ``SETTLE``.
 
 The reference converter samples the same input at sub-ADC sample time
 (128 i - A)/23 for index i, where A is the programmed ``ALIGN``, and rounds
@@ -125,7 +141,9 @@ The injected mismatch of the closed-loop runs is:
 The workload input is 2,800 LSB at 13.7 MHz, 2,300 LSB at 31.3 MHz,
 1,700 LSB at 47.9 MHz and 900 LSB at 58.1 MHz. Converged terms must lie
 within 2 LSB (32 units) of the offset, within 82 units (0.5%) of
-16384/(1 + g_k) for the gain, and within 2 codes for both trims.
+16384/(1 + g_k) for the gain, and within 2 codes for both trims. Sign-sign
+steps leave every term dithering about its converged value, so the run
+``curvature`` judges the mean of several reads against the same bounds.
 
 Checks in every run
 -------------------
@@ -187,7 +205,9 @@ Runs
      - Reset values of every register, reads and ignored writes of unlisted
        addresses, field widths and sign extension, read-only registers,
        term saturation at both ends, trims following written terms, written
-       terms in ``cor_data``, ``SNAP_CYCLES`` against ``RUN``, 60 snapshots
+       terms in ``cor_data``, ``cor_data`` again for six sets of gains whose
+       bit pairs take every radix-4 digit in every sub-channel,
+       ``SNAP_CYCLES`` while ``RUN`` is 1 and held once it falls, 60 snapshots
        at random phases, 48 term writes while the loop runs, ``STATUS``
        write-one-to-clear, and a refused tap write.
      -
@@ -196,8 +216,10 @@ Runs
        each at another phase, with an access in the first ``clk_reg`` cycle
        after release, registers and terms kept. Three reference resets in
        mid-traffic, r checked after realignment. Two core resets with a
-       register write pending across the release, trims at 0 in reset, terms
-       at reset values, and convergence again.
+       register write pending across the release, released in the cycle of
+       an ``adc_frame`` and in the cycle before it, so that r shows which
+       strobe started the time base. Trims at 0 in reset, terms at reset
+       values, and convergence again.
      -
    * - ``reset_min``
      - From a random start state (``+verilator+rand+reset+2``, or a random
@@ -216,7 +238,9 @@ Runs
    * - ``rerun``
      - ``RUN`` cleared after convergence, all taps reloaded at 7/8 of their
        value, ``RUN`` set again. r is checked with the new taps, and the gain
-       converges to 7/8 of its former target.
+       converges to 7/8 of its former target. Then ``ALIGN`` is lowered by 64
+       reference samples while running: ``FIRST_PICK`` moves to a pick after
+       the write, comparisons go on, and r is checked at the new alignment.
      -
    * - ``overload``
      - After convergence the input is scaled up until about two thirds of the
@@ -224,10 +248,14 @@ Runs
        offset and gain have moved by at most 16 and 32 units.
      -
    * - ``curvature``
-     - Offsets of +10 and -10 LSB on alternating sub-channels, 7,900 LSB at
-       5 MHz and 200 LSB at 50 MHz, bandwidth mismatch of up to 4 codes, no
-       other mismatch. After 50,000 cycles the bandwidth trims lie within 2
-       codes of the injected mismatch.
+     - Offsets of +40 and -40 LSB on alternating sub-channels, which would
+       fix the sign of a curvature taken from raw neighbours, 6,800 LSB at
+       5 MHz and 1,000 LSB at 50 MHz, bandwidth mismatch of up to 4 codes, no
+       other mismatch. After 40,000 cycles the mean of 16 reads of every term,
+       1,000 cycles apart, lies within the bounds above. Then ``SETTLE`` is
+       set to 255, ``STEP`` to 1122 and the skew mismatch steps to 4 codes of
+       alternating sign: after 10,000 cycles the mean of 8 reads of the skew
+       trims lies within 2 codes of it.
      -
    * - ``frames``
      - The reference frames are moved one core cycle earlier at a time, over
@@ -241,69 +269,156 @@ Runs
 Status
 ------
 
-The table gives the result of each run on the RTL as it stood when the bench
-was last run, in Verilator as the sign-off command builds it and in the
-simulator, with the CPU time of the run. The Verilator runs take 26.4 s
-together. Every run that fails stays in and is listed in ``tb/pending``.
+The table gives the result of each run on the RTL of commit f5a7e79, the last
+that changed it, in Verilator as the sign-off command builds it
+(``signoff run signoff/tical.toml --only design,bench``) and in the
+simulator. Verilator times are the CPU time of the run, 23.3 s for all eleven
+together. Simulator times are the wall time of its compile and run. Every run
+that fails stays in and is listed in ``tb/pending``, which is empty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 64
+   :widths: 14 14 14 58
 
    * - Run
      - Verilator
      - Simulator
-     - Failing checks
+     - Figures
    * - ``workload``
-     - fail, 3.0 s
-     - fail, 2.5 s
-     - r of pick 1033 differs from the delivered samples in Verilator only; no valid comparison after ``SNAP_LAST_PICK`` 11405; no term converges. ``comparison_interval_cycles`` is not printed, ``correction_latency_cycles`` is 6
+     - pass, 2.7 s
+     - pass, 2.5 s
+     - ``comparison_interval_cycles`` 2.000, ``correction_latency_cycles`` 6
    * - ``taps``
-     - fail, 2.7 s
-     - fail, 1.8 s
-     - every tap word reads back; ``WINDOW_VALID`` reads 0 while valid comparisons run; no valid comparison after pick 11405
-   * - ``open``
      - pass, 2.3 s
-     - pass, 1.2 s
-     - none
+     - pass, 2.1 s
+     - 
+   * - ``open``
+     - pass, 2.0 s
+     - pass, 1.6 s
+     - 
    * - ``registers``
-     - fail, 1.7 s
-     - fail, 1.4 s
-     - no valid comparison after ``RUN`` rises near pick 36,000
+     - pass, 1.5 s
+     - pass, 1.7 s
+     - 
    * - ``resets``
-     - fail, 3.3 s
-     - fail, 2.7 s
-     - r differs in Verilator only; offset and gain do not converge
+     - pass, 2.9 s
+     - pass, 2.3 s
+     - 
    * - ``reset_min``
-     - fail, 0.0 s
-     - pass, 1.8 s
-     - in Verilator an RTL assertion (``tical_interp`` line 446) fails at 50 ns while every reset is asserted
+     - pass, 0.2 s
+     - pass, 2.3 s
+     - 
    * - ``refstop``
-     - fail, 2.4 s
-     - fail, 2.1 s
-     - r differs in Verilator only; offset and gain do not converge after the restart
-   * - ``rerun``
-     - fail, 4.0 s
-     - fail, 2.8 s
-     - no valid comparison after ``RUN`` rises again
-   * - ``overload``
-     - fail, 2.5 s
-     - fail, 1.9 s
-     - r differs in Verilator only; offset and gain do not converge before the overload, 0.659 of the samples clip
-   * - ``curvature``
-     - fail, 2.8 s
-     - fail, 1.7 s
-     - no valid comparison after pick 34200; offsets and bandwidth trims do not converge
-   * - ``frames``
+     - pass, 2.0 s
      - pass, 2.2 s
-     - fail, 1.9 s
-     - ``FRAME_ERR`` is set at 4 neighbouring positions in both; offset and gain converge in Verilator and not in the simulator
+     - 
+   * - ``rerun``
+     - pass, 3.1 s
+     - pass, 2.5 s
+     - 
+   * - ``overload``
+     - pass, 2.0 s
+     - pass, 1.6 s
+     - 
+   * - ``curvature``
+     - pass, 2.8 s
+     - pass, 2.1 s
+     - 
+   * - ``frames``
+     - pass, 1.8 s
+     - pass, 1.7 s
+     - 
 
-The comparisons stop because the specification takes a comparison as valid
-only while B - F0 is not negative as a 16-bit difference. The reference index
-wraps every 65,536 samples (22,795 picks), so that difference turns negative
-11,398 picks after each restart of the history and stays so for another
-11,398.
+The same sign-off command with coverage and mutants
+(``--only design,bench,coverage,mutants``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - lines covered
+     - 99.75% (805 of 807)
+     - 90%
+   * - branches covered
+     - 98.71% (307 of 311)
+     - 90%
+   * - mutants caught, all modules
+     - 86.7% (26 of 30)
+     - 85%
+   * - mutants caught, control logic
+     - 70.0% (14 of 20)
+     - 70%
+
+The lines and branches left are the default item of the register-port state
+machine, which no state code reaches, the arm of the configuration registers
+that is clocked while no write is made, the scan-mode arm of the reset
+synchronizers, and a carry of the schedule's frame base that the pick
+schedule at 24 lanes never produces.
+
+Mutants
+-------
+
+The first draw left 24 of 30 and 11 of 20 caught. Each survivor was answered
+with a test where one could reach it from the ports, and the new tests for
+the settle counter, the reset synchronizer and the lowered ``ALIGN`` were run
+on a copy of the RTL with the same fault. The reasons given for the last nine
+survivors come from reading the RTL and are not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Answer
+   * - radix-4 digit of the gain, sub-channels 3 and 4 (``tical_mult`` lines 54 and 55)
+     - caught by ``registers``, which now checks ``cor_data`` for gains whose
+       bit pairs take every digit. The gains tried before never set the
+       digits concerned.
+   * - ``settle_count`` of sub-channel 7 leaves 255 for 223 (``tical_sel`` line 196)
+     - caught by ``curvature``, which sets ``SETTLE`` to 255. Only a setting
+       above 223 shows the fault.
+   * - ``cycles`` bit 25 set while ``RUN`` is 0 (``tical_regs`` line 288)
+     - caught by ``registers``, which now bounds ``SNAP_CYCLES`` after
+       ``RUN`` falls.
+   * - one-stage core reset synchronizer (``tical_reset_sync`` line 11)
+     - caught by ``resets``, whose core resets are now released in the cycle
+       of a strobe.
+   * - ``distance_new < 0`` stuck at 0 (``tical_window`` line 47)
+     - survives. ``rerun`` now lowers ``ALIGN`` while running, but the faulty
+       window reloads one comparison later on another path. The
+       specification gives no exact reload latency, so the ports cannot tell.
+   * - ``far5`` test inverted for negative advances (``tical_interp`` line 192)
+     - survives. A negative advance reloads through ``distance_new < 0`` in
+       any case, and no port input makes the window base jump by more than
+       512.
+   * - bit 2 of a level-3 sum in the adder tree (``tical_adder_tree`` line 83)
+     - survives. It changes r only when S lies within 4 of a rounding
+       boundary, about one comparison in 500, and the runs check r of about
+       500 comparisons in all. A tap set that puts S on the boundary would
+       catch it.
+   * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 180)
+     - survives, and cannot change an output: only the sign bit of
+       ``fresh_gap`` is used.
+   * - ``!data_drop`` stuck at 1 (``tical_staging`` line 124)
+     - survives. The extra write lands beyond the filled entries, which are
+       written again before use.
+   * - reference history write select always on (``tical_ram_dp`` line 13)
+     - survives. Between pops the macro writes the FIFO's stale word, whose
+       data is already at its address or lands beyond the head, where it is
+       written again before any read.
+   * - ``locked`` stuck at 1 (``tical_reffe`` line 161)
+     - survives. After a restart every word before the next word 0 starts
+       another restart, which has the same outcome as dropping them.
+   * - ``word_f == 0`` stuck at 0 (``tical_sel`` line 134)
+     - survives. The frame number wraps after 2,097,152 cycles, where the
+       slot sum wraps as well.
+   * - FIFO clear ignores the core reset (``tical_reffe`` line 77), and the
+       clear synchronizer bypassed outside scan (``tical_reset_sync`` line 22)
+     - survive. Stale FIFO words are popped before the time base starts, or
+       are followed by a discontinuity that restarts the history, and a clear
+       that ends two reference cycles early changes no output.
 
 Weak and missing checks
 -----------------------
@@ -315,8 +430,20 @@ Weak and missing checks
   returns the value before the step is not checked.
 * A ``STATUS`` write in the cycle in which a sticky bit is set cannot be
   placed either, and is not checked.
-* A write to ``ALIGN``, ``LAG`` or ``STEP`` while ``RUN`` is 1 is not made.
+* ``ALIGN`` is written while running only downwards. A rise of more than four
+  samples a comparison has no specified outcome short of a reload, and
+  ``LAG`` and ``STEP`` are not written while running.
+* The exact pick of ``FIRST_PICK`` after a reload is not checked, because the
+  specification bounds the refill only by "up to four samples a cycle".
 * A reference clock gap shorter than ``TIMEOUT`` that stops after word 22
   and restarts at word 0 of a later frame is not tested.
+* The reference model takes samples as delivered from the first
+  ``ref_frame`` more than three ``clk_ref`` edges after a reference reset.
+  The block may accept an earlier frame, so a comparison on those samples
+  would fail the run as undelivered. None has been seen.
+* The bandwidth estimate resolves about 0.1 LSB, so the run ``curvature``
+  needs a 50 MHz tone of 1,000 LSB. With the former 200 LSB tone each code
+  moved a sample by 0.09 LSB, below the reference's 4 LSB step, and the
+  trims of a correct design wandered by up to 5 codes.
 * ``WINDOW_VALID`` is checked only in the run ``taps``.
 * Scan ports are held inactive; ``scan_out`` is not checked.

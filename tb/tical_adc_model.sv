@@ -88,12 +88,15 @@ module tical_adc_model
     return result;
   endfunction
 
-  // word m is converted with the trims present at the port in cycle m - TRIM_LATENCY
-  always @(posedge clk_core) begin
+  // word m is converted with the trims present at the port in cycle m - TRIM_LATENCY, taken in mid-cycle
+  always @(negedge clk_core) begin
     for (int k = 0; k < 8; k++) begin
       skew_history[k][history_slot(cycle)] = trim_skew[7 * k +: 7];
       bw_history[k][history_slot(cycle)] = trim_bw[5 * k +: 5];
     end
+  end
+
+  always @(posedge clk_core) begin
     cycle <= cycle + 1;
     adc_data <= word(cycle + 1);
     adc_frame <= frames_on && ((cycle + 1) % 32 == 0);

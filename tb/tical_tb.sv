@@ -157,10 +157,17 @@ module tical_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  task automatic wait_frame_cycle(int position);
+  // simulators differ in whether a process woken by a clock edge sees the values that the edge assigns, so the
+  // bench reads cycle and the block's outputs a picosecond after the edge
+  task automatic next_core_edge();
     @(posedge clk_core);
-    while ((cycle + 1) % 32 != position)
-      @(posedge clk_core);
+    #(0.001);
+  endtask
+
+  task automatic wait_frame_cycle(int position);
+    next_core_edge();
+    while (cycle % 32 != position)
+      next_core_edge();
   endtask
 
   function automatic longint design_cycle();
@@ -350,9 +357,10 @@ module tical_tb;
     int previous_mode = adc.mode;
     adc.mode = ADC_RANDOM;
     wait_cycles(16);
+    next_core_edge();
     start = cycle + 1;
     for (int i = 0; i < count + 16; i++) begin
-      @(posedge clk_core);
+      next_core_edge();
       for (int k = 0; k < 8; k++) begin
         history_x[int'(cycle % 1024)][k] = int'($signed(adc_data[14 * k +: 14]));
         history_y[int'(cycle % 1024)][k] = int'($signed(cor_data[16 * k +: 16]));
@@ -389,7 +397,8 @@ module tical_tb;
   logic [39:0] trim_bw_before;
   int trim_changes = 0;
 
-  always @(posedge clk_core) begin
+  // outputs are read in mid-cycle, away from the edge that changes them
+  always @(negedge clk_core) begin
     if (rst_core_n && cycle > core_release_cycle + 3) begin
       if ($isunknown(trim_skew) || $isunknown(trim_bw))
         fail("trim outputs unknown out of reset");
@@ -567,7 +576,7 @@ module tical_tb;
   // the first reference frame follows the adc_frame that starts the time base, never precedes it
   task automatic start_reference_frames();
     while (cycle < 32 * core_base_frame)
-      @(posedge clk_core);
+      next_core_edge();
     reference.restart();
     restart_epoch = reference.epoch;
     reference.frames_on = 1'b1;
@@ -782,8 +791,8 @@ module tical_tb;
     adc.frames_on = 1'b1;
     start_reference_frames();
 
-    while (design_cycle() < run_cycle - 1)
-      @(posedge clk_core);
+    while (design_cycle() < run_cycle)
+      next_core_edge();
     @(posedge clk_reg);
     host.present(1'b1, ADDR_CTRL, open_config[1]);
     host.raise();
@@ -803,7 +812,7 @@ module tical_tb;
       check_counts();
     end
     while (design_cycle() < end_cycle)
-      @(posedge clk_core);
+      next_core_edge();
 
     read_register(ADDR_FIRST_PICK, data);
     candidate = int'(data[15:0]) - low;
@@ -824,6 +833,7 @@ module tical_tb;
   // run 4: registers and colliding requests
   task automatic test_registers();
     logic [31:0] data;
+    int gain_patterns [6] = '{16'h3AAA, 16'h4555, 16'h3333, 16'h4CCC, 16'h3FFF, 16'h4E39};
     logic [15:0] unlisted [8] = '{16'h0020, 16'h0024, 16'h002C, 16'h0044, 16'h00FC, 16'h0180, 16'h4000, 16'hFFFC};
     int first_value;
     int values [4] = '{8000, -8000, 0, 1};
@@ -948,6 +958,18 @@ module tical_tb;
     end
     read_terms(terms);
     check_correction(terms, 100);
+
+    // gains whose bit pairs take every radix-4 digit in every sub-channel's multiplier
+    foreach (gain_patterns[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        terms[k][TERM_OFFSET] = 40 * k - 150 + 7 * i;
+        terms[k][TERM_GAIN] = gain_patterns[(i + k) % $size(gain_patterns)];
+        write_register(term_address(k, TERM_OFFSET), 32'(terms[k][TERM_OFFSET]));
+        write_register(term_address(k, TERM_GAIN), 32'(terms[k][TERM_GAIN]));
+      end
+      check_correction(terms, 64);
+    end
+
     for (int k = 0; k < 8; k++) begin
       write_register(term_address(k, TERM_OFFSET), 0);
       write_register(term_address(k, TERM_GAIN), 16384);
@@ -969,6 +991,9 @@ module tical_tb;
     set_run(0);
     snapshot();
     first_value = int'(snap_cycles);
+    checks++;
+    if (snap_cycles < 600 || snap_cycles > 1000)
+      fail($sformatf("SNAP_CYCLES %0d once RUN fell some 700 cycles after it rose", snap_cycles));
     wait_cycles(200);
     snapshot();
     expect_equal("SNAP_CYCLES with RUN at 0", snap_cycles, first_value);
@@ -1077,7 +1102,9 @@ module tical_tb;
     reg_period = 5.0;
     for (int i = 0; i < 2; i++) begin
       // core domain, with a request pending across the release
-      wait_frame_cycle(10 + 7 * i);
+      // the releases fall in the cycle of a strobe and in the cycle before it, where the synchronizer decides
+      // whether that strobe starts the time base
+      wait_frame_cycle(30 - i);
       #(phases[i]);
       fork
         hold_resets(1, 0, 0, reset_length());
@@ -1214,6 +1241,8 @@ module tical_tb;
 
   // run 8: RUN cleared, taps reloaded, RUN set again
   task automatic test_rerun();
+    logic [31:0] data;
+    int pick_before;
     reg_period = 5.0;
     start_closed_loop();
     set_run(1);
@@ -1227,6 +1256,21 @@ module tical_tb;
     run_with_snapshots(24000, 300, 1);
     expect_cancelling_terms(0.875);
     check_convergence("after the tap reload", 1, 0);
+
+    // ALIGN lowered by 64 reference samples while running puts every window base below the window, which reloads
+    snapshot();
+    pick_before = snap_pick;
+    align = -8192;
+    write_register(ADDR_ALIGN, 32'(align));
+    wait_cycles(4 * lag + 64);
+    read_register(ADDR_FIRST_PICK, data);
+    checks++;
+    if (((data[15:0] - pick_before) & 16'hFFFF) == 0 || ((data[15:0] - pick_before) & 16'hFFFF) > 2 * lag + 100)
+      fail($sformatf("FIRST_PICK %0d after ALIGN fell, with SNAP_LAST_PICK %0d before", data[15:0], pick_before));
+    run_with_snapshots(3000, 150, 0);
+    checks++;
+    if (((snap_pick - pick_before) & 16'hFFFF) < 1000)
+      fail($sformatf("SNAP_LAST_PICK moved from %0d to %0d in 3000 cycles after ALIGN fell", pick_before, snap_pick));
   endtask
 
   // run 9: overload leaves offset and gain in place
@@ -1290,6 +1334,16 @@ module tical_tb;
     set_run(1);
     run_with_snapshots(40000, 5000, 1);
     check_mean_convergence("bandwidth", 1, 1, 16, 1000);
+
+    // with SETTLE at its maximum every trim change holds off that sub-channel's next steps for 255 cycles, and the
+    // skew trims must still follow a step of 4 codes. Steps of 2 units keep the picks in flight within one code.
+    write_register(ADDR_SETTLE, 255);
+    write_register(ADDR_STEP, 32'h1122);
+    for (int k = 0; k < 8; k++)
+      adc.skew_ns[k] = ((k % 2) ? -4.0 : 4.0) * SKEW_LSB_NS;
+    expect_cancelling_terms(1.0);
+    run_with_snapshots(10000, 2000, 1);
+    check_mean_convergence("skew step", 0, 1, 8, 250);
   endtask
 
   // run 11: frame errors, and a reference reset just after word 0
