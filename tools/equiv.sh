@@ -1,6 +1,5 @@
 #!/bin/bash
-# usage: tools/equiv.sh NETLIST STAGES FILES OUT
-# Proves NETLIST equal to the RTL of the file list FILES with eqcheck, scan held inactive.
+# usage: tools/equiv.sh NETLIST STAGES FILE_LIST OUT
 set -u
 
 netlist=$1
