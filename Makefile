@@ -258,6 +258,9 @@ ci: model-check
 	signoff run signoff/tical.toml --early $(BUILD)/place/$(TOP).def
 	$(MAKE) cts
 	$(MAKE) ihp-equiv port-isolation
+	$(MAKE) scan-sim equiv CHECK_STAGE=place
 
 signoff: gds
 	signoff run signoff/tical.toml
+
+include scripts/checks.mk

@@ -52,7 +52,7 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - serious
      - All north pins stand over the correction slice, and the reference history keeps 60 um to the north edge.
      - floorplan check of pin sides, global routing without overflow
-     - pin sides pass; global routing open
+     - pin sides pass; global routing without overflow before timing repair (run f2-route-2), overflow after it
    * - 7
      - Skew and bandwidth stepped on samples converted before the last trim change.
      - moderate
@@ -70,13 +70,13 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - moderate
      - Six adder levels a stage, five where a stage crosses 280 um or joins distant branches.
      - placed timing at ss_100C_1v60 within 5% of the period
-     - met, -0.40 ns
+     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4
    * - 10
      - The west pin count and the clock path length were understated.
      - minor
      - 123 west pins, insertion estimated on 5.5 mm of tree.
      - the insertion and skew measurement on the first clock tree
-     - open
+     - 4.82 ns of insertion, over the 4.5 ns target, and 0.64 ns of skew (run f2-cts-1)
    * - 11
      - An input overload clips two thirds of the samples, and the clipped picks walk the offset towards zero.
      - serious

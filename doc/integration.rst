@@ -48,13 +48,15 @@ Frame strobes
 The ADC drives ``adc_frame`` with the word that holds sample 0 of a frame, and
 ``ref_frame`` with the reference word that holds reference sample 0 of the
 same frame. The block numbers a reference frame after the core frame in
-which its first word leaves the crossing, so that word must arrive 4 to 27
-core cycles into the core frame. The crossing adds 3 to 5 core cycles after
-the reference port register, so ``ref_frame`` must reach the reference port
-between 1 and 22 core cycles (10 to 210 ns) after the core cycle that carries
-``adc_frame``. An arrival outside 2 to 29 cycles sets ``FRAME_ERR``. A
-difference in converter latency beyond that window is taken up by ``ALIGN``,
-which spans 64 reference samples either way.
+which its first word leaves the crossing, so that word must leave it while
+the time base shows 4 to 27 cycles into the core frame. The crossing and the
+time base's lag of two cycles nearly cancel, so ``ref_frame`` should reach the
+reference port 4 to 27 core cycles (40 to 250 ns) after the core cycle that
+carries ``adc_frame``. The testbench places it 6.5 core periods after that
+cycle begins. An arrival outside 2 to 29 cycles sets ``FRAME_ERR``, which
+the testbench run ``frames`` shows at a frame edge. A difference in converter
+latency beyond that window is taken up by ``ALIGN``, which spans 64
+reference samples either way.
 
 Reference bus timing
 --------------------
@@ -64,7 +66,7 @@ port registers, which lie at the north edge about 3 mm of tree from the west
 clock pin. The reference converter must therefore hold ``ref_data`` and
 ``ref_frame`` for the ``clk_ref`` insertion delay after the clock edge at its
 own end of the ``clk_ref`` net, and set them up 6.0 ns before that delay
-ends. The insertion delay of the routed block is given in the README.
+ends. The insertion delay is measured on the routed block, which does not exist yet.
 
 Trims
 -----

@@ -1,6 +1,4 @@
-# Traces every scan chain of a netlist from its scan_in port to its scan_out port, and compares the
-# result with the chain listing that the stitcher wrote. Run in sta or openroad:
-#   SCAN_NETLIST SCAN_LISTING SCAN_OUT CELL_LIB SRAM_LIB, and SCAN_CHAINS (16)
+# inputs, named by make
 
 set netlist $env(SCAN_NETLIST)
 set listing $env(SCAN_LISTING)
@@ -80,7 +78,7 @@ proc output_net {cell} {
   get_nets -quiet -of_objects $q
 }
 
-# trace
+# each chain from its scan_in port to its scan_out port
 set failures 0
 set seen {}
 set traced {}
@@ -159,7 +157,7 @@ if {[llength $lost]} {
   incr failures
 }
 
-# against the stitcher's listing
+# against the stitcher's own listing
 set stitched {}
 set handle [open $listing]
 set number 0
