@@ -100,7 +100,7 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - moderate
      - The integration notes give the converter's launch window against the ``clk_ref`` pin, and a timing script checks ``ref_*`` from the pin at both corners.
      - the reference port timing script on the routed design
-     - open
+     - launch window 1.61 to 13.31 ns from the pin, estimated on the clock-tree layout
    * - 15
      - After a reference reset, updates resumed on history words eleven frames old.
      - serious

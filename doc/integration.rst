@@ -63,10 +63,12 @@ Reference bus timing
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers, which lie at the north edge about 3 mm of tree from the west
-clock pin. The reference converter must therefore hold ``ref_data`` and
-``ref_frame`` for the ``clk_ref`` insertion delay after the clock edge at its
-own end of the ``clk_ref`` net, and set them up 6.0 ns before that delay
-ends. The insertion delay is measured on the routed block, which does not exist yet.
+clock pin. Timed from the ``clk_ref`` pin on the clock-tree layout with
+estimated parasitics (``make ref-timing``), the insertion to those registers
+is 2.19 to 2.43 ns at ss_100C_1v60 and 0.94 to 1.05 ns at ff_n40C_1v95. The
+reference converter's outputs may therefore change from 1.61 ns after its
+clock edge at the ``clk_ref`` pin and must be stable by 13.31 ns, a window of
+11.70 ns. These figures are estimates until the block is routed.
 
 Trims
 -----
