@@ -274,7 +274,7 @@ that changed it, in Verilator as the sign-off command builds it
 (``signoff run signoff/tical.toml --only design,bench``) and in the
 simulator. Verilator times are the CPU time of the run, 23.3 s for all eleven
 together. Simulator times are the wall time of its compile and run. Every run
-that fails stays in and is listed in ``tb/pending``, which is empty.
+that fails stays in and is listed in ``signoff/pending``, which names no testbench run at present.
 
 .. list-table::
    :header-rows: 1
