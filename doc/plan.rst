@@ -470,6 +470,17 @@ the centre of the strip before the tree is built, with the SRAM clock pins on
 the register tree. Core insertion delay is at most 4.5 ns and skew at most
 0.7 ns.
 
+Reset distribution. Each domain's synchronizer releases its registers within
+one cycle. The access registers of each tap macro (its enable and write) lie
+up to 2.3 mm from the core synchronizer, so each macro has a register stage
+of its own on the free-running core clock: asserted with the core reset,
+released one cycle after it, and bypassed in ``scan_mode`` like the
+synchronizers. The shared reset's recovery paths across the strip then end on
+these twelve stages. No access reaches a macro before a register request has
+crossed into the core and been decoded, or ``RUN`` has been written, so the
+later release changes no behaviour. The reset nets are routed on met3 and
+met4, whose resistance is about a third of met1's and met2's.
+
 Power. The grid is met1 rails, met4 vertical straps and met5 horizontal straps
 that cross the macros and reach their met4 supply pins. Static drop is at
 most 3% per rail with 4 mW in each SRAM.

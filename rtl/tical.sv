@@ -191,6 +191,7 @@ module tical #(
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
     .run           (run),
     .pk_valid      (pk_valid),
     .pk_j          (pk_j),

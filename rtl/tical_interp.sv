@@ -4,6 +4,7 @@ module tical_interp #(
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic                                scan_en,
+  input  logic                                scan_mode,
   input  logic                                run,
   input  logic                                pk_valid,
   input  logic [15:0]                         pk_j,
@@ -261,6 +262,8 @@ module tical_interp #(
     logic [31:0]         read_data;
     logic [31:0]         word;
 
+    logic                access_rst_n;
+
     tical_clock_gate u_tap_gate (
       .clk     (clk),
       .en      (tap_clock_en),
@@ -268,8 +271,21 @@ module tical_interp #(
       .gclk    (macro_clk)
     );
 
-    always_ff @(posedge macro_clk or negedge rst_n) begin
-      if (!rst_n) begin
+    // each macro's access registers take the core reset through a register stage of their own beside the
+    // macro, on the free-running clock, so that the shared reset's recovery paths across the strip end on
+    // these twelve stages; they release a cycle after the rest of the core, and no access reaches them
+    // before a register request has crossed into the core and been decoded, or RUN has been written
+    tical_reset_sync #(
+      .STAGES (1)
+    ) u_rst_stage (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (access_rst_n)
+    );
+
+    always_ff @(posedge macro_clk or negedge access_rst_n) begin
+      if (!access_rst_n) begin
         enable <= 1'b0;
         write <= 1'b0;
       end else begin
