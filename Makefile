@@ -25,7 +25,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := constraints/func.sdc
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tical/setup.tcl
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tical/setup.tcl $(PNR_HOOKS)
 
 .PHONY: all synth floorplan place cts route final gds eco views check clock-report utilization ci-flow picture pictures clean FORCE
 all: place

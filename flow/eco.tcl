@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read place} {
+foreach library {read hooks place} {
   source flow/lib/$library.tcl
 }
 
@@ -12,8 +12,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+file mkdir $build/eco
 source flow/tical/eco.tcl
 
 write_stage eco
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_for_timing $extraction_rules
 report_stage eco extracted

@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read scan_swap scan_stitch place} {
+foreach library {read hooks scan_swap scan_stitch place} {
   source flow/lib/$library.tcl
 }
 
@@ -25,6 +25,7 @@ buffer_ports
 # resets, scan_en and the wide enables reach thousands of pins: a fanout bound has repair build them trees
 # rather than chains of repeaters
 set_max_fanout $max_fanout [current_design]
+reset_nets_on_fast_layers $fast_layers
 repair_design
 legalize
 repair_timing -setup

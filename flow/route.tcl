@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read place} {
+foreach library {read hooks place} {
   source flow/lib/$library.tcl
 }
 
@@ -22,13 +22,13 @@ file rename $build/route/reports $build/route/reports_global
 file mkdir $build/route/reports
 
 # repair on global routes
+# timing alone, then a full global route again: a first run that also repaired slew on global routes put
+# 5,148 buffers into the crowded channel positions, and the incremental route after it overflowed by 37,913
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize
-global_route -end_incremental -congestion_report_file $build/route/reports/congestion_repaired.rpt
+global_route -guide_file $build/route/$design.guide -congestion_report_file $build/route/reports/congestion_repaired.rpt
 
 # detailed routing starts only near closure
 estimate_parasitics -global_routing
@@ -49,5 +49,5 @@ check_antennas -report_file $build/route/reports/antenna.rpt
 
 # the database and DEF are written before extraction, which drops the router's patches
 write_stage route
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_for_timing $extraction_rules
 report_stage route extracted

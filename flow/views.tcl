@@ -1,4 +1,5 @@
 source flow/tical/setup.tcl
+source flow/lib/hooks.tcl
 set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
@@ -13,7 +14,7 @@ read_db $build/final/$design.odb
 set ::clock_tree_built 1
 # the port drivers that name the slow library would enter every arc of the model
 read_sdc $::env(VIEW_SDC)
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+extract_for_timing $rcx_rules($corner)
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "ss_100C_1v60"} {

@@ -1,5 +1,6 @@
 source flow/tical/setup.tcl
 source flow/lib/read.tcl
+source flow/lib/hooks.tcl
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "route"}]
 set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set pending_file signoff/pending
@@ -25,7 +26,7 @@ source $kit/setRC.tcl
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  extract_for_timing $extraction_rules
 }
 
 set block [ord::get_db_block]

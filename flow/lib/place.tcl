@@ -93,3 +93,47 @@ proc place_at_macro_outputs {} {
   puts "placement: [llength $moved] macro output registers moved to their pins"
   return $moved
 }
+
+# the resets cross the strip from their pins and synchronizers; their nets, and those behind the buffers that
+# repair gives them, keep to met3 and met4, whose resistance is about a third of met1's and met2's
+proc reset_nets_on_fast_layers {layers} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} continue
+      set net [$iterm getNet]
+      # upstream through buffers, inverters and the scan bypass multiplexers, to a register or a port
+      while {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        if {[$net getSigType] ne "SIGNAL"} break
+        dict set nets [$net getName] 1
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [is_port $driver]} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {__(clk)?(buf|inv)_} $master]} {
+          set net [[$cell findITerm A] getNet]
+        } elseif {[regexp {__mux2i?_} $master]} {
+          # both arms: the synchronizer's output and the reset pin that scan mode selects
+          foreach arm {A0 A1} {
+            set other [[$cell findITerm $arm] getNet]
+            if {$other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+              dict set nets [$other getName] 1
+            }
+          }
+          break
+        } else {
+          break
+        }
+      }
+    }
+  }
+  set names [lmap name [lsort [dict keys $nets]] { string map {\\ {}} $name }]
+  set found [get_nets -quiet $names]
+  if {[llength $found] != [llength $names]} {
+    error "reset nets: [llength $names] named, [llength $found] found"
+  }
+  keep_on_layers $found $layers
+  return $names
+}

@@ -66,6 +66,17 @@ proc clock_domain {iterm} {
   }
 }
 
+# a register whose reset or set pin has a driver other than a tie cell
+proc has_reset {flop} {
+  foreach pin {RESET_B SET_B} {
+    lassign [source_of [$flop findITerm $pin]] driver
+    if {$driver ne "NULL" && ([is_port $driver] || ![is_tie $driver])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc q_net {flop} {
   set q [$flop findITerm Q]
   set net [$q getNet]
@@ -195,7 +206,7 @@ proc add_lockup {source_flop data_net index} {
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] scan_lockup_$index]
   [$latch findITerm D] connect $data_net
   [$latch findITerm GATE_N] connect [[$source_flop findITerm CLK] getNet]
-  set out [odb::dbNet_create $block scan_lockup_$index]
+  set out [odb::dbNet_create $block scan_lockup_${index}_q]
   [$latch findITerm Q] connect $out
   $latch setLocation {*}[$source_flop getLocation]
   $latch setPlacementStatus PLACED
@@ -203,8 +214,8 @@ proc add_lockup {source_flop data_net index} {
 }
 
 # chains start and end on register port flops beside the west pins, so that scan data keeps the register
-# port's budget; between them each chain takes one horizontal stripe of the other flops, and a lockup latch
-# joins every change of clock
+# port's budget, and the last of them has a reset; between them each chain takes one horizontal stripe of
+# the other flops, and a lockup latch joins every change of clock
 proc stitch_scan_chains {chains register_clock hub_clock} {
   set block [ord::get_db_block]
   set flops [lmap inst [$block getInsts] { if {[is_scan_flop $inst]} { set inst } else continue }]
@@ -225,10 +236,32 @@ proc stitch_scan_chains {chains register_clock hub_clock} {
       lappend inner_units [list $unit $y]
     }
   }
+  # each chain ends on a register port flop with a reset, so that every scan output is known after reset
+  set edge_units [lsort -real -decreasing -index 1 $edge_units]
+  set reset_positions {}
+  for {set i 0} {$i < [llength $edge_units]} {incr i} {
+    set unit [lindex $edge_units $i 0]
+    if {[llength $unit] == 1 && [has_reset [lindex $unit 0]]} {
+      lappend reset_positions $i
+    }
+  }
+  if {[llength $reset_positions] < $chains} {
+    error "[llength $reset_positions] register port flops with a reset for $chains chains, which end on them"
+  }
+  set tails {}
+  set tail_positions {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set position [lindex $reset_positions [expr {$chain * [llength $reset_positions] / $chains}]]
+    lappend tails [lindex $edge_units $position 0]
+    lappend tail_positions $position
+  }
+  foreach position [lsort -integer -decreasing $tail_positions] {
+    set edge_units [lreplace $edge_units $position $position]
+  }
   if {[llength $edge_units] < 2 * $chains} {
     error "[llength $edge_units] register port flops for $chains chains, which start and end on them"
   }
-  set edges [split_units [lmap item [lsort -real -decreasing -index 1 $edge_units] { lindex $item 0 }] $chains]
+  set edges [split_units [lmap item $edge_units { lindex $item 0 }] $chains]
   set stripes [split_units [lmap item [lsort -real -decreasing -index 1 $inner_units] { lindex $item 0 }] $chains]
 
   set lockups 0
@@ -236,7 +269,8 @@ proc stitch_scan_chains {chains register_clock hub_clock} {
   for {set chain 0} {$chain < $chains} {incr chain} {
     set ends [lindex $edges $chain]
     set half [expr {([llength $ends] + 1) / 2}]
-    set order [concat [lrange $ends 0 [expr {$half - 1}]] [stripe_order [lindex $stripes $chain] domain $hub_clock] [lrange $ends $half end]]
+    set order [concat [lrange $ends 0 [expr {$half - 1}]] [stripe_order [lindex $stripes $chain] domain $hub_clock] \
+      [lrange $ends $half end] [list [lindex $tails $chain]]]
     set net [port_net "scan_in\[$chain\]"]
     set previous ""
     set length 0

@@ -18,7 +18,8 @@ set trunk {}
 for {set stage 0} {$stage < $trunk_stages} {incr stage} {
   set inst [odb::dbInst_create $block $db_master clk_core_trunk_$stage]
   [$inst findITerm A] connect $net
-  set net [odb::dbNet_create $block clk_core_trunk_$stage]
+  # a net never takes its cell's name, which a netlist could not hold
+  set net [odb::dbNet_create $block clk_core_trunk_${stage}_out]
   [$inst findITerm Y] connect $net
   set x [expr {$west + ($centre - $west) * $stage / ($trunk_stages - 1) - [$db_master getWidth] / 2}]
   $inst setLocation [expr {max($x, $west)}] $trunk_y

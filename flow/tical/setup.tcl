@@ -47,6 +47,8 @@ set strap5_pitch 54.4
 set signal_layers met1-met4
 set clock_layers met3-met4
 set top_signal_layer met4
+# long nets that cross the strip, such as the resets
+set fast_layers met3-met4
 
 # scan
 set scan_chains 16
@@ -75,10 +77,24 @@ set setup_margin 0.1
 # met1 carries the rails and the pins, met4 the straps; the adjustments hold back what those take
 set layer_adjustments {met1 0.4 met2 0.2 met3 0.15 met4 0.2}
 set route_slack_floor 0.1
+# repair on global routes aims at zero; the routed design's own repair takes the rest
+set route_setup_margin 0.0
 set antenna_margin 30
 set antenna_iterations 5
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
+# extraction
+# the kit's rules for each corner, as sign-off reads them; the platform's pattern rules give less wire
+# capacitance, under which the routed design met slew limits that sign-off's extraction broke at 146 pins
+set rcx_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+array set rcx_rules [list \
+  ss_100C_1v60 $rcx_rules_dir/rules.openrcx.sky130A.max.calibre \
+  tt_025C_1v80 $rcx_rules_dir/rules.openrcx.sky130A.nom.calibre \
+  ff_n40C_1v95 $rcx_rules_dir/rules.openrcx.sky130A.min.calibre]
+# repair and the stage reports, which time both corners in one session, take the slow corner's
+set extraction_rules $rcx_rules(ss_100C_1v60)
+
 # eco
 # the last repair aims a little over zero at both corners, for what sign-off's extraction adds
 set eco_target 0.02
+set eco_rounds 3
