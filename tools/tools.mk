@@ -11,6 +11,9 @@ SIM := poppy
 EQUIV := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
+
+# the router's own commands behind the layout scripts' hook procs
+export PNR_HOOKS := tools/pnr_hooks.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 

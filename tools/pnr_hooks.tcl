@@ -1,0 +1,19 @@
+# laypnr's own commands behind the flow's hook procs (flow/lib/hooks.tcl); PNR_HOOKS in tools.mk names this file
+
+# set_net_routing keeps a net, and the nets behind buffers that repair gives it, to a range of layers
+proc keep_on_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+  puts "hooks: [llength $nets] nets kept to $layers"
+}
+
+# extract_parasitics gives timing its wires only with -for_timing (or through a SPEF file)
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# repair_routed_timing repairs on extracted parasitics, routes and extracts again after each round, and takes
+# back a round that ends worse; -more_rounds adds rounds for the limits of slew and load, among others
+proc repair_routed_design {rounds setup_margin hold_margin rules} {
+  repair_routed_timing -rounds $rounds -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
