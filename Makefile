@@ -111,9 +111,9 @@ $(BUILD)/views/stamp: $(BUILD)/final/stamp flow/views.tcl $(CONSTRAINTS)
 check: $(BUILD)/place/stamp
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# core clock insertion and skew at ss_100C_1v60, on the routed design
-clock-report: $(BUILD)/route/stamp
-	$(PNR_RUN) scripts/clock_report.tcl | tee $(BUILD)/route/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
+# core clock insertion and skew at ss_100C_1v60, on the routed design with its extracted parasitics
+clock-report: $(BUILD)/final/stamp
+	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/eco/$(TOP).spef $(PNR_RUN) scripts/clock_report.tcl | tee $(BUILD)/final/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
 
 utilization: $(BUILD)/route/stamp
 	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \

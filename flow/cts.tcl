@@ -18,7 +18,7 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize

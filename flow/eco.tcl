@@ -18,3 +18,5 @@ source flow/tical/eco.tcl
 write_stage eco
 extract_for_timing $extraction_rules
 report_stage eco extracted
+# the slow corner's parasitics, for the clock report
+write_spef $build/eco/$design.spef

@@ -26,11 +26,11 @@ buffer_ports
 # rather than chains of repeaters
 set_max_fanout $max_fanout [current_design]
 reset_nets_on_fast_layers $fast_layers
-repair_design
+repair_electrical
 legalize
 repair_timing -setup
 # timing repair rebuilds cones and can leave long nets behind, so slew and load are repaired once more
-repair_design
+repair_electrical
 legalize
 check_placement
 

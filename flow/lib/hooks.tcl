@@ -12,7 +12,8 @@ proc extract_for_timing {rules} {
 }
 
 # repairs timing, slew and load on the routed design with extracted parasitics, and routes the changes
-proc repair_routed_design {rounds setup_margin hold_margin rules} {
+# electrical_margin is the percent of each slew and capacitance limit kept in hand
+proc repair_routed_design {rounds setup_margin hold_margin electrical_margin rules} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
     extract_for_timing $rules
@@ -29,7 +30,7 @@ proc repair_routed_design {rounds setup_margin hold_margin rules} {
       }
     }
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     legalize

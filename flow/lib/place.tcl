@@ -137,3 +137,11 @@ proc reset_nets_on_fast_layers {layers} {
   keep_on_layers $found $layers
   return $names
 }
+
+# repair leaves the nets of ports under case analysis as they are; scan_mode reaches the reset bypasses all
+# along the strip (sign-off read 1.3 ns of slew on it), so it is freed for the electrical repair alone
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+}

@@ -5,6 +5,6 @@ extract_for_timing $rules
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical_before.txt
 
-repair_routed_design $eco_rounds $eco_target $eco_target $rules
+repair_routed_design $eco_rounds $eco_target $eco_target $eco_electrical_margin $rules
 
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]

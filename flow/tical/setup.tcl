@@ -77,8 +77,9 @@ set setup_margin 0.1
 # met1 carries the rails and the pins, met4 the straps; the adjustments hold back what those take
 set layer_adjustments {met1 0.4 met2 0.2 met3 0.15 met4 0.2}
 set route_slack_floor 0.1
-# repair on global routes aims at zero; the routed design's own repair takes the rest
-set route_setup_margin 0.0
+# repair on global routes keeps this much for the routed design's repair of slew, which took up to 0.33 ns
+# from paths that cross the channel positions
+set route_setup_margin 0.3
 set antenna_margin 30
 set antenna_iterations 5
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
@@ -98,3 +99,6 @@ set extraction_rules $rcx_rules(ss_100C_1v60)
 # the last repair aims a little over zero at both corners, for what sign-off's extraction adds
 set eco_target 0.02
 set eco_rounds 3
+# percent of each slew and capacitance limit kept in hand: sign-off's extraction read up to 2 % more load
+# than the flow's (28.0 fF against 27.6 at one SRAM output)
+set eco_electrical_margin 5

@@ -37,3 +37,16 @@ endmodule
 
 module sky130_fd_sc_hd__tapvpwrvgnd_1 ();
 endmodule
+
+// fill cells, which the routed netlist lists and which hold no logic
+module sky130_fd_sc_hd__fill_1 ();
+endmodule
+
+module sky130_fd_sc_hd__fill_2 ();
+endmodule
+
+module sky130_fd_sc_hd__fill_4 ();
+endmodule
+
+module sky130_fd_sc_hd__fill_8 ();
+endmodule
