@@ -60,6 +60,8 @@ coarse_cells: true
 clock: [clk_core, clk_ref, clk_reg]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_ref_n: 0, rst_reg_n: 0}
+reset_cycles: 4
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall

@@ -13,7 +13,8 @@ proc extract_for_timing {rules} {
 
 # repair_routed_timing repairs on extracted parasitics, routes and extracts again after each round, and takes
 # back a round that ends worse; -more_rounds adds rounds for the limits of slew and load, among others
-proc repair_routed_design {rounds setup_margin hold_margin rules} {
+proc repair_routed_design {rounds setup_margin hold_margin electrical_margin rules} {
   repair_routed_timing -rounds $rounds -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] \
+    -design_args [list -slew_margin $electrical_margin -cap_margin $electrical_margin]
 }
