@@ -43,3 +43,48 @@ output_ns = [0.0, 20.0]
 name = "*"
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the kit
+# meets over the wire to the pin; these pins are held to the constraints' 0.5 ns instead
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the macro's 0.04 ns slew limit on address and mask pins is below what any driver of the kit gives over a wire"
+
+# scan is added after synthesis: the flop swap, the chains and a lockup latch at each change of clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of different clocks, inserted by the flow's stitching"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the layout flow after synthesis"
+
+# clock-domain crossings (interface description, Clocks and resets; specification, Reference front end)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_port.req_level", "u_regs.ack_level", "u_reffe.u_fifo.wr_gray", "u_reffe.u_fifo.rd_gray"]
+reason = "register port request and acknowledge levels, and the reference FIFO's Gray-coded pointers, each through a two-stage tical_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_ref_n", "rst_reg_n"]
+reason = "each reset pin is released through two-stage synchronizers only: its own domain's, and the reference FIFO's clear in both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_port.req_write", "u_regs_port.req_addr", "u_regs_port.req_wdata"]
+reason = "register request fields held from the request level's toggle until the acknowledge; the core takes them once the synchronized level has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ack_rdata"]
+reason = "read data held from before the acknowledge level changes until the next request; the register port takes it once the synchronized level has changed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reffe.u_fifo.mem"]
+reason = "reference FIFO words, read only at addresses below the synchronized Gray write pointer"
