@@ -105,3 +105,29 @@ ref-timing: $(SRAM_LIB) $(SRAM_LEF)
 	grep -q 'reference timing: PASS' $(CHECKS)/ref/run.log || status=1; \
 	echo "reference timing: took $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
+
+# short simulation at 12 lanes
+# the tap macros are 512 words deep at 12 lanes, so both macro models are copied with their access printing off
+LANES12 := build/lanes12
+LANES12_SOURCES = $(XPROP_RTL_FILES) tests/models/sky130_fd_sc_hd_extra.v \
+  tb/tical_tb_pkg.sv tb/tical_adc_model.sv tb/tical_ref_model.sv tb/tical_reg_host.sv tests/lanes12/tical_lanes12_tb.sv
+LANES12_MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+.PHONY: lanes12
+lanes12:
+	@rm -rf $(LANES12)
+	@mkdir -p $(LANES12)
+	@for file in $(DESIGN_JSON) $(LANES12_SOURCES) $(patsubst %,$(SRAM_VIEWS)/verilog/%.v,$(LANES12_MACROS)); do \
+	  test -f $$file || { echo "lanes12: FAIL, no file $$file"; exit 1; }; \
+	done
+	@for macro in $(LANES12_MACROS); do \
+	  sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(SRAM_VIEWS)/verilog/$$macro.v > $(LANES12)/$$macro.v; \
+	  grep -q 'parameter VERBOSE = 0 ;' $(LANES12)/$$macro.v || { echo "lanes12: FAIL, no VERBOSE parameter in $$macro"; exit 1; }; \
+	done
+	@start=$$(date +%s); \
+	$(call simulate,tical_lanes12_tb,,$(LANES12_SOURCES) $(patsubst %,$(LANES12)/%.v,$(LANES12_MACROS))) \
+	  > $(LANES12)/sim.log 2>&1; \
+	status=$$?; grep -E '^  |^lanes12|ERROR|FIGURE|rror' $(LANES12)/sim.log | head -60; \
+	grep -q 'lanes12: PASS' $(LANES12)/sim.log || status=1; \
+	echo "lanes12: took $$(( $$(date +%s) - start )) s, log $(LANES12)/sim.log"; \
+	test $$status -eq 0
