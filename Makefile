@@ -17,7 +17,8 @@ export FAST_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 export TYPICAL_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 export SRAM_LIB := $(BUILD)/kit/$(SRAM).lib
 export SRAM_LEF := $(BUILD)/kit/$(SRAM).lef
-export DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+# and2_0 beside o21ai_1 or buf_1 breaks the kit's npc.2 rule
+export DONT_USE := sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlxtn_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__and2_0
 export SYNTH_SDC := constraints/func.sdc
 export SYNTH_FILES := $(BUILD)/synth/files.f
 export SYNTH_OUT := $(BUILD)/synth
@@ -66,8 +67,15 @@ $(SYNTH_FILES): FORCE
 	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(DESIGN_JSON) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BUILD)/synth/stamp: $(SYNTH_FILES) $(SRAM_LIB) $(SRAM_LEF) FORCE
-	$(call stage,$(SYNTH_FILES) $$(cat $(SYNTH_FILES)) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_RUN))
+# settings that synthesis reads from the environment, kept in a file so that the stage's key sees them
+SYNTH_SETTINGS := $(BUILD)/synth/settings.txt
+$(SYNTH_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo 'DONT_USE=$(DONT_USE)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/synth/stamp: $(SYNTH_FILES) $(SYNTH_SETTINGS) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stage,$(SYNTH_FILES) $(SYNTH_SETTINGS) $$(cat $(SYNTH_FILES)) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_RUN))
 
 $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/floorplan.tcl flow/tical/floorplan.tcl,$(PNR_RUN) flow/floorplan.tcl)
@@ -119,10 +127,10 @@ utilization: $(BUILD)/route/stamp
 	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \
 	  status=$$?; grep -E '^(pass|FAIL)' $(BUILD)/$$stage/utilization.txt; [ $$status -eq 0 ] || exit 1; done
 
-# the flow at full size through detailed routing, held to the checks that CI asks for
-ci-flow: $(BUILD)/route/stamp
-	for mode in func shift; do CHECK_MODE=$$mode $(PNR_RUN) scripts/flow_check.tcl > $(BUILD)/route/flow_check_$$mode.txt 2>&1; \
-	  status=$$?; grep -E '^(pass|miss|FAIL|pending)|flow check' $(BUILD)/route/flow_check_$$mode.txt; [ $$status -eq 0 ] || exit 1; done
+# the flow at full size through detailed routing and the ECO, held to the checks that CI asks for
+ci-flow: $(BUILD)/final/stamp
+	for mode in func shift; do CHECK_STAGE=final CHECK_MODE=$$mode $(PNR_RUN) scripts/flow_check.tcl > $(BUILD)/final/flow_check_$$mode.txt 2>&1; \
+	  status=$$?; grep -E '^(pass|miss|FAIL|pending)|flow check' $(BUILD)/final/flow_check_$$mode.txt; [ $$status -eq 0 ] || exit 1; done
 
 clean:
 	rm -rf $(BUILD)
@@ -253,12 +261,12 @@ model-check:
 	python3 model/make_cases.py --check
 
 ci: model-check
-	signoff run signoff/tical.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/tical.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) place check
 	signoff run signoff/tical.toml --early $(BUILD)/place/$(TOP).def
-	$(MAKE) cts
+	$(MAKE) ci-flow
 	$(MAKE) ihp-equiv port-isolation
-	$(MAKE) scan-sim equiv CHECK_STAGE=place
+	$(MAKE) scan-sim xprop equiv CHECK_STAGE=final
 
 signoff: gds
 	signoff run signoff/tical.toml

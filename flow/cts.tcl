@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read place} {
+foreach library {read hooks place} {
   source flow/lib/$library.tcl
 }
 

@@ -11,3 +11,7 @@ global_connect
 check_placement
 
 write_stage final
+
+# the router's rule check on the finished layout, fill included, for the flow check
+file mkdir $build/final/reports
+drt::check_drc -output_file $build/final/reports/drc.rpt

@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read macros pins taps pdn scan_swap} {
+foreach library {read hooks macros pins taps pdn scan_swap} {
   source flow/lib/$library.tcl
 }
 

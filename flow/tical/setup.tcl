@@ -8,7 +8,8 @@ set kit $::env(FLOW_HOME)/platforms/sky130hd
 set site unithd
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master sky130_fd_sc_hd__conb_1
-set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*}
+# and2_0 beside o21ai_1 or buf_1 broke the kit's npc.2 rule at 15 places in the first GDS
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__and2_0}
 
 # floorplan
 set core_utilization 0.55
