@@ -11,6 +11,10 @@ gds = "build/flow/final/tical.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
+# the power workload keeps the register port at its specified 40 ns
+[power]
+workload = "test=workload +reg_period_ns=40"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

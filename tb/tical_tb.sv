@@ -142,6 +142,16 @@ module tical_tb;
     end
   end
 
+  // most runs clock the register port at 5 ns to save simulated time; +reg_period_ns keeps another period,
+  // such as the 40 ns of the specification for the power workload
+  function automatic void fast_register_port();
+    real period;
+    if ($value$plusargs("reg_period_ns=%f", period))
+      reg_period = period;
+    else
+      reg_period = 5.0;
+  endfunction
+
   function automatic void fail(string message);
     $display("ERROR %0.1f ns: %s", $realtime, message);
     errors++;
@@ -655,7 +665,7 @@ module tical_tb;
     longint cycles_after;
     longint comparisons_after;
     longint first;
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
     watch_trims = 1'b1;
     set_run(1);
@@ -693,7 +703,7 @@ module tical_tb;
   task automatic test_taps();
     logic [31:0] data;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_5555, 32'h5555_AAAA};
-    reg_period = 5.0;
+    fast_register_port();
     load_tap_file();
     use_workload_signal();
     inject_workload_mismatch();
@@ -744,7 +754,7 @@ module tical_tb;
     int candidate;
     longint end_cycle;
     logic [31:0] data;
-    reg_period = 5.0;
+    fast_register_port();
     file = $fopen("tests/cases/open_config.hex", "r");
     if (file == 0) begin
       fail("tests/cases/open_config.hex cannot be read");
@@ -978,7 +988,7 @@ module tical_tb;
     end
 
     // counters follow RUN
-    reg_period = 5.0;
+    fast_register_port();
     load_tap_file();
     load_taps();
     expect_cancelling_terms(1.0);
@@ -1046,7 +1056,7 @@ module tical_tb;
     logic [31:0] data;
     real phases [3] = '{0.4, 3.7, 7.9};
     int earlier [8][4];
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
     set_run(1);
     run_with_snapshots(24000, 3000, 1);
@@ -1099,7 +1109,7 @@ module tical_tb;
     end
     check_convergence("after the reference resets", 1, 0);
 
-    reg_period = 5.0;
+    fast_register_port();
     for (int i = 0; i < 2; i++) begin
       // core domain, with a request pending across the release
       // the releases fall in the cycle of a strobe and in the cycle before it, where the synchronizer decides
@@ -1199,7 +1209,7 @@ module tical_tb;
     logic [31:0] data;
     int held [8][4];
     longint comparisons;
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
     set_run(1);
     run_with_snapshots(20000, 2500, 1);
@@ -1243,7 +1253,7 @@ module tical_tb;
   task automatic test_rerun();
     logic [31:0] data;
     int pick_before;
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
     set_run(1);
     run_with_snapshots(16000, 2000, 1);
@@ -1277,7 +1287,7 @@ module tical_tb;
   task automatic test_overload();
     int earlier [8][4];
     real fraction;
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
     set_run(1);
     run_with_snapshots(24000, 3000, 1);
@@ -1307,7 +1317,7 @@ module tical_tb;
   // offsets of 40 LSB would fix the sign of a curvature taken from raw neighbours
   task automatic test_curvature();
     int widths [8] = '{3, -4, 2, -3, 4, -2, 1, -4};
-    reg_period = 5.0;
+    fast_register_port();
     load_tap_file();
     tone_count = 2;
     tone_amplitude[0] = 6800.0;
@@ -1355,7 +1365,7 @@ module tical_tb;
     int last_set = -1;
     int held [8][4];
     longint pick_before;
-    reg_period = 5.0;
+    fast_register_port();
     start_closed_loop();
 
     // move the reference frames earlier one core cycle at a time
