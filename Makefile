@@ -106,7 +106,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 
 # hand-off views, each corner in a session of its own, from constraints without the slow port drivers
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-$(BUILD)/views/stamp: $(BUILD)/final/stamp flow/views.tcl $(CONSTRAINTS)
+$(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(TOP).gds flow/views.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
 	for mode in func shift; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(@D)/$${mode}_views.sdc; done
 	for corner in $(VIEW_CORNERS); do \
@@ -114,6 +114,7 @@ $(BUILD)/views/stamp: $(BUILD)/final/stamp flow/views.tcl $(CONSTRAINTS)
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
 	cp constraints/common.sdc $(@D)/common.sdc
 	cp constraints/func.sdc constraints/shift.sdc $(@D)/
+	cp $(BUILD)/final/$(TOP).gds $(@D)/$(TOP).gds
 	touch $@
 
 check: $(BUILD)/place/stamp
@@ -268,7 +269,14 @@ ci: model-check
 	$(MAKE) ihp-equiv port-isolation
 	$(MAKE) scan-sim xprop equiv CHECK_STAGE=final
 
+# the whole sign-off, then the project's own checks; the reference port timing reads sign-off's parasitics
+SIGNOFF_OUT := build/signoff/tical
 signoff: gds
+	$(MAKE) views
 	signoff run signoff/tical.toml
+	$(MAKE) clock-report utilization
+	$(MAKE) scan-sim xprop equiv port-compare CHECK_STAGE=final
+	$(MAKE) ref-timing REF_LAYOUT=$(BUILD)/final/$(TOP).def \
+	  REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 
 include scripts/checks.mk

@@ -21,6 +21,8 @@ report_clock_skew
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# repair buffers some read nets again; their registers go back to the pins
+place_at_macro_outputs
 legalize
 check_placement
 

@@ -21,6 +21,7 @@ global_placement -incremental -timing_driven -density $place_density
 # sky130 read data leaves half a cycle and its pins drive 30 fF at most, so each read register stands at its pin
 place_at_macro_outputs
 estimate_parasitics -placement
+keep_port_buffers
 buffer_ports
 # resets, scan_en and the wide enables reach thousands of pins: a fanout bound has repair build them trees
 # rather than chains of repeaters
@@ -31,6 +32,8 @@ legalize
 repair_timing -setup
 # timing repair rebuilds cones and can leave long nets behind, so slew and load are repaired once more
 repair_electrical
+# repair buffers some read nets again; their registers go back to the pins
+place_at_macro_outputs
 legalize
 check_placement
 

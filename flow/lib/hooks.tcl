@@ -6,6 +6,10 @@ proc keep_on_layers {nets layers} {
   puts "hooks: no layer range for [llength $nets] nets in this tool set"
 }
 
+# keeps the buffer at each port, which repairs may otherwise take out where it does not pay for itself
+proc keep_port_buffers {} {
+}
+
 # extracts the routed design's parasitics and times it with them
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules

@@ -48,20 +48,23 @@ proc single_loads_of_macros {} {
 
 proc place_at_macro_outputs {} {
   set block [ord::get_db_block]
-  # timing-driven placement buffers some read nets; those buffers go, so that the register is the load again
-  set buffers {}
-  foreach load [single_loads_of_macros] {
-    set inst [$load getInst]
-    if {[[$inst getMaster] findMTerm CLK] eq "NULL" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
-      lappend buffers [string map {\\ {}} [$inst getName]]
+  # placement and repair buffer some read nets; those buffers go, so that the register is the load again,
+  # a chain of them one buffer a pass
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set buffers {}
+    foreach load [single_loads_of_macros] {
+      set inst [$load getInst]
+      if {[[$inst getMaster] findMTerm CLK] eq "NULL" && [regexp {__(clk)?buf_} [[$inst getMaster] getName]]} {
+        lappend buffers [string map {\\ {}} [$inst getName]]
+      }
     }
-  }
-  # remove_buffers without arguments strips every buffer, so it runs only on a list that matched in full
-  set cells [get_cells -quiet $buffers]
-  if {[llength $buffers] && [llength $cells] == [llength $buffers]} {
+    if {[llength $buffers] == 0} break
+    # remove_buffers without arguments strips every buffer, so it runs only on a list that matched in full
+    set cells [get_cells -quiet $buffers]
+    if {[llength $cells] != [llength $buffers]} {
+      error "read net buffers: [llength $buffers] named, [llength $cells] found"
+    }
     remove_buffers {*}$cells
-  } elseif {[llength $buffers]} {
-    error "read net buffers: [llength $buffers] named, [llength $cells] found"
   }
   set units [expr {double([$block getDbUnitsPerMicron])}]
   set gap [expr {round(($::macro_halo + 1.0) * $units)}]
