@@ -6,6 +6,12 @@ proc keep_on_layers {nets layers} {
   puts "hooks: [llength $nets] nets kept to $layers"
 }
 
+# set_opt_config -keep_port_buffers 1 stops repairs taking out port buffers that do not pay; the routed
+# repair took out the one on scan_in[0], which sign-off fails (a port that meets logic with no buffer)
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
 # extract_parasitics gives timing its wires only with -for_timing (or through a SPEF file)
 proc extract_for_timing {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
