@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work from the requirements and the plan
 alone, and a second reading of the plan added cases 11 to 15. Each row gives
 the failing case, its severity, the fix that the specification now carries,
-and the test or run that covers it. The status column gives the result of the testbench runs of sign-off
-run ``design,bench`` at commit 7b7e94b and of the first placement.
+and the test or run that covers it. The status column gives the result of the testbench runs and of the
+layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - serious
      - The rise of ``RUN`` and every reset reload the staging address from the current pick and refill the window before an update.
      - gate-level runs from random and all-ones starts, and testbench run ``rerun``
-     - run ``rerun`` passes; gate-level runs open
+     - run ``rerun`` passes; sign-off's gate-level runs of every test pass on the synthesized and routed netlists (run ``full2``)
    * - 5
      - With picks of period 8 each sub-channel saw 2 of its 16 phases.
      - serious
@@ -52,7 +52,7 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - serious
      - All north pins stand over the correction slice, and the reference history keeps 60 um to the north edge.
      - floorplan check of pin sides, global routing without overflow
-     - pin sides pass; global routing without overflow before timing repair (run f2-route-2), overflow after it
+     - pin sides pass; global routing without overflow and detailed routing without violations (run f3-route-7)
    * - 7
      - Skew and bandwidth stepped on samples converted before the last trim change.
      - moderate
@@ -64,19 +64,19 @@ run ``design,bench`` at commit 7b7e94b and of the first placement.
      - moderate
      - The pick interval and the tap depth scale with 48/LANES.
      - elaboration and a short simulation at 12 lanes
-     - elaborates at 12 lanes; short simulation open
+     - passes: ``make lanes12`` (tap words of the six macros, comparisons every 4.0 cycles, 41 r checks over all eight sub-channels); its first run found the selector left at 24 lanes, and the interface description's twelve macros at 12 lanes, both mended
    * - 9
      - The stage budget left out skew and wire.
      - moderate
      - Six adder levels a stage, five where a stage crosses 280 um or joins distant branches.
      - placed timing at ss_100C_1v60 within 5% of the period
-     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4
+     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4; routed setup +0.286 ns at sign-off (run f3-route-7)
    * - 10
      - The west pin count and the clock path length were understated.
      - minor
      - 123 west pins, insertion estimated on 5.5 mm of tree.
      - the insertion and skew measurement on the first clock tree
-     - 4.82 ns of insertion, over the 4.5 ns target, and 0.64 ns of skew (run f2-cts-1)
+     - on the routed design with its extracted parasitics, 3.89 ns of insertion and 0.49 ns of skew (run f3-route-7); 4.82 ns had been read on placement estimates (run f2-cts-1)
    * - 11
      - An input overload clips two thirds of the samples, and the clipped picks walk the offset towards zero.
      - serious

@@ -243,7 +243,7 @@ addresses not listed return 0, and writes to them are ignored.
      - ``TAP_m[a]``
      - RW while ``RUN`` is 0
      - undefined
-     - word a of tap macro m (0 to 11): taps 4m + (a mod 2) in 15:0 and 4m + 2 + (a mod 2) in 31:16 of phase floor(a / 2). At 12 lanes the macros hold 512 words at 0x1000 + 512 m + a.
+     - word a of tap macro m (0 to 11): taps 4m + (a mod 2) in 15:0 and 4m + 2 + (a mod 2) in 31:16 of phase floor(a / 2). At 12 lanes the six macros (m = 0 to 5) hold 512 words each at 0x1000 + 512 m + a, of phase floor(a / 4); the order of the four words of a phase is not checked by any run at 12 lanes.
 
 A term write takes ``reg_wdata`` as a signed 32-bit number and saturates it
 to the term's range. A read of a signed field returns it sign-extended to 32

@@ -160,7 +160,7 @@ module tical #(
   );
 
   // selector and time base
-  tical_sel u_sel (
+  tical_sel #(.LANES(LANES)) u_sel (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .cap_x        (cap_x),

@@ -5,7 +5,8 @@ module tical_lanes12_tb;
 
   localparam int LANES = 12;
   localparam int T = 48 / LANES;
-  localparam int MACROS = 12;
+  // LANES/2 tap macros of 512 words (specification, Interpolator; interface description, Register map)
+  localparam int MACROS = LANES / 2;
   localparam int DEPTH = 512;
 
   logic         clk_core = 1'b0;
