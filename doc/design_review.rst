@@ -100,7 +100,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
      - moderate
      - The integration notes give the converter's launch window against the ``clk_ref`` pin, and a timing script checks ``ref_*`` from the pin at both corners.
      - the reference port timing script on the routed design
-     - launch window 1.61 to 13.31 ns from the pin, estimated on the clock-tree layout
+     - passes: on the routed layout with extracted parasitics, launch window 1.425 to 13.069 ns from the pin (run full2)
    * - 15
      - After a reference reset, updates resumed on history words eleven frames old.
      - serious

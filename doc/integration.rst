@@ -62,13 +62,15 @@ Reference bus timing
 --------------------
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
-port registers, which lie at the north edge about 3 mm of tree from the west
-clock pin. Timed from the ``clk_ref`` pin on the clock-tree layout with
-estimated parasitics (``make ref-timing``), the insertion to those registers
-is 2.19 to 2.43 ns at ss_100C_1v60 and 0.94 to 1.05 ns at ff_n40C_1v95. The
-reference converter's outputs may therefore change from 1.61 ns after its
-clock edge at the ``clk_ref`` pin and must be stable by 13.31 ns, a window of
-11.70 ns. These figures are estimates until the block is routed.
+port registers. Timed from the ``clk_ref`` pin on the routed layout, with the
+sign-off run's extracted parasitics (``make ref-timing``, run ``full2``), the
+insertion to the port registers is 1.89 to 2.10 ns at ss_100C_1v60 and 0.75
+to 0.84 ns at ff_n40C_1v95, and the
+reference converter's outputs may change from 1.425 ns after its clock edge
+at the ``clk_ref`` pin and must be stable by 13.069 ns, a window of 11.644 ns
+of the 13.25 ns period. Both ends are set at ss_100C_1v60 (0.649 ns and
+13.160 ns at ff_n40C_1v95). Paths into the port registers do not touch an
+SRAM, so these figures do not rest on the SRAM's typical-only view.
 
 Trims
 -----

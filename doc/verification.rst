@@ -329,8 +329,8 @@ that fails stays in and is listed in ``signoff/pending``, which names no testben
      - pass, 1.7 s
      - 
 
-The same sign-off command with coverage and mutants
-(``--only design,bench,coverage,mutants``) gives:
+The whole sign-off run ``full1`` (commit 0414623, RTL of commit e30baf9) gives
+for coverage and mutants:
 
 .. list-table::
    :header-rows: 1
@@ -339,16 +339,16 @@ The same sign-off command with coverage and mutants
      - Result
      - Bar
    * - lines covered
-     - 99.75% (805 of 807)
+     - 99.75% (810 of 812)
      - 90%
    * - branches covered
-     - 98.71% (307 of 311)
+     - 98.72% (309 of 313)
      - 90%
    * - mutants caught, all modules
      - 86.7% (26 of 30)
      - 85%
    * - mutants caught, control logic
-     - 70.0% (14 of 20)
+     - 75.0% (15 of 20)
      - 70%
 
 The lines and branches left are the default item of the register-port state
@@ -360,7 +360,12 @@ schedule at 24 lanes never produces.
 Mutants
 -------
 
-The first draw left 24 of 30 and 11 of 20 caught. Each survivor was answered
+The first draw left 24 of 30 and 11 of 20 caught. A draw on an intermediate
+version of the tap macros' reset stage, which did not land, held a mutant
+that keeps the stage's output inactive, and it survived: the access
+registers' clock runs during reset, so their clocked update hides the lost
+asynchronous reset. The draw on the landed RTL holds no such mutant, and the
+weakness is listed below. Each survivor was answered
 with a test where one could reach it from the ports, and the new tests for
 the settle counter, the reset synchronizer and the lowered ``ALIGN`` were run
 on a copy of the RTL with the same fault. The reasons given for the last nine
@@ -389,7 +394,7 @@ survivors come from reading the RTL and are not proved.
      - survives. ``rerun`` now lowers ``ALIGN`` while running, but the faulty
        window reloads one comparison later on another path. The
        specification gives no exact reload latency, so the ports cannot tell.
-   * - ``far5`` test inverted for negative advances (``tical_interp`` line 192)
+   * - ``far5`` test inverted for negative advances (``tical_interp`` line 193)
      - survives. A negative advance reloads through ``distance_new < 0`` in
        any case, and no port input makes the window base jump by more than
        512.
@@ -398,7 +403,7 @@ survivors come from reading the RTL and are not proved.
        boundary, about one comparison in 500, and the runs check r of about
        500 comparisons in all. A tap set that puts S on the boundary would
        catch it.
-   * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 180)
+   * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 181)
      - survives, and cannot change an output: only the sign bit of
        ``fresh_gap`` is used.
    * - ``!data_drop`` stuck at 1 (``tical_staging`` line 124)
@@ -414,8 +419,9 @@ survivors come from reading the RTL and are not proved.
    * - ``word_f == 0`` stuck at 0 (``tical_sel`` line 134)
      - survives. The frame number wraps after 2,097,152 cycles, where the
        slot sum wraps as well.
-   * - FIFO clear ignores the core reset (``tical_reffe`` line 77), and the
-       clear synchronizer bypassed outside scan (``tical_reset_sync`` line 22)
+   * - FIFO clear ignores the core reset (``tical_reffe`` line 77), and, in
+       the draw before the reset stages, the clear synchronizer bypassed
+       outside scan (``tical_reset_sync`` line 22)
      - survive. Stale FIFO words are popped before the time base starts, or
        are followed by a discontinuity that restarts the history, and a clear
        that ends two reference cycles early changes no output.
@@ -447,3 +453,6 @@ Weak and missing checks
   trims of a correct design wandered by up to 5 codes.
 * ``WINDOW_VALID`` is checked only in the run ``taps``.
 * Scan ports are held inactive; ``scan_out`` is not checked.
+* No run asserts the core reset in the cycle of a tap write, so a tap
+  macro's reset stage that never asserts (the access registers then reset
+  only at the next clock edge) would pass the bench.

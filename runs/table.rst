@@ -1,9 +1,11 @@
 Runs
 ====
 
-WNS and TNS are setup at ss_100C_1v60 and hold is the worst of both corners, in ns, as the flow's own
-timing reads them at the stage reached (estimated wires up to global routing). Overflow is global routing's
-count of gcells over capacity. Area is the design area of the stage, macros included.
+WNS and TNS are setup at ss_100C_1v60 and hold is the worst of both corners, in ns. Up to global routing
+they are the flow's own timing on estimated wires. From f3-route-3 on, the routed figures are the sign-off
+command's (``slack`` on the final DEF, extracted with the kit's rules). Overflow is global routing's count
+of gcells over capacity. DRC count is the router's checker on the routed design. Area is the design area
+of the stage, macros included.
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +74,75 @@ count of gcells over capacity. Area is the design area of the stage, macros incl
      - 0 (57,590 after repair)
      - not run
      - 3,483,522
+   * - f3-route-1
+     - global route
+     - -0.37
+     - -1.73
+     - 0.03
+     - 0 (37,913 after repair)
+     - not run
+     - 3,486,463
+   * - f3-route-2
+     - global route
+     - -0.11
+     - -0.11
+     - 0.10
+     - 0
+     - not run
+     - not read
+   * - f3-route-3
+     - GDS
+     - -0.019
+     - -0.029
+     - 0.075
+     - 0
+     - 0
+     - 3,503,475
+   * - f3-route-4
+     - GDS
+     - +0.085
+     - 0.00
+     - 0.075
+     - 0
+     - 0
+     - not read
+   * - f3-route-5
+     - GDS, whole sign-off run
+     - +0.064
+     - 0.00
+     - 0.078
+     - 0
+     - 0
+     - 3,511,341
+   * - f3-route-6
+     - GDS (reverted)
+     - +0.34 (flow)
+     - 0.00
+     - 0.08 (flow)
+     - 0
+     - 0
+     - not read
+   * - f3-exp-1
+     - GDS (trial, not kept)
+     - +0.32 (flow)
+     - 0.00
+     - -0.031 (flow)
+     - 0
+     - 0
+     - not read
+   * - f3-route-7
+     - GDS, whole sign-off run full2
+     - +0.286
+     - 0.00
+     - 0.065
+     - 0
+     - 0
+     - 3,497,657
+   * - f3-route-8
+     - global route (reverted)
+     - -1.35
+     - -11.75
+     - 0.04
+     - 0
+     - not run
+     - not read
