@@ -54,7 +54,7 @@ input_paths:
 verilog_design1_top: '$TOP'
 verilog_design2_top: '$TOP'
 liberty_files: ['$slow_lib', '$sram_lib']
-mode: replace
+mode: ${EQUIV_MODE:-replace}
 golden_x: free
 coarse_cells: true
 clock: [clk_core, clk_ref, clk_reg]
@@ -62,6 +62,7 @@ control_rule: off
 constants: {scan_en: 0}
 reset: {rst_core_n: 0, rst_ref_n: 0, rst_reg_n: 0}
 reset_cycles: 4
+unset_registers: chosen_after_reset
 hints: ['in/stages']
 threads: $threads
 budget_wall_s: $wall
