@@ -413,6 +413,12 @@ survivors come from reading the RTL and are not proved.
      - survives. Between pops the macro writes the FIFO's stale word, whose
        data is already at its address or lands beyond the head, where it is
        written again before any read.
+   * - ``pending`` stuck at 0 as the condition of the window's update
+       (``tical_window`` line 86), in the draw after the selector took
+       ``LANES`` (CI run of commit 7bad619)
+     - survives. The window then steps from its flush values while it waits,
+       but every comparison follows the reload after the flush, which sets
+       the distance and the fill anew.
    * - ``locked`` stuck at 1 (``tical_reffe`` line 161)
      - survives. After a restart every word before the next word 0 starts
        another restart, which has the same outcome as dropping them.
