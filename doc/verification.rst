@@ -368,7 +368,7 @@ asynchronous reset. The draw on the landed RTL holds no such mutant, and the
 weakness is listed below. Each survivor was answered
 with a test where one could reach it from the ports, and the new tests for
 the settle counter, the reset synchronizer and the lowered ``ALIGN`` were run
-on a copy of the RTL with the same fault. The reasons given for the last nine
+on a copy of the RTL with the same fault. The reasons given for the last ten
 survivors come from reading the RTL and are not proved.
 
 .. list-table::
