@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read hooks place} {
+foreach library {read hooks place scan_stitch mend} {
   source flow/lib/$library.tcl
 }
 

@@ -8,3 +8,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ec
 repair_routed_design $eco_rounds $eco_target $eco_target $eco_electrical_margin $rules
 
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
+puts [format "eco: mended, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]

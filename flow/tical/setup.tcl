@@ -103,3 +103,8 @@ set eco_rounds 3
 # percent of each slew and capacitance limit kept in hand: sign-off's extraction read up to 2 % more load
 # than the flow's (28.0 fF against 27.6 at one SRAM output)
 set eco_electrical_margin 5
+# the pins that the repair leaves within this percent of a slew or load limit are mended one net at a time:
+# a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size
+set mend_margin 5
+set mend_buffer_master sky130_fd_sc_hd__buf_2
+set mend_repeater_master sky130_fd_sc_hd__buf_8

@@ -1,0 +1,316 @@
+# the last pins over a slew or load limit after the routed repair, mended one net at a time: a repair round
+# there changes hundreds of nets and their new routes detour, while each of these edits touches one net
+#   a macro output over its load limit gets a buffer beside its pin, which then drives the long wire
+#   an input over the slew limit at the far end of a long net gets a repeater halfway, which drives the
+#   loads of that far end
+
+# rows of report_check_types for one kind of limit, each {pin limit value slack}, the worst first; a line that
+# is neither a heading, a rule nor a row stops the stage
+proc limit_rows {kind count} {
+  set file $::build/eco/limits_$kind.txt
+  report_check_types -$kind -max_count $count -digits 4 -no_line_splits > $file
+  set rows {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(max|min) (slew|capacitance|fanout)$} $line]
+        || [regexp {^Pin\s+Limit\s+} $line]} continue
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((VIOLATED|MET)\)$} $line -> pin limit value slack]} {
+      lappend rows [list $pin $limit $value $slack]
+    } else {
+      close $channel
+      error "mend: line of $file not understood: $line"
+    }
+  }
+  close $channel
+  return $rows
+}
+
+# the database pin of a name as timing reports print it (instance names are escaped in the database)
+proc db_iterm {name} {
+  set cut [string last / $name]
+  set inst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+  set inst [[ord::get_db_block] findInst $inst]
+  if {$inst eq "NULL"} {
+    error "mend: no instance for pin $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "mend: no pin $name"
+  }
+  return $iterm
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# pins within margin percent of their limit, grouped by net: a dict of net name to {net kind {pins}}
+proc pins_near_limits {margin} {
+  set nets {}
+  foreach kind {max_slew max_capacitance} {
+    foreach row [limit_rows $kind 200] {
+      lassign $row name limit value slack
+      if {$value < $limit * (1.0 - $margin / 100.0)} continue
+      set iterm [db_iterm $name]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set key [$net getName]
+      if {![dict exists $nets $key]} {
+        dict set nets $key [list $net $kind {}]
+      }
+      set entry [dict get $nets $key]
+      lset entry 2 [concat [lindex $entry 2] [list $iterm]]
+      if {$kind eq "max_capacitance"} {
+        lset entry 1 $kind
+      }
+      dict set nets $key $entry
+    }
+  }
+  return $nets
+}
+
+# the legal place nearest to {x y} (database units) where an instance fits among the placed cells without
+# leaving a gap of one site beside it, searched within reach; returns {x y orient} or an empty list
+proc free_site_near {inst x y reach} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  set best_cost 0
+  set pad_master $::tie_master
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} continue
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] eq "NONE"} continue
+      set obox [$other getBBox]
+      if {[$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]} continue
+      if {[$obox xMax] < $x - $reach - $width || [$obox xMin] > $x + $reach + $width} continue
+      set low [$obox xMin]
+      set high [$obox xMax]
+      if {[[$other getMaster] isBlock]} {
+        set low [expr {$low - round($::macro_halo * 1000)}]
+        set high [expr {$high + round($::macro_halo * 1000)}]
+      } elseif {[[$other getMaster] getName] eq $pad_master} {
+        set low [expr {$low - $::placement_padding * $site}]
+        set high [expr {$high + $::placement_padding * $site}]
+      }
+      lappend taken [list $low $high]
+    }
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set bbox [$blockage getBBox]
+      if {[$bbox yMax] <= [$box yMin] || [$bbox yMin] >= [$box yMax]} continue
+      lappend taken [list [$bbox xMin] [$bbox xMax]]
+    }
+    lappend taken [list [expr {[$box xMax]}] [expr {[$box xMax] + 1}]]
+    set taken [lsort -integer -index 0 $taken]
+    set start [$box xMin]
+    foreach interval $taken {
+      lassign $interval low high
+      if {$low > $start} {
+        # the gap from start to low: sites from the row's origin
+        set first [expr {[$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site}]
+        set last [expr {[$box xMin] + (($low - [$box xMin]) / $site) * $site - $width}]
+        foreach place [list $first $last [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]] {
+          if {$place < $first || $place > $last} continue
+          set left [expr {($place - $start) / $site}]
+          set right [expr {($low - $place - $width) / $site}]
+          if {$left == 1 || $right == 1} continue
+          set cost [expr {abs($place - $x) + abs([$box yMin] - $y)}]
+          if {$cost <= $reach && ($best eq {} || $cost < $best_cost)} {
+            set best [list $place [$box yMin] [$row getOrient]]
+            set best_cost $cost
+          }
+        }
+      }
+      set start [expr {max($start, $high)}]
+    }
+  }
+  return $best
+}
+
+# the next size of a buffer or inverter that is at least twice as strong, or none
+proc larger_master {master} {
+  if {![regexp {^(.*_(buf|inv)_)([0-9]+)$} $master -> stem kind size]} {
+    return ""
+  }
+  foreach next {2 4 6 8 12 16} {
+    if {$next >= 2 * $size && [[ord::get_db] findMaster $stem$next] ne "NULL"
+        && [lsearch -exact $::dont_use $stem$next] < 0} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+# returns the names of the nets whose wires must be routed again
+proc mend_limit_pins {margin buffer_master repeater_master} {
+  set ::mend_cells {}
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set touched {}
+  set count 0
+  dict for {key entry} [pins_near_limits $margin] {
+    lassign $entry net kind pins
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [is_port $driver]} {
+      puts "mend: net $key is driven by a port; left as it is"
+      continue
+    }
+    set source [$driver getInst]
+    # a driver over the slew limit itself is too weak for its load, which a repeater's larger input
+    # makes worse: a buffer or inverter takes the next size up that is at least twice as strong
+    if {$kind eq "max_slew" && $driver in $pins} {
+      set master [[$source getMaster] getName]
+      set larger [larger_master $master]
+      if {$larger eq "" || [$source isDoNotTouch]} {
+        puts "mend: net $key is over its slew limit at its driver $master, which has no larger size here"
+        continue
+      }
+      set name [string map {\\ {}} [$source getName]]
+      replace_cell [get_cells $name] $larger
+      incr count
+      lappend ::mend_cells [list $name [expr {[[$source getBBox] xMin] / $units}] [expr {[[$source getBBox] yMin] / $units}]]
+      puts "mend: max_slew $key, driver $name from $master to $larger"
+      foreach iterm [$source getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      continue
+    }
+    lassign [iterm_centre $driver] dx dy
+    set loads [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]
+    if {[[$source getMaster] isBlock]} {
+      # a buffer just outside the macro's keep-out, on the side of the pin
+      set box [$source getBBox]
+      set gap [expr {round(($::macro_halo + 3.0) * $units)}]
+      if {$dy - [$box yMin] < [$box yMax] - $dy} {
+        set y [expr {[$box yMin] - $gap}]
+      } else {
+        set y [expr {[$box yMax] + $gap}]
+      }
+      set location [list [expr {$dx / $units}] [expr {$y / $units}]]
+      set cell $buffer_master
+      set far $loads
+    } else {
+      # a repeater halfway from the driver to the far loads, which are those further than half the way
+      # to the farthest pin over its limit
+      set reach 0
+      foreach pin $pins {
+        if {[$pin isOutputSignal]} continue
+        lassign [iterm_centre $pin] px py
+        set reach [expr {max($reach, abs($px - $dx) + abs($py - $dy))}]
+      }
+      if {$reach == 0} {
+        puts "mend: net $key is over its limit at its driver only; left as it is"
+        continue
+      }
+      set far {}
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        lassign [iterm_centre $load] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) > $reach / 2} {
+          lappend far $load
+          set sx [expr {$sx + $lx}]
+          set sy [expr {$sy + $ly}]
+        }
+      }
+      set n [llength $far]
+      set location [list [expr {($dx + $sx / $n) / 2.0 / $units}] [expr {($dy + $sy / $n) / 2.0 / $units}]]
+      set cell $repeater_master
+    }
+    set names [lmap load $far { string map {\\ {}} [[$load getInst] getName]/[[$load getMTerm] getName] }]
+    if {[llength $far] == [llength $loads]} {
+      set added [insert_buffer -buffer_cell $cell -net [get_nets [string map {\\ {}} $key]] -location $location \
+        -buffer_name mend -net_name mend]
+    } else {
+      set added [insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
+        -buffer_name mend -net_name mend]
+    }
+    incr count
+    lappend ::mend_cells [list [get_full_name $added] {*}$location]
+    puts [format "mend: %s %s, %s at (%.1f, %.1f) drives %d of %d loads" $kind $key $cell {*}$location \
+      [llength $far] [llength $loads]]
+    dict set touched $key 1
+    foreach iterm [[$block findInst [string map {[ \\[ ] \\]} [get_full_name $added]]] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  puts "mend: $count nets mended"
+  return [dict keys $touched]
+}
+
+# the mend on the routed design: cells that stand as routed are locked, so that only the new buffers are
+# legalized; the nets that they cut are routed again, with antenna repair, and the design extracted
+proc mend_routed_limits {margin buffer_master repeater_master rules} {
+  set block [ord::get_db_block]
+  extract_for_timing $rules
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  set nets [mend_limit_pins $margin $buffer_master $repeater_master]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  # each new or resized cell goes to the free sites nearest its aim; the legalizer then has nothing far to move
+  foreach cell $::mend_cells {
+    lassign $cell name x y
+    set inst [$block findInst $name]
+    set place [free_site_near $inst [expr {round($x * $units)}] [expr {round($y * $units)}] [expr {round(60 * $units)}]]
+    if {$place eq {}} {
+      puts "mend: no free site within 60 um of the aim of $name"
+      continue
+    }
+    lassign $place px py orient
+    puts [format "mend: %s aimed at (%.2f, %.2f), free site at (%.2f, %.2f) %s" $name $x $y [expr {$px / $units}] [expr {$py / $units}] $orient]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $px $py
+  }
+  # the legalizer keeps new cells off sites under the routed wires, and so moves them far in crowded rows;
+  # it runs only if these places are not legal, and the router moves the wires instead
+  if {[catch {check_placement -verbose} message]} {
+    puts "mend: the placement is not legal ($message); legalizing"
+    legalize
+  }
+  foreach cell $::mend_cells {
+    lassign $cell name x y
+    set box [[$block findInst $name] getBBox]
+    puts [format "mend: %s placed at (%.1f, %.1f), %.1f um from its aim" $name [expr {[$box xMin] / $units}] \
+      [expr {[$box yMin] / $units}] [expr {abs([$box xMin] / $units - $x) + abs([$box yMin] / $units - $y)}]]
+  }
+  set nets [lsort -unique $nets]
+  puts "mend: [llength $nets] nets are routed again"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  if {[llength $nets] > 0} {
+    # antennas are judged on the detailed wires: the global routes in memory overflow, and a repair on
+    # them cuts hundreds of nets that the mend did not touch
+    detailed_route -verbose 1
+    if {[check_antennas] > 0} {
+      repair_antennas -iterations $::antenna_iterations -ratio_margin $::antenna_margin
+      detailed_route -verbose 1
+    }
+  }
+  extract_for_timing $rules
+  return [llength $nets]
+}
