@@ -5,7 +5,7 @@ The plan was reviewed before design work from the requirements and the plan
 alone, and a second reading of the plan added cases 11 to 15. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
-layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
+layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
      - serious
      - The rise of ``RUN`` and every reset reload the staging address from the current pick and refill the window before an update.
      - gate-level runs from random and all-ones starts, and testbench run ``rerun``
-     - run ``rerun`` passes; sign-off's gate-level runs of every test pass on the synthesized and routed netlists (run ``full2``)
+     - run ``rerun`` passes; sign-off's gate-level runs of every test pass on the synthesized and routed netlists (run ``full3``)
    * - 5
      - With picks of period 8 each sub-channel saw 2 of its 16 phases.
      - serious
@@ -52,7 +52,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
      - serious
      - All north pins stand over the correction slice, and the reference history keeps 60 um to the north edge.
      - floorplan check of pin sides, global routing without overflow
-     - pin sides pass; global routing without overflow and detailed routing without violations (run f3-route-7)
+     - pin sides pass; global routing without overflow and detailed routing without violations (runs f3-route-7 and f3-route-9)
    * - 7
      - Skew and bandwidth stepped on samples converted before the last trim change.
      - moderate
@@ -70,13 +70,13 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
      - moderate
      - Six adder levels a stage, five where a stage crosses 280 um or joins distant branches.
      - placed timing at ss_100C_1v60 within 5% of the period
-     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4; routed setup +0.286 ns at sign-off (run f3-route-7)
+     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4; routed setup +0.286 ns at sign-off (runs f3-route-7 and f3-route-9, whole run full3)
    * - 10
      - The west pin count and the clock path length were understated.
      - minor
      - 123 west pins, insertion estimated on 5.5 mm of tree.
      - the insertion and skew measurement on the first clock tree
-     - on the routed design with its extracted parasitics, 3.89 ns of insertion and 0.49 ns of skew (run f3-route-7); 4.82 ns had been read on placement estimates (run f2-cts-1)
+     - on the routed design with its extracted parasitics, 3.89 ns of insertion and 0.49 ns of skew (runs f3-route-7 and f3-route-9); 4.82 ns had been read on placement estimates (run f2-cts-1)
    * - 11
      - An input overload clips two thirds of the samples, and the clipped picks walk the offset towards zero.
      - serious
@@ -100,7 +100,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full2``.
      - moderate
      - The integration notes give the converter's launch window against the ``clk_ref`` pin, and a timing script checks ``ref_*`` from the pin at both corners.
      - the reference port timing script on the routed design
-     - passes: on the routed layout with extracted parasitics, launch window 1.425 to 13.069 ns from the pin (run full2)
+     - passes: on the routed layout with extracted parasitics, launch window 1.425 to 13.069 ns from the pin (run full3)
    * - 15
      - After a reference reset, updates resumed on history words eleven frames old.
      - serious

@@ -63,7 +63,7 @@ Reference bus timing
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers. Timed from the ``clk_ref`` pin on the routed layout, with the
-sign-off run's extracted parasitics (``make ref-timing``, run ``full2``), the
+sign-off run's extracted parasitics (``make ref-timing``, run ``full3``), the
 insertion to the port registers is 1.89 to 2.10 ns at ss_100C_1v60 and 0.75
 to 0.84 ns at ff_n40C_1v95, and the
 reference converter's outputs may change from 1.425 ns after its clock edge

@@ -120,3 +120,28 @@ got a new buffer tree, and timing after the clock tree read -0.59 ns. Global rou
 after repair, and the route stage stopped. The change was reverted, and f3-route-7 stands. The
 recovery path to the reset stages is the layout's most sensitive path. Its buffering comes from
 repair and swings by more than a nanosecond between layouts that differ only a little.
+
+f3-route-9: the last limit misses mended one net at a time
+----------------------------------------------------------
+
+The routed repair's rounds had left four pins over the slew limit (0.554 ns) and the read net of
+``gen_tap[10]`` ``dout0[16]`` at 40.1 fF. Rounds that repaired them were taken back: each touched
+about 200 nets, incremental routing moved some 1,400 wires round the crowded channel mouths, and
+setup fell to -1.3 and -2.4 ns. Repair on its own did not buffer the SRAM output at all.
+
+The read net's inverter pair stood at the macro's corner, 244 um from the pin, because every site
+near the pin held a read register. The slew misses lay on a 550 um span routed as 1,330 um of
+wire, driven by a ``buf_12``, with two antenna diodes at its far end.
+
+Fix (ECO stage, after the routed repair): each pin that the flow's extraction puts within 5% of its
+limit is mended on its own net. A macro output gets a ``buf_2`` beside its pin. A far load on a long
+net gets a ``buf_8`` halfway. A driver that is itself over the limit takes a size at least twice as
+strong. Each new or resized cell goes to the free sites nearest its aim, found by the script. The
+legalizer would have moved two of them 260 and 310 um away, off the sites under routed wires. Only
+the nets that these cells cut or move are routed again, with antenna repair on the detailed wires.
+Ten nets were mended, 20 nets were routed again, and the router ended with 0 violations.
+
+Result (``se-mend2``, then the whole run ``full3``): all electrical items pass in both modes, setup
++0.286 ns, hold +0.065 ns, unchanged. The first try (``se-mend1``) kept 3% in hand and left one pin at
+0.505 ns, which the flow had read as 0.484 ns; 5% cleared it. Core clock on the routed design:
+insertion 3.889 ns, skew 0.488 ns. Utilization at the route stage 60.4%.

@@ -146,3 +146,11 @@ of the stage, macros included.
      - 0
      - not run
      - not read
+   * - f3-route-9
+     - GDS, whole sign-off run full3 (SIGNOFF PASS)
+     - +0.286
+     - 0.00
+     - 0.065
+     - 0
+     - 0
+     - 3,497,758
