@@ -64,6 +64,8 @@ reset: {rst_core_n: 0, rst_ref_n: 0, rst_reg_n: 0}
 reset_cycles: 4
 unset_registers: chosen_after_reset
 hints: ['in/stages']
+${EQUIV_CLONED_GATES:+cloned_gates: $EQUIV_CLONED_GATES}
+${EQUIV_CLOCK_GATES:+clock_gates: $EQUIV_CLOCK_GATES}
 threads: $threads
 budget_wall_s: $wall
 report_json: report.json
