@@ -269,6 +269,8 @@ ci: model-check
 	$(MAKE) scan-sim xprop lanes12 CHECK_STAGE=final
 	# the equivalence proof of the final netlist has a CI budget; a miss passes only as listed in signoff/pending
 	scripts/listed.sh equiv_final $(MAKE) equiv CHECK_STAGE=final EQUIV_WALL=900
+	# the same netlist proved in two steps, through the placed netlist, and that step seen to fail on a changed netlist
+	$(MAKE) equiv-chain equiv-chain-bad
 
 # the whole sign-off, then the project's own checks; the reference port timing reads sign-off's parasitics
 SIGNOFF_OUT := build/signoff/tical
@@ -276,7 +278,7 @@ signoff: gds
 	$(MAKE) views
 	signoff run signoff/tical.toml
 	$(MAKE) clock-report utilization
-	$(MAKE) scan-sim xprop equiv port-compare CHECK_STAGE=final
+	$(MAKE) scan-sim xprop equiv equiv-chain port-compare CHECK_STAGE=final
 	$(MAKE) ref-timing REF_LAYOUT=$(BUILD)/final/$(TOP).def \
 	  REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
 

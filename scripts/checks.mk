@@ -87,6 +87,21 @@ xprop: $(GATE_MODELS)
 equiv: $(SRAM_LIB) $(SYNTH_FILES)
 	@$(call prove_equal,$(CHECK_NETLIST),$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv)
 
+# the routed netlist proved equal to the RTL in two steps: the placed netlist against the RTL, then the final
+# netlist against the placed one, register by register (the layout stages keep every register's name)
+equiv-chain: $(SRAM_LIB) $(SYNTH_FILES)
+	@$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv_place)
+	@$(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_layout)
+
+# the second step is seen to fail on a final netlist whose first nand2_1 is made a nor2_1
+equiv-chain-bad: $(SRAM_LIB)
+	@mkdir -p $(CHECKS)/equiv_bad_input
+	@sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(BUILD)/final/$(TOP).v > $(CHECKS)/equiv_bad_input/$(TOP).v
+	@! cmp -s $(BUILD)/final/$(TOP).v $(CHECKS)/equiv_bad_input/$(TOP).v || { echo "equiv-chain-bad: FAIL, no cell was changed"; exit 1; }
+	@if $(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(CHECKS)/equiv_bad_input/$(TOP).v,$(CHECKS)/equiv_bad) > $(CHECKS)/equiv_bad.log 2>&1; then \
+	  echo "equiv-chain-bad: FAIL, the changed netlist passed"; exit 1; \
+	else tail -1 $(CHECKS)/equiv_bad.log; echo "equiv-chain-bad: PASS, the changed netlist fails"; fi
+
 # reference port timing from the clk_ref pin
 # on the routed layout with REF_SPEF_SS and REF_SPEF_FF; before routing, parasitics are estimated from placement
 REF_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/cts/$(TOP).def $(BUILD)/place/$(TOP).def))
