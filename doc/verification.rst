@@ -462,3 +462,10 @@ Weak and missing checks
 * No run asserts the core reset in the cycle of a tap write, so a tap
   macro's reset stage that never asserts (the access registers then reset
   only at the next clock edge) would pass the bench.
+* The project's own equivalence check gives no answer when it compares the
+  routed netlist with the RTL directly (``equiv_final`` in
+  ``signoff/pending``). ``make equiv-chain`` proves it in two steps, through
+  the placed netlist, and its second step holds copies of a clock gate to
+  power up alike. On a routed netlist with one gate changed, that step fails
+  with no answer and 84 compare points that differ, not with a verdict of
+  not equivalent (``make equiv-chain-bad``).
