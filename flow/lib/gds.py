@@ -62,7 +62,11 @@ try:
         drawing = layout.layer(number, 20)
         top.shapes(drawing).insert(top.shapes(pin))
 
-    layout.write(out)
+    # no write times in the header, so that a rebuild gives the same file byte for byte
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(out, options)
     print("gds: %s, %d cells filled from %d layouts" % (out, len(filled), len(gds.split())))
 except Exception:
     traceback.print_exc()

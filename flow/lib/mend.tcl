@@ -75,6 +75,7 @@ proc pins_near_limits {margin} {
 # leaving a gap of one site beside it, searched within reach; returns {x y orient} or an empty list
 proc free_site_near {inst x y reach} {
   set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
   set best {}
   set best_cost 0
@@ -92,8 +93,8 @@ proc free_site_near {inst x y reach} {
       set low [$obox xMin]
       set high [$obox xMax]
       if {[[$other getMaster] isBlock]} {
-        set low [expr {$low - round($::macro_halo * 1000)}]
-        set high [expr {$high + round($::macro_halo * 1000)}]
+        set low [expr {$low - round($::macro_halo * $units)}]
+        set high [expr {$high + round($::macro_halo * $units)}]
       } elseif {[[$other getMaster] getName] eq $pad_master} {
         set low [expr {$low - $::placement_padding * $site}]
         set high [expr {$high + $::placement_padding * $site}]
