@@ -272,11 +272,12 @@ ci: model-check
 	# the same netlist proved in two steps, through the placed netlist, and that step seen to fail on a changed netlist
 	$(MAKE) equiv-chain equiv-chain-bad
 
-# the whole sign-off, then the project's own checks; the reference port timing reads sign-off's parasitics
+# the whole sign-off at the release bars (nothing may be open), then the project's own checks; the reference
+# port timing reads sign-off's parasitics
 SIGNOFF_OUT := build/signoff/tical
 signoff: gds
 	$(MAKE) views
-	signoff run signoff/tical.toml
+	signoff run signoff/tical.toml --release
 	$(MAKE) clock-report utilization
 	$(MAKE) scan-sim xprop equiv equiv-chain port-compare CHECK_STAGE=final
 	$(MAKE) ref-timing REF_LAYOUT=$(BUILD)/final/$(TOP).def \
