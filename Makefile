@@ -274,13 +274,19 @@ ci: model-check
 
 # the whole sign-off at the release bars (nothing may be open), then the project's own checks; the reference
 # port timing reads sign-off's parasitics
+# every check runs even when an earlier one fails, and the target fails at the end with the list of those that did
 SIGNOFF_OUT := build/signoff/tical
+SIGNOFF_CHECKS := clock-report utilization scan-sim xprop equiv equiv-chain port-compare ref-timing
 signoff: gds
 	$(MAKE) views
-	signoff run signoff/tical.toml --release
-	$(MAKE) clock-report utilization
-	$(MAKE) scan-sim xprop equiv equiv-chain port-compare CHECK_STAGE=final
-	$(MAKE) ref-timing REF_LAYOUT=$(BUILD)/final/$(TOP).def \
-	  REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+	@failed=""; \
+	signoff run signoff/tical.toml --release || failed="$$failed signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check CHECK_STAGE=final REF_LAYOUT=$(BUILD)/final/$(TOP).def \
+	    REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: PASS, the sign-off command and all $(words $(SIGNOFF_CHECKS)) own checks"
 
 include scripts/checks.mk

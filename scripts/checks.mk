@@ -19,7 +19,7 @@ CHECK_FAST_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CHECK_TYPICAL_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 CHECK_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 
-.PHONY: checks scan-sim xprop equiv ref-timing
+.PHONY: checks scan-sim xprop equiv equiv-chain equiv-chain-bad equiv-merged ref-timing
 checks: scan-sim xprop equiv ref-timing
 
 # cell models
@@ -101,6 +101,13 @@ equiv-chain-bad: $(SRAM_LIB)
 	@if $(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(CHECKS)/equiv_bad_input/$(TOP).v,$(CHECKS)/equiv_bad) > $(CHECKS)/equiv_bad.log 2>&1; then \
 	  echo "equiv-chain-bad: FAIL, the changed netlist passed"; exit 1; \
 	else tail -1 $(CHECKS)/equiv_bad.log; echo "equiv-chain-bad: PASS, the changed netlist fails"; fi
+
+# the cause of the direct proof's missing answer: the final netlist with the clock gate copies merged back
+# into their gates, proved against the RTL
+equiv-merged: $(SRAM_LIB) $(SYNTH_FILES)
+	@mkdir -p $(CHECKS)/equiv_merged_input
+	@$(call merge_gate_copies,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_merged_input/$(TOP).v)
+	@$(call prove_equal,$(CHECKS)/equiv_merged_input/$(TOP).v,$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv_merged)
 
 # reference port timing from the clk_ref pin
 # on the routed layout with REF_SPEF_SS and REF_SPEF_FF; before routing, parasitics are estimated from placement
