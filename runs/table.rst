@@ -147,7 +147,7 @@ of the stage, macros included.
      - not run
      - not read
    * - f3-route-9
-     - GDS, whole sign-off runs full3 and release1 (SIGNOFF PASS)
+     - GDS, whole sign-off runs full3, release1 and release2 (SIGNOFF PASS)
      - +0.286
      - 0.00
      - 0.065
