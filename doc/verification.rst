@@ -464,7 +464,10 @@ Weak and missing checks
   only at the next clock edge) would pass the bench.
 * The project's own equivalence check gives no answer when it compares the
   routed netlist with the RTL directly (``equiv_final`` in
-  ``signoff/pending``). ``make equiv-chain`` proves it in two steps, through
+  ``signoff/pending``). It finds no partner for the 35 copies of lane clock
+  gates, and a copy of the routed netlist with those copies merged back into
+  their gates is proved in 15 s (``make equiv-merged``). ``make equiv-chain``
+  proves the routed netlist in two steps, through
   the placed netlist, and its second step holds copies of a clock gate to
   power up alike. On a routed netlist with one gate changed, that step fails
   with no answer and 84 compare points that differ, not with a verdict of
