@@ -61,3 +61,24 @@ Own checks
 The failure is the open item of the README. ``make signoff`` now runs every check even when one
 before it fails, so this run is the first in which the port comparison and the reference timing ran
 after the failed proof.
+
+The most sensitive path
+-----------------------
+
+The shared core reset's recovery path to the reset stage of tap macro 8 met by 0.478 ns, as in
+``full3``. Its report at ss_100C_1v60 (func) shows why its slack swings between layouts: from the
+synchronizer's output the reset passes the scan-mode multiplexer and then 38 buffers in series,
+nearly all driving one load, that the repair steps inserted for slew and timing. They take 7.6 ns of
+the 9.5 ns period along the strip::
+
+   4.4618 ^ u_rst_core_sync.sync$_DFF_PN0_/Q (sky130_fd_sc_hd__sdfrtp_2)
+   4.9817 ^ _1492_/X (sky130_fd_sc_hd__mux2_4)
+   5.9764 ^ load_slew42579/X (sky130_fd_sc_hd__buf_16)
+   7.2062 ^ rebuffer22390/X (sky130_fd_sc_hd__buf_16)
+   9.7363 ^ load_slew42539/X (sky130_fd_sc_hd__buf_16)
+   12.5609 ^ load_slew42431/X (sky130_fd_sc_hd__buf_12)
+   12.5673 ^ u_interp.gen_tap[8].u_rst_stage.sync$_DFF_PP0_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)
+   0.4784   slack (MET)
+
+A planned distribution of the core reset, a few strong buffers along the strip placed before the
+repair steps, would take the path out of their hands. It has not been tried.
