@@ -466,7 +466,10 @@ Weak and missing checks
   routed netlist with the RTL directly (``equiv_final`` in
   ``signoff/pending``). It finds no partner for the 35 copies of lane clock
   gates, and a copy of the routed netlist with those copies merged back into
-  their gates is proved in 15 s (``make equiv-merged``). ``make equiv-chain``
+  their gates is proved in 15 s (``make equiv-merged``). Hints that pair
+  each copy with its gate, in a chain from the RTL through that merged copy,
+  get the first link proved and no answer on the second in 1,800 s (``make
+  equiv-hinted``). ``make equiv-chain``
   proves the routed netlist in two steps, through
   the placed netlist, and its second step holds copies of a clock gate to
   power up alike. On a routed netlist with one gate changed, that step fails
