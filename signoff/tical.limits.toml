@@ -4,8 +4,8 @@
 kind = "block"
 kit = "sky130hd"
 
-# planned size 80,000 cells before scan; ceiling at twice that
-cells = 160000
+# planned size 50,000 cells before scan at 24 lanes, corrected from 80,000 by the first synthesis; ceiling at twice that
+cells = 100000
 
 [limits]
 ir_drop_pct = 3
@@ -94,3 +94,13 @@ max = 2.0
 [[goal]]
 figure = "bench_correction_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 3.5 to 1 at 55% starting utilization, from the frozen netlist's cell and macro area
+[[goal]]
+figure = "die_area_um2"
+max = 5920000
+
+# interpolator sum to the updated offset or gain at the correction multiplier, from FIGURE update_loop_cycles
+[[goal]]
+figure = "bench_update_loop_cycles"
+max = 7
