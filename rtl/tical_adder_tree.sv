@@ -5,6 +5,8 @@ module tical_adder_tree #(
   parameter int OUT_WIDTH = 34
 ) (
   input  logic                        clk,
+  input  logic                        clock_en,
+  input  logic                        test_en,
   input  logic [INPUTS*IN_WIDTH-1:0]  operands,
   output logic signed [OUT_WIDTH-1:0] sum
 );
@@ -65,9 +67,18 @@ module tical_adder_tree #(
       assign child = gen_level[level-1].node;
     end
 
+    // every node has a clock gate of its own, which stands among its registers wherever the node is placed
     for (genvar i = 0; i < COUNT; i++) begin : gen_node
       logic signed [WIDTH-1:0] term [GROUP];
       logic signed [WIDTH-1:0] total;
+      logic                    node_clk;
+
+      tical_clock_gate u_gate (
+        .clk     (clk),
+        .en      (clock_en),
+        .test_en (test_en),
+        .gclk    (node_clk)
+      );
 
       for (genvar g = 0; g < GROUP; g++) begin : gen_term
         if (i * GROUP + g < CHILDREN) begin : gen_used
@@ -84,7 +95,7 @@ module tical_adder_tree #(
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge node_clk) begin
         node[i] <= total;
       end
     end

@@ -51,9 +51,7 @@ module tical_interp #(
   logic                        run_clock_en;
   logic                        tap_clock_en;
   logic                        pipe_clk;
-  logic                        window_clk;
   logic                        staging_clk;
-  logic                        tree_clk;
   logic                        tap_clk;
 
   logic                        compare4;
@@ -129,25 +127,11 @@ module tical_interp #(
     .gclk    (pipe_clk)
   );
 
-  tical_clock_gate u_window_gate (
-    .clk     (clk),
-    .en      (run_clock_en),
-    .test_en (scan_en),
-    .gclk    (window_clk)
-  );
-
   tical_clock_gate u_staging_gate (
     .clk     (clk),
     .en      (run_clock_en),
     .test_en (scan_en),
     .gclk    (staging_clk)
-  );
-
-  tical_clock_gate u_tree_gate (
-    .clk     (clk),
-    .en      (run_clock_en),
-    .test_en (scan_en),
-    .gclk    (tree_clk)
   );
 
   tical_clock_gate u_tap_gate (
@@ -356,7 +340,9 @@ module tical_interp #(
     .TAPS        (T),
     .STAGE_DEPTH (STAGE_DEPTH)
   ) u_window (
-    .clk              (window_clk),
+    .clk              (clk),
+    .clock_en         (run_clock_en),
+    .test_en          (scan_en),
     .rst_n            (rst_n),
     .run              (run),
     .restart          (hist_restart),
@@ -401,7 +387,9 @@ module tical_interp #(
     .LEVELS    (TREE_LEVELS),
     .OUT_WIDTH (34)
   ) u_tree (
-    .clk      (tree_clk),
+    .clk      (clk),
+    .clock_en (run_clock_en),
+    .test_en  (scan_en),
     .operands (lane_sum),
     .sum      (sum)
   );

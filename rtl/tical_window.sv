@@ -3,6 +3,8 @@ module tical_window #(
   parameter int STAGE_DEPTH = 16
 ) (
   input  logic                                  clk,
+  input  logic                                  clock_en,
+  input  logic                                  test_en,
   input  logic                                  rst_n,
   input  logic                                  run,
   input  logic                                  restart,
@@ -23,6 +25,8 @@ module tical_window #(
 );
 
   localparam int MOVE_MAX = 2 * TAPS;
+  localparam int GROUP = 2 * TAPS;
+  localparam int GROUPS = 48 / GROUP;
   localparam int MOVE_BITS = $clog2(MOVE_MAX + 1);
   localparam int COUNT_BITS = $clog2(STAGE_DEPTH + 1);
 
@@ -40,6 +44,27 @@ module tical_window #(
   logic [12:0]           position [48];
   logic [12:0]           head [MOVE_MAX];
   logic [47:0]           over_flag;
+
+  logic                  control_clk;
+  logic [GROUPS-1:0]     group_clk;
+
+  // clock gates
+  // the positions of each tap macro's two lanes lie beside them along the strip, so each such group has a gate of its own
+  tical_clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (clock_en),
+    .test_en (test_en),
+    .gclk    (control_clk)
+  );
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    tical_clock_gate u_gate (
+      .clk     (clk),
+      .en      (clock_en),
+      .test_en (test_en),
+      .gclk    (group_clk[g])
+    );
+  end
 
   // distance from the window base to the target base
   assign distance_left = distance - 9'(move);
@@ -67,7 +92,7 @@ module tical_window #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b1;
       distance <= '0;
@@ -112,7 +137,7 @@ module tical_window #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge group_clk[i/GROUP]) begin
       position[i] <= candidate[move];
     end
 
@@ -120,7 +145,7 @@ module tical_window #(
     assign over_flag[i] = position[i][12];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     over_any <= |over_flag;
   end
 

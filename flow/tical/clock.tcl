@@ -50,70 +50,27 @@ foreach gate [$block getInsts] {
   }
 }
 
-# gate copies
-# the tree, window, staging and pipeline gates each clock registers along the whole strip; a tree below one
-# gate would be as long as the core tree itself, so each gate is copied once for every column of its registers
-# and each copy stands among its own
-set copies 0
-foreach gate [$block getInsts] {
-  set gate_clock [$gate findITerm GCLK]
-  if {$gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} continue
-  set columns {}
-  foreach sink [[$gate_clock getNet] getITerms] {
-    if {$sink eq $gate_clock} continue
-    set column [expr {int(([[[$sink getInst] getBBox] xMin] - [$core xMin]) / $units / $gate_column_width)}]
-    dict lappend columns $column $sink
-  }
-  if {[dict size $columns] < 2} continue
-  set first 1
-  foreach column [lsort -integer [dict keys $columns]] {
-    set sinks [dict get $columns $column]
-    if {$first} {
-      set copy $gate
-      set first 0
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_column_$column]
-      foreach iterm [$gate getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {$name ne "GCLK" && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-          [$copy findITerm $name] connect [$iterm getNet]
-        }
-      }
-      set net [odb::dbNet_create $block [[$gate_clock getNet] getName]_column_$column]
-      [$copy findITerm GCLK] connect $net
-      foreach sink $sinks {
-        # the read registers at the macro pins are held untouched; their clock pin moves all the same
-        set held [[$sink getInst] isDoNotTouch]
-        [$sink getInst] setDoNotTouch 0
-        $sink disconnect
-        $sink connect $net
-        [$sink getInst] setDoNotTouch $held
-      }
-      incr copies
-    }
-    set x 0
-    set y 0
-    foreach sink $sinks {
-      set box [[$sink getInst] getBBox]
-      incr x [$box xMin]
-      incr y [$box yMin]
-    }
-    $copy setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
-    $copy setPlacementStatus PLACED
-  }
-}
-global_connect
-legalize
-puts "clock: $copies gate copies"
-
 # gated branches
-# every clock gate's output gets a tree of its own below the gate, which is a sink of its clock's tree
+# every clock gate's output gets a tree of its own below the gate, which is a sink of its clock's tree; the
+# RTL gives each tree node, window group, lane and tap macro a gate of its own, so no gate is copied here, and
+# the widest branch is reported because a branch across the strip would add its length to the insertion delay
 set gated {}
+set widest 0.0
 foreach inst [$block getInsts] {
   set gate_clock [$inst findITerm GCLK]
   if {$gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} continue
   lappend gated [[$gate_clock getNet] getName]
+  set xs {}
+  foreach sink [[$gate_clock getNet] getITerms] {
+    lappend xs [[[$sink getInst] getBBox] xMin]
+  }
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units}]
+  if {$width > $widest} {
+    set widest $width
+    set widest_gate [$inst getName]
+  }
 }
+puts [format "clock: %d gated branches, widest %.0f um below %s" [llength $gated] $widest $widest_gate]
 
 # SRAM clock pins
 # the tree builder gives macro clock pins leaves of their own, balanced by the macro's insertion delay; each pin
