@@ -10,6 +10,7 @@ SRAM := sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 export TOP THREADS
+export FLOW_BUILD := $(BUILD)
 export TECH_LEF := $(KIT)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF := $(KIT)/lef/sky130_fd_sc_hd_merged.lef
 export SLOW_LIB := $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -28,7 +29,7 @@ export FLOW_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tical/setup.tcl $(PNR_HOOKS)
 
-.PHONY: all synth floorplan place cts route final gds eco views check clock-report utilization ci-flow picture pictures clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco views check clock-report reset-paths utilization ci-flow picture pictures clean FORCE
 all: place
 
 synth: $(BUILD)/synth/stamp
@@ -81,7 +82,7 @@ $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/floorplan.tcl flow/tical/floorplan.tcl,$(PNR_RUN) flow/floorplan.tcl)
 
 $(BUILD)/place/stamp: $(BUILD)/floorplan/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/place.tcl,$(PNR_RUN) flow/place.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/place.tcl flow/tical/reset.tcl,$(PNR_RUN) flow/place.tcl)
 
 $(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/cts.tcl flow/tical/clock.tcl,$(PNR_RUN) flow/cts.tcl)
@@ -123,6 +124,11 @@ check: $(BUILD)/place/stamp
 # core clock insertion and skew at ss_100C_1v60, on the routed design with its extracted parasitics
 clock-report: $(BUILD)/final/stamp
 	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/eco/$(TOP).spef $(PNR_RUN) scripts/clock_report.tcl | tee $(BUILD)/final/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
+
+# recovery slack of the tap macros' reset stages at ss_100C_1v60, on the routed design with its extracted parasitics
+reset-paths: $(BUILD)/final/stamp
+	RESET_DEF=$(BUILD)/final/$(TOP).def RESET_SPEF=$(BUILD)/eco/$(TOP).spef RESET_REPORT=$(BUILD)/final/reset_paths.txt \
+	  $(PNR_RUN) scripts/reset_paths.tcl | tee $(BUILD)/final/reset_paths.log | grep -E '^(pass|FAIL|worst|trunk)'
 
 utilization: $(BUILD)/route/stamp
 	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \

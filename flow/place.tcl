@@ -1,5 +1,5 @@
 source flow/tical/setup.tcl
-foreach library {read hooks scan_swap scan_stitch place} {
+foreach library {read hooks macros scan_swap scan_stitch place} {
   source flow/lib/$library.tcl
 }
 
@@ -8,8 +8,11 @@ read_db $build/floorplan/$design.odb
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# first placement, which only orders the scan chains
+# first placement, which only orders the scan chains and places the reset trunks
 global_placement -density $place_density
+# the core reset's trunks to the tap macros' reset stages are drawn before any repair, and the synchronizer
+# that they fix in the slice takes its place in a chain there
+source flow/tical/reset.tcl
 set chains [stitch_scan_chains $scan_chains clk_reg clk_core]
 file mkdir $build/place
 set report [open $build/place/scan_chains.txt w]

@@ -163,6 +163,12 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
       continue
     }
     set source [$driver getInst]
+    # a cell added to a net of the clock trees, whose cells the tree builder and the trunk name, would add its
+    # delay to one branch of a balanced tree
+    if {[regexp {^(clkbuf_|clk_core_trunk_)} [$source getName]] || [regexp {__sdlclkp_} [[$source getMaster] getName]]} {
+      puts "mend: net $key is a clock net; left to the clock tree"
+      continue
+    }
     # a driver over the slew limit itself is too weak for its load, which a repeater's larger input
     # makes worse: a buffer or inverter takes the next size up that is at least twice as strong
     if {$kind eq "max_slew" && $driver in $pins} {

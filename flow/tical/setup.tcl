@@ -1,6 +1,6 @@
 # design
 set design tical
-set build build/flow
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set sram_master sky130_sram_1kbyte_1rw1r_32x256_8
 
 # kit
@@ -60,6 +60,11 @@ set scan_buffer_master sky130_fd_sc_hd__buf_2
 set place_density 0.62
 set placement_padding 1
 set max_fanout 24
+set reset_trunk_master sky130_fd_sc_hd__buf_16
+# a buf_16 drives about this much of the trunk's wide met3 and met4 within the 0.5 ns slew limit at ss_100C_1v60
+set reset_trunk_span 600.0
+# the core clock's trunk runs along the band's middle from the west edge; the reset trunks keep this far north of it
+set reset_trunk_offset 60.0
 
 # clock tree
 # an even count of inverters keeps the clock's polarity
@@ -68,7 +73,6 @@ set trunk_stages 4
 set gate_small_master sky130_fd_sc_hd__sdlclkp_1
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
-set gate_column_width 600.0
 set clock_skew_bound 0.25
 # hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
 set hold_margin 0.1
