@@ -296,3 +296,4 @@ signoff: gds
 	echo "make signoff: PASS, the sign-off command and all $(words $(SIGNOFF_CHECKS)) own checks"
 
 include scripts/checks.mk
+include scripts/timing.mk

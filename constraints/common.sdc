@@ -5,36 +5,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# the macro has a typical view only, so its cells take 10% each way in place of 5%
 set sram [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
 set_timing_derate -early -cell_delay 0.90 $sram
 set_timing_derate -late -cell_delay 1.10 $sram
 
 # slew
-# no cell meets the SRAM's 0.04 ns limit on its address and mask pins, so the whole design takes the 0.5 ns of the macro's other inputs
+# no cell meets the SRAM's 0.04 ns limit on its address and mask pins: buf_16 alone into one pin's 6.9 fF gives 0.046 ns
+# at ss_100C_1v60, and the routed address pins reach 0.32 ns, so the whole design takes the 0.5 ns of the macro's other inputs
 set_max_transition 0.5 [current_design]
-
-# crossings between reference and core
-# the FIFO's Gray pointers pass two-stage synchronizers and its words are read only after the pointer says so; one core period keeps a pointer's bits within one capture edge
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
-# asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
-set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
-# the FIFO's read pointer and the core's synchronized reset cross in Gray code or as levels; one core period keeps them within one reference edge
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
-# asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
-
-# crossings between register port and core
-# the request is a synchronized level, and address and data stand still for at least two core cycles before it arrives; one core period bounds their skew to the level
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
-set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-# the acknowledge is a synchronized level, and the read data stand still before it; one core period bounds their skew to the level
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
-# asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
-
-# asynchronous resets
-# each reset is released through a two-stage synchronizer of its own domain; one core period bounds the release to the synchronizer
-set_max_delay 9.523 -ignore_clock_latency -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
-# a reset asserts asynchronously and releases through a synchronizer, so its hold against any clock means nothing
-set_false_path -hold -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]

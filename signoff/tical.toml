@@ -2,14 +2,18 @@ include = "signoff/tical.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder; a trial build elsewhere is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/tical.v"
-def = "build/flow/final/tical.def"
-gds = "build/flow/final/tical.gds"
+synth = "$flow/synth/tical.v"
+def = "$flow/final/tical.def"
+gds = "$flow/final/tical.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # the power workload keeps the register port at its specified 40 ns
 [power]
@@ -49,10 +53,11 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
 # the SRAM's Liberty limits the slew on its address and mask pins to 0.04 ns, which no cell of the kit
-# meets over the wire to the pin; these pins are held to the constraints' 0.5 ns instead
+# meets: buf_16 gives 0.046 ns into one pin's 6.9 fF with no wire at ss_100C_1v60, and the routed
+# address pins of run full3 read up to 0.317 ns (ss), 0.194 (tt) and 0.138 (ff); the mask pins are tied
 [[timing.macro_pin]]
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
-reason = "the macro's 0.04 ns slew limit on address and mask pins is below what any driver of the kit gives over a wire"
+reason = "no kit cell meets the macro's 0.04 ns limit: buf_16 alone into the pin's 6.9 fF gives 0.046 ns at ss_100C_1v60, and routed address pins reach 0.317 ns there (u_interp.gen_tap[9] addr0[3], from a clkbuf_4); the pins are held to the SDC's 0.5 ns"
 
 # scan is added after synthesis: the flop swap, the chains and a lockup latch at each change of clock
 [[allow]]

@@ -41,3 +41,19 @@ set_output_delay {*}$reg -max 20.0 [get_ports {reg_ack reg_rdata[*] scan_out[*]}
 set_output_delay {*}$reg -min 0.0 [get_ports {reg_ack reg_rdata[*] scan_out[*]}]
 
 source constraints/ihp/common.sdc
+
+# functional crossings
+# while scan_en is high every flop loads its scan input, so a path from another clock into a D or DE pin loads
+# nothing; such paths keep their setup check at the shift period as a bound and lose their hold check, which the
+# trees' different insertion delays can break although nothing is captured
+set core_data [get_pins -of_objects [all_registers -clock clk_core -edge_triggered] -filter "name =~ D*"]
+set ref_data [get_pins -of_objects [all_registers -clock clk_ref -edge_triggered] -filter "name =~ D*"]
+set reg_data [get_pins -of_objects [all_registers -clock clk_reg -edge_triggered] -filter "name =~ D*"]
+# reference to core: FIFO write pointer, words and clear, loaded only in functional mode
+set_false_path -hold -from [get_clocks clk_ref] -to $core_data
+# core to reference: FIFO read pointer and the core's reset, loaded only in functional mode
+set_false_path -hold -from [get_clocks clk_core] -to $ref_data
+# register port to core: request level and its held fields, loaded only in functional mode
+set_false_path -hold -from [get_clocks clk_reg] -to $core_data
+# core to register port: acknowledge level and read data, loaded only in functional mode
+set_false_path -hold -from [get_clocks clk_core] -to $reg_data
