@@ -297,3 +297,4 @@ signoff: gds
 
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/bench.mk

@@ -30,6 +30,10 @@ module tical_adc_model
   longint samples = 0;
   longint clipped = 0;
 
+  // words from clip_from up to clip_to carry 8191 on every sub-channel
+  longint clip_from = longint'(1) << 40;
+  longint clip_to = longint'(1) << 40;
+
   initial begin
     cycle = -1;
     adc_data = '0;
@@ -80,6 +84,8 @@ module tical_adc_model
         sample = convert(8 * m + k, k);
       else
         sample = int'($signed(14'($urandom)));
+      if (m >= clip_from && m < clip_to)
+        sample = 8191;
       result[14 * k +: 14] = 14'(sample);
       samples++;
       if (sample == 8191 || sample == -8192)

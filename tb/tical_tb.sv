@@ -658,6 +658,217 @@ module tical_tb;
     expect_equal("phases met by all sub-channels", total, 128);
   endtask
 
+  // update loop, from the stated cycle of the sum to the first corrected word that uses the stepped term
+  localparam int LOOP_LIMIT = 7;
+  localparam int LOOP_SEARCH = 40;
+  localparam int LOOP_RECORD = 2048;
+  localparam int LOOP_EVENTS = 128;
+  localparam logic [15:0] STEP_RESET = 16'h3322;
+
+  int loop_x [LOOP_RECORD][8];
+  int loop_y [LOOP_RECORD][8];
+  longint loop_start;
+  longint loop_end;
+  int loop_frozen [8][2];
+  int loop_events [8];
+  longint loop_sum [8][LOOP_EVENTS];
+  int loop_offset [8][LOOP_EVENTS];
+  int loop_gain [8][LOOP_EVENTS];
+  int update_loop = -1;
+
+  task automatic record_loop();
+    longint index;
+    do begin
+      next_core_edge();
+      index = cycle - loop_start;
+      if (index >= 0 && index < LOOP_RECORD)
+        for (int k = 0; k < 8; k++) begin
+          loop_x[index][k] = int'($signed(adc_data[14 * k +: 14]));
+          loop_y[index][k] = int'($signed(cor_data[16 * k +: 16]));
+        end
+    end while (cycle < adc.clip_to + 2 * lag + 400);
+    loop_end = cycle;
+  endtask
+
+  function automatic int loop_sample(longint m, int k);
+    return loop_x[int'(m - loop_start)][k];
+  endfunction
+
+  function automatic bit end_code(int x);
+    return x == 8191 || x == -8192;
+  endfunction
+
+  function automatic int saturate(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  // the steps that the comparisons after the frozen stretch must make, each at the stated cycle of its sum
+  function automatic bit predict_steps();
+    longint frame_base = 32 * core_base_frame;
+    longint pick_cycle;
+    longint m;
+    longint sum_cycle;
+    longint base;
+    longint ignored;
+    int sub;
+    int phase;
+    int r;
+    int x;
+    int y;
+    int offset_now [8];
+    int gain_now [8];
+    bit over;
+    bit negative;
+    for (int k = 0; k < 8; k++) begin
+      loop_events[k] = 0;
+      offset_now[k] = loop_frozen[k][0];
+      gain_now[k] = loop_frozen[k][1];
+    end
+    for (longint j = (loop_start - frame_base) / 2 - 2; j <= (loop_end - frame_base) / 2 + 2; j++) begin
+      pick_place(j, pick_cycle, sub);
+      m = pick_cycle + frame_base;
+      sum_cycle = pick_cycle + (pick_cycle % 2 == 0 ? 10 : 9) + 2 * lag + 1 + 16 + frame_base;
+      if (m <= loop_start || m >= loop_end || sum_cycle > loop_end)
+        continue;
+      x = loop_sample(m, sub);
+      over = end_code(x) || end_code(sub == 0 ? loop_sample(m - 1, 7) : loop_sample(m, sub - 1)) ||
+             end_code(sub == 7 ? loop_sample(m + 1, 0) : loop_sample(m, sub + 1));
+      pick_window(j, base, phase, ignored);
+      if (!interpolate(base, phase, r)) begin
+        fail($sformatf("pick %0d of the loop measurement lies on reference samples %0d to %0d, not delivered", j, base, base + 47));
+        return 0;
+      end
+      for (int i = 0; i < 48; i++)
+        over |= ref_value[int'((base + i) % RING)] == 2047 || ref_value[int'((base + i) % RING)] == -2048;
+      y = correct(x, offset_now[sub], gain_now[sub]);
+      if (over || y == r)
+        continue;
+      if (loop_events[sub] == LOOP_EVENTS) begin
+        fail("too many steps in the loop measurement");
+        return 0;
+      end
+      negative = y < r;
+      offset_now[sub] = saturate(offset_now[sub] + (negative ? -1 : 1) * (1 << STEP_RESET[3:0]), -32768, 32767);
+      gain_now[sub] = saturate(gain_now[sub] + (negative == (x < 0) ? -1 : 1) * (1 << STEP_RESET[7:4]), 12288, 20480);
+      loop_sum[sub][loop_events[sub]] = sum_cycle;
+      loop_offset[sub][loop_events[sub]] = offset_now[sub];
+      loop_gain[sub][loop_events[sub]] = gain_now[sub];
+      loop_events[sub]++;
+    end
+    return 1;
+  endfunction
+
+  // word m takes the offset operand of cycle m + 1 and the gain operand of cycle m + 2, and leaves in m + 6;
+  // returns the words that match before the first that does not
+  function automatic longint loop_match(int offset_loop, int gain_loop, longint first_word, longint last_word);
+    int offset;
+    int gain;
+    int offset_index;
+    int gain_index;
+    longint matched = 0;
+    for (int k = 0; k < 8; k++) begin
+      offset = loop_frozen[k][0];
+      gain = loop_frozen[k][1];
+      offset_index = 0;
+      gain_index = 0;
+      for (longint m = first_word; m <= last_word; m++) begin
+        while (offset_index < loop_events[k] && loop_sum[k][offset_index] + offset_loop <= m + 1)
+          offset = loop_offset[k][offset_index++];
+        while (gain_index < loop_events[k] && loop_sum[k][gain_index] + gain_loop <= m + 2)
+          gain = loop_gain[k][gain_index++];
+        if (loop_y[int'(m + 6 - loop_start)][k] != correct(loop_sample(m, k), offset, gain))
+          return matched;
+        matched++;
+      end
+    end
+    return matched;
+  endfunction
+
+  task automatic measure_update_loop();
+    logic [31:0] data;
+    longint first_word;
+    longint last_word;
+    longint words;
+    longint matched;
+    longint best = -1;
+    int best_offset = 0;
+    int best_gain = 0;
+    int offset_loop;
+    int gain_loop;
+    int fits = 0;
+    int fit_offset = -1;
+    int fit_gain = -1;
+    int steps = 0;
+
+    // over-range picks cannot step, so the terms stand still and are read exactly
+    next_core_edge();
+    loop_start = cycle + 2;
+    adc.clip_to = longint'(1) << 40;
+    adc.clip_from = loop_start;
+    fork
+      record_loop();
+      begin
+        wait_cycles(2 * lag + 60);
+        for (int k = 0; k < 8; k++) begin
+          read_register(term_address(k, TERM_OFFSET), data);
+          loop_frozen[k][0] = int'($signed(data[15:0]));
+          read_register(term_address(k, TERM_GAIN), data);
+          loop_frozen[k][1] = int'(data[15:0]);
+        end
+        next_core_edge();
+        adc.clip_to = cycle + 4;
+      end
+    join
+    adc.clip_from = longint'(1) << 40;
+    checks++;
+    if (loop_end - loop_start >= LOOP_RECORD) begin
+      fail($sformatf("loop measurement took %0d cycles, more than its record holds", loop_end - loop_start));
+      return;
+    end
+    if (!predict_steps())
+      return;
+    for (int k = 0; k < 8; k++)
+      steps += loop_events[k];
+
+    // every pair of loop lengths against cor_data, from before the first step to the end of the record
+    first_word = adc.clip_to - 8;
+    last_word = loop_end - 6;
+    words = 8 * (last_word - first_word + 1);
+    for (int pair = 0; pair < (LOOP_SEARCH + 1) * (LOOP_SEARCH + 1); pair++) begin
+      offset_loop = pair / (LOOP_SEARCH + 1);
+      gain_loop = pair % (LOOP_SEARCH + 1);
+      matched = loop_match(offset_loop, gain_loop, first_word, last_word);
+      if (matched == words) begin
+        fits++;
+        fit_offset = offset_loop;
+        fit_gain = gain_loop;
+      end
+      if (matched > best) begin
+        best = matched;
+        best_offset = offset_loop;
+        best_gain = gain_loop;
+      end
+    end
+    $display("  update loop: %0d steps predicted, %0d words of cor_data, %0d fits, offset %0d and gain %0d cycles",
+             steps, words, fits, fit_offset, fit_gain);
+    if (fits == 0) begin
+      fail($sformatf("cor_data fits no update loop of 0 to %0d cycles (best: offset %0d, gain %0d, %0d of %0d words)",
+                     LOOP_SEARCH, best_offset, best_gain, best, words));
+      return;
+    end
+    if (fits > 1) begin
+      fail($sformatf("cor_data fits %0d update loops, so the loop is not determined", fits));
+      return;
+    end
+    update_loop = fit_offset > fit_gain ? fit_offset : fit_gain;
+    $display("FIGURE update_loop_cycles %0d", update_loop);
+    if (update_loop > LOOP_LIMIT)
+      fail($sformatf("update loop of %0d cycles from the interpolator sum to the correction operands, above %0d",
+                     update_loop, LOOP_LIMIT));
+  endtask
+
   // run 1: sustained workload
   task automatic test_workload();
     longint cycles_before;
@@ -689,6 +900,7 @@ module tical_tb;
     first = full_pick(first_pick, snap_design_cycle);
     check_phase_coverage(first, full_pick(snap_pick, snap_design_cycle));
     check_convergence("workload", 1, 1);
+    measure_update_loop();
     watch_trims = 1'b0;
     set_run(0);
     wait_cycles(64);
