@@ -161,3 +161,203 @@ lanes12:
 	grep -q 'lanes12: PASS' $(LANES12)/sim.log || status=1; \
 	echo "lanes12: took $$(( $$(date +%s) - start )) s, log $(LANES12)/sim.log"; \
 	test $$status -eq 0
+
+# bad inputs
+# each target puts one fault into a copy of its check's real input, and passes only when the check fails
+# on it with the expected line, which it prints
+BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
+  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad
+
+.PHONY: checks-bad $(BAD_CHECKS)
+checks-bad:
+	@failed=""; \
+	for check in $(BAD_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "checks-bad: FAIL in$$failed"; exit 1; fi; \
+	echo "checks-bad: PASS, all $(words $(BAD_CHECKS)) checks fail on their bad inputs"
+
+# $(call expect_failure,TARGET,LOG,PATTERN), after the check has left its exit code in status
+expect_failure = if [ $$status -eq 0 ]; then echo "$(1): FAIL, the check passed the bad input, see $(2)"; exit 1; fi; \
+  line=$$(grep -m1 -E '$(3)' $(2)); \
+  if [ -z "$$line" ]; then tail -5 $(2); echo "$(1): FAIL, the check failed (exit $$status) but not on the expected line, see $(2)"; exit 1; fi; \
+  echo "$$line"; echo "$(1): PASS, the check fails on the bad input"
+
+# layout scripts on the CPUs of the checks
+CHECK_PNR_RUN = $(CHECK_PIN) $(lastword $(PNR)) -no_init -no_splash -threads $(CHECK_THREADS) -exit
+
+# floorplan check on the placed layout with cor_data[0] moved to the north edge
+FLOORPLAN_BAD := $(CHECKS)/floorplan_bad
+
+check-bad:
+	@rm -rf $(FLOORPLAN_BAD)
+	@mkdir -p $(FLOORPLAN_BAD)
+	@awk -v pin='cor_data[0]' ' \
+	  /^DIEAREA/ { top = $$8 } \
+	  $$1 == "-" && $$2 == pin && $$3 == "+" { moving = 1 } \
+	  moving && ($$2 == "PLACED" || $$2 == "FIXED") { $$5 = top - $$5; $$7 = "S"; moving = 0; moved++ } \
+	  { print; last = $$0 } \
+	  END { exit !(moved == 1 && last == "END DESIGN") }' $(BUILD)/place/$(TOP).def > $(FLOORPLAN_BAD)/$(TOP).def \
+	  || { echo "check-bad: FAIL, no complete layout with cor_data[0] in $(BUILD)/place/$(TOP).def"; exit 1; }
+	@CHECK_DEF=$(FLOORPLAN_BAD)/$(TOP).def $(CHECK_PIN) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_BAD)/check.log 2>&1; \
+	status=$$?; $(call expect_failure,check-bad,$(FLOORPLAN_BAD)/check.log,^FAIL +pin cor_data\[0\]: on the north edge)
+
+# clock report on the final layout with one trim register's clock pin moved onto the clk_core port net,
+# ahead of the whole tree
+CLOCK_BAD := $(CHECKS)/clock_bad
+CLOCK_BAD_PIN := ( u_lms.trim_skew\[0\]$$_DFF_PP0_ CLK )
+
+clock-report-bad: $(SRAM_LIB) $(SRAM_LEF)
+	@rm -rf $(CLOCK_BAD)
+	@mkdir -p $(CLOCK_BAD)
+	@test -f $(BUILD)/eco/$(TOP).spef || { echo "clock-report-bad: FAIL, no $(BUILD)/eco/$(TOP).spef"; exit 1; }
+	@CLOCK_BAD_PIN='$(CLOCK_BAD_PIN)' awk ' \
+	  BEGIN { pin = ENVIRON["CLOCK_BAD_PIN"] } \
+	  /^NETS / { nets = 1 } \
+	  nets && (at = index($$0, pin)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin)); removed++ } \
+	  nets && $$1 == "-" && $$2 == "clk_core" { at = index($$0, ")"); $$0 = substr($$0, 1, at) " " pin substr($$0, at + 1); added++ } \
+	  { print; last = $$0 } \
+	  END { exit !(removed == 1 && added == 1 && last == "END DESIGN") }' $(BUILD)/final/$(TOP).def > $(CLOCK_BAD)/$(TOP).def \
+	  || { echo "clock-report-bad: FAIL, the clock pin was not moved in $(BUILD)/final/$(TOP).def"; exit 1; }
+	@CLOCK_DEF=$(CLOCK_BAD)/$(TOP).def CLOCK_SPEF=$(BUILD)/eco/$(TOP).spef $(CHECK_PNR_RUN) scripts/clock_report.tcl \
+	  > $(CLOCK_BAD)/clock_report.txt 2>&1; \
+	status=$$?; grep -E 'clock pins|earliest|latest' $(CLOCK_BAD)/clock_report.txt; \
+	$(call expect_failure,clock-report-bad,$(CLOCK_BAD)/clock_report.txt,^FAIL +skew)
+
+# utilization on the routed layout with its first SRAM macro unplaced
+# the script reads the DEF of a stage under the build folder, so the stage is named by a path from there
+UTILIZATION_BAD := $(CHECKS)/utilization_bad
+
+utilization-bad:
+	@rm -rf $(UTILIZATION_BAD)
+	@mkdir -p $(UTILIZATION_BAD)
+	@awk -v macro=$(SRAM) ' \
+	  !done && $$1 == "-" && $$3 == macro && NF == 11 { $$0 = "    - " $$2 " " $$3 " + UNPLACED ;"; done = 1 } \
+	  { print; last = $$0 } \
+	  END { exit !(done && last == "END DESIGN") }' $(BUILD)/route/$(TOP).def > $(UTILIZATION_BAD)/$(TOP).def \
+	  || { echo "utilization-bad: FAIL, no complete layout with a placed macro in $(BUILD)/route/$(TOP).def"; exit 1; }
+	@UTILIZATION_STAGE=$$(realpath --relative-to=$(BUILD) $(UTILIZATION_BAD)) $(CHECK_PNR_RUN) scripts/utilization.tcl \
+	  > $(UTILIZATION_BAD)/utilization.txt 2>&1; \
+	status=$$?; $(call expect_failure,utilization-bad,$(UTILIZATION_BAD)/utilization.txt,^FAIL .* 1 unplaced)
+
+# scan shift and four-state reset run as their own targets, in a folder of their own, on netlist copies
+SIM_BAD := $(CHECKS)/sim_bad
+
+# scan shift with the scan input of one chain flop tied low
+SCAN_BAD_FLOP := \u_lms.trim_skew[10]$$_DFF_PP0_
+
+scan-sim-bad:
+	@rm -rf $(SIM_BAD)/scan_input $(SIM_BAD)/scan.log
+	@mkdir -p $(SIM_BAD)/scan_input
+	@FLOP='$(SCAN_BAD_FLOP)' awk -v tie="1'b0" ' \
+	  $$1 ~ /^sky130_/ && index($$0, " " ENVIRON["FLOP"] " ") { inside = 1 } \
+	  inside && sub(/\.SCD\([^)]*\)/, ".SCD(" tie ")") { cut++ } \
+	  inside && /;$$/ { inside = 0 } \
+	  { print } \
+	  END { exit cut != 1 }' $(CHECK_NETLIST) > $(SIM_BAD)/scan_input/$(TOP).v \
+	  || { echo "scan-sim-bad: FAIL, no scan input of $(SCAN_BAD_FLOP) in $(CHECK_NETLIST)"; exit 1; }
+	@$(MAKE) --no-print-directory scan-sim CHECKS=$(SIM_BAD) CHECK_NETLIST=$(SIM_BAD)/scan_input/$(TOP).v > $(SIM_BAD)/scan.log 2>&1; \
+	status=$$?; grep -E 'FAIL' $(SIM_BAD)/scan.log; \
+	$(call expect_failure,scan-sim-bad,$(SIM_BAD)/scan.log,^chain .*so the chain is broken)
+
+# four-state reset with one reset pin tied inactive, each in a netlist copy of its own: the registers of
+# reg_ack and trim_skew[0], and bit 5 of sub-channel 0's skew term, which trim_skew[0] copies
+XPROP_BAD_FLOPS := reg_ack:\u_regs_port.reg_ack$$_DFFE_PP0P_ trim_skew:\u_lms.trim_skew[0]$$_DFF_PP0_ \
+  skew_term:\u_lms.gen_term[0].skew_value[5]$$_DFFE_PP0P_
+
+xprop-bad:
+	@rm -rf $(SIM_BAD)/xprop_* $(SIM_BAD)/xprop.log
+	@for item in $(foreach flop,$(XPROP_BAD_FLOPS),'$(flop)'); do \
+	  output=$${item%%:*}; \
+	  mkdir -p $(SIM_BAD)/xprop_$$output; \
+	  FLOP="$${item#*:}" awk -v tie="1'b1" ' \
+	    $$1 ~ /^sky130_/ && index($$0, " " ENVIRON["FLOP"] " ") { inside = 1 } \
+	    inside && sub(/\.RESET_B\([^)]*\)/, ".RESET_B(" tie ")") { cut++ } \
+	    inside && /;$$/ { inside = 0 } \
+	    { print } \
+	    END { exit cut != 1 }' $(CHECK_NETLIST) > $(SIM_BAD)/xprop_$$output/$(TOP).v \
+	    || { echo "xprop-bad: FAIL, no reset pin of $${item#*:} in $(CHECK_NETLIST)"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory xprop CHECKS=$(SIM_BAD) \
+	  XPROP_NETLISTS="$(foreach flop,$(XPROP_BAD_FLOPS),$(SIM_BAD)/xprop_$(firstword $(subst :, ,$(flop)))/$(TOP).v)" \
+	  > $(SIM_BAD)/xprop.log 2>&1; \
+	passed=""; \
+	for output in $(foreach flop,$(XPROP_BAD_FLOPS),$(firstword $(subst :, ,$(flop)))); do \
+	  grep "^xprop $(SIM_BAD)/xprop_$$output/" $(SIM_BAD)/xprop.log; \
+	  if grep -q "^xprop $(SIM_BAD)/xprop_$$output/.*: FAIL" $(SIM_BAD)/xprop.log; then \
+	    grep -m1 'unknown control output' $(SIM_BAD)/xprop/xprop_$$output.log; \
+	  else passed="$$passed $$output"; fi; \
+	done; \
+	if [ -n "$$passed" ]; then echo "xprop-bad: FAIL, the check passed the netlist with the reset of$$passed tied off"; exit 1; fi; \
+	echo "xprop-bad: PASS, the check fails on all $(words $(XPROP_BAD_FLOPS)) bad inputs"
+
+# port comparison of the sky130 record with a copy in which one cor_data bit is flipped
+PORT_COMPARE_BAD := $(CHECKS)/port_compare_bad
+
+port-compare-bad:
+	@rm -rf $(PORT_COMPARE_BAD)
+	@mkdir -p $(PORT_COMPARE_BAD)
+	@test -f $(PORT)/sky130.record || { echo "port-compare-bad: FAIL, no record $(PORT)/sky130.record (make port-compare writes it)"; exit 1; }
+	@awk ' \
+	  !done && $$1 == "c" && $$2 >= 1000 && $$3 ~ /^[0-9a-f]+$$/ { \
+	    digit = index("0123456789abcdef", substr($$3, length($$3))) - 1; \
+	    $$3 = substr($$3, 1, length($$3) - 1) substr("0123456789abcdef", digit - digit % 2 + (1 - digit % 2) + 1, 1); \
+	    done = 1 } \
+	  { print } \
+	  END { exit !done }' $(PORT)/sky130.record > $(PORT_COMPARE_BAD)/sky130.record \
+	  || { echo "port-compare-bad: FAIL, no settled core cycle in $(PORT)/sky130.record"; exit 1; }
+	@$(CHECK_PIN) python3 scripts/port_compare.py $(PORT)/sky130.record $(PORT_COMPARE_BAD)/sky130.record > $(PORT_COMPARE_BAD)/compare.log 2>&1; \
+	status=$$?; head -3 $(PORT_COMPARE_BAD)/compare.log; \
+	$(call expect_failure,port-compare-bad,$(PORT_COMPARE_BAD)/compare.log,^PORT COMPARE FAIL)
+
+# port isolation on the synthesis file list with the IHP memory wrapper in place of the sky130 one
+PORT_ISOLATION_BAD := $(CHECKS)/port_isolation_bad
+
+port-isolation-bad:
+	@rm -rf $(PORT_ISOLATION_BAD)
+	@mkdir -p $(PORT_ISOLATION_BAD)
+	@test -f $(SYNTH_FILES) || { echo "port-isolation-bad: FAIL, no file list $(SYNTH_FILES)"; exit 1; }
+	@sed 's#^rtl/sky130/tical_ram_sp.sv$$#rtl/ihp/tical_ram_sp.sv#' $(SYNTH_FILES) > $(PORT_ISOLATION_BAD)/files.f
+	@! cmp -s $(SYNTH_FILES) $(PORT_ISOLATION_BAD)/files.f || { echo "port-isolation-bad: FAIL, no sky130 wrapper was replaced"; exit 1; }
+	@$(CHECK_PIN) python3 scripts/port_isolation.py --files $(PORT_ISOLATION_BAD)/files.f > $(PORT_ISOLATION_BAD)/isolation.log 2>&1; \
+	status=$$?; $(call expect_failure,port-isolation-bad,$(PORT_ISOLATION_BAD)/isolation.log,lies in the IHP kit)
+
+# reference port timing on the final layout with sign-off's parasitics, first with 5 pF added at the
+# ref_data[0] pin at both corners, then with a parasitics file that does not exist
+REF_BAD := $(CHECKS)/ref_bad
+REF_BAD_LOAD := 5
+REF_BAD_CORNERS := ss_100C_1v60 ff_n40C_1v95
+ref_timing_bad_run = REF_LAYOUT=$(BUILD)/final/$(TOP).def REF_SPEF_SS=$(1) REF_SPEF_FF=$(2) \
+  SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
+  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+  $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl
+
+ref-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
+	@rm -rf $(REF_BAD)
+	@mkdir -p $(REF_BAD)
+	@for corner in $(REF_BAD_CORNERS); do \
+	  awk -v load=$(REF_BAD_LOAD) ' \
+	    $$1 == "*P" && $$2 == "ref_data[0]" { inside = 1 } \
+	    inside && $$1 == "*END" { inside = 0 } \
+	    inside && NF == 3 && $$1 ~ /^[0-9]+$$/ && $$2 == "ref_data[0]" { $$3 = $$3 + load; inside = 0; added++ } \
+	    { print } \
+	    END { exit added != 1 }' $(SIGNOFF_OUT)/parasitics/$$corner.spef > $(REF_BAD)/$$corner.spef \
+	    || { echo "ref-timing-bad: FAIL, no ref_data[0] capacitance in $(SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; \
+	done
+	@$(call ref_timing_bad_run,$(REF_BAD)/ss_100C_1v60.spef,$(REF_BAD)/ff_n40C_1v95.spef) > $(REF_BAD)/load.log 2>&1; \
+	status=$$?; grep -E 'must be stable|may change|leaves' $(REF_BAD)/load.log; \
+	$(call expect_failure,ref-timing-bad,$(REF_BAD)/load.log,^the window is empty)
+	@$(call ref_timing_bad_run,$(REF_BAD)/missing.spef,$(REF_BAD)/ff_n40C_1v95.spef) > $(REF_BAD)/missing.log 2>&1; \
+	status=$$?; grep -q 'reference timing: PASS' $(REF_BAD)/missing.log && status=0; \
+	$(call expect_failure,ref-timing-bad,$(REF_BAD)/missing.log,cannot read)
+
+# direct equivalence of the final netlist with the RTL, with its first nand2_1 made a nor2_1, on a short budget
+EQUIV_BAD_WALL ?= 600
+
+equiv-bad: $(SRAM_LIB)
+	@rm -rf $(CHECKS)/equiv_direct_bad_input
+	@mkdir -p $(CHECKS)/equiv_direct_bad_input
+	@sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $(CHECK_NETLIST) > $(CHECKS)/equiv_direct_bad_input/$(TOP).v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS)/equiv_direct_bad_input/$(TOP).v || { echo "equiv-bad: FAIL, no cell was changed"; exit 1; }
+	@EQUIV_WALL=$(EQUIV_BAD_WALL) $(call prove_equal,$(CHECKS)/equiv_direct_bad_input/$(TOP).v,$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv_direct_bad) \
+	  > $(CHECKS)/equiv_direct_bad.log 2>&1; \
+	status=$$?; $(call expect_failure,equiv-bad,$(CHECKS)/equiv_direct_bad.log,^equivalence: FAIL in)
