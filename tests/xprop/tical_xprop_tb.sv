@@ -12,9 +12,9 @@ module tical_xprop_tb;
   logic clk_core = 1'b0;
   logic clk_ref = 1'b0;
   logic clk_reg = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_ref_n = 1'b0;
-  logic rst_reg_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_ref_n = 1'b1;
+  logic rst_reg_n = 1'b1;
 
   logic [111:0] adc_data = '0;
   logic adc_frame = 1'b0;
@@ -202,7 +202,20 @@ module tical_xprop_tb;
 
     // every register starts unknown, and all resets are held for their minimum length; a simulator that
     // starts the pipeline known would make the check empty
-    #(CORE_PERIOD / 2);
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_ref_n = 1'b0;
+    rst_reg_n = 1'b0;
+
+    // the control outputs come from registers that the resets clear asynchronously, so they are known
+    // before any clock edge; one whose reset is missing would wait for its inputs to be clocked in
+    #0.5;
+    if ($isunknown({reg_ack, trim_skew, trim_bw})) begin
+      $display("%t: unknown control output before the first clock edge: reg_ack %b trim_skew %h trim_bw %h",
+               $realtime, reg_ack, trim_skew, trim_bw);
+      unknown_control++;
+    end
+    #(CORE_PERIOD / 2 - 1.0);
     unknown_start = $isunknown(cor_data);
     #(RESET_LENGTH - CORE_PERIOD / 2);
     rst_core_n = 1'b1;
