@@ -95,9 +95,13 @@ module tical_adder_tree #(
         end
       end
 
+      logic signed [WIDTH-1:0] value;
+
       always_ff @(posedge node_clk) begin
-        node[i] <= total;
+        value <= total;
       end
+
+      assign node[i] = value;
     end
   end
 

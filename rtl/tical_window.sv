@@ -137,9 +137,14 @@ module tical_window #(
       end
     end
 
+    // each position is a register of its own, since an array whose words take different clocks reads as a memory
+    logic [12:0] value;
+
     always_ff @(posedge group_clk[i/GROUP]) begin
-      position[i] <= candidate[move];
+      value <= candidate[move];
     end
+
+    assign position[i] = value;
 
     assign samples[i*12 +: 12] = position[i][11:0];
     assign over_flag[i] = position[i][12];

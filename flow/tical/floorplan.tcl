@@ -99,7 +99,7 @@ for {set m 0} {$m < 12} {incr m} {
   set lanes {}
   foreach lane [list [expr {2 * $m}] [expr {2 * $m + 1}]] {
     lappend lanes "u_interp.gen_lane\[$lane\].u_lane."
-    lappend lanes "u_interp.u_window.position\[[expr {2 * $lane}]\]" "u_interp.u_window.position\[[expr {2 * $lane + 1}]\]"
+    lappend lanes "u_interp.u_window.gen_position\[[expr {2 * $lane}]\]." "u_interp.u_window.gen_position\[[expr {2 * $lane + 1}]\]."
   }
   lappend lanes "u_interp.u_window.gen_group\[$m\]."
   add_region lanes_$m $lanes $x1 [lindex $lanes_y 0] $x2 [lindex $lanes_y 1]
