@@ -61,8 +61,9 @@ set place_density 0.62
 set placement_padding 1
 set max_fanout 24
 set reset_trunk_master sky130_fd_sc_hd__buf_16
-# a buf_16 drives about this much of the trunk's wide met3 and met4 within the 0.5 ns slew limit at ss_100C_1v60
-set reset_trunk_span 600.0
+# a buf_16 drives about this much of the trunk's met3 and met4 well within the 0.5 ns slew limit at ss_100C_1v60;
+# spans of 540 um read 0.55 ns in sign-off's extraction
+set reset_trunk_span 400.0
 # the core clock's trunk runs along the band's middle from the west edge; the reset trunks keep this far north of it
 set reset_trunk_offset 60.0
 
@@ -108,7 +109,9 @@ set eco_rounds 3
 # than the flow's (28.0 fF against 27.6 at one SRAM output)
 set eco_electrical_margin 5
 # the pins that the repair leaves within this percent of a slew or load limit are mended one net at a time:
-# a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size
-set mend_margin 5
+# a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size; sign-off's
+# extraction read slews up to a third higher on long nets near their limit in the trial layout of the RTL clock
+# gates, so the margin is wide
+set mend_margin 10
 set mend_buffer_master sky130_fd_sc_hd__buf_2
 set mend_repeater_master sky130_fd_sc_hd__buf_8
