@@ -6,8 +6,4 @@ prove_equal = CHECK_CPUS=$(CHECK_CPUS) CHECK_THREADS=$(CHECK_THREADS) tools/equi
 # $(call prove_netlists_equal,GOLDEN_NETLIST,CANDIDATE_NETLIST,OUT)
 prove_netlists_equal = CHECK_CPUS=$(CHECK_CPUS) CHECK_THREADS=$(CHECK_THREADS) tools/equiv_netlists.sh $(1) $(2) $(3)
 
-# $(call merge_gate_copies,NETLIST,OUT)
-merge_gate_copies = python3 tools/merge_gate_copies.py $(1) $(2)
 
-# $(call gate_copy_hints,STAGES,MERGED,NETLIST,OUT)
-gate_copy_hints = python3 tools/gate_copy_hints.py $(1) $(2) $(3) $(4)
