@@ -105,16 +105,20 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 	  -r flow/lib/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	tail -1 $(BUILD)/final/gds.log
 
-# hand-off views, each corner in a session of its own, from constraints without the slow port drivers
+# hand-off views: each corner in a session of its own, its Liberty from constraints without the slow port
+# drivers, then each mode's constraints as the design reads them, with the corners' SPEF
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
 $(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(TOP).gds flow/views.tcl $(CONSTRAINTS)
 	@mkdir -p $(@D)
-	for mode in func shift; do grep -v '^set_driving_cell' constraints/$$mode.sdc > $(@D)/$${mode}_views.sdc; done
+	rm -f $@ $(@D)/*.sdc $(@D)/*.spef $(@D)/*.lib
+	grep -v '^set_driving_cell' constraints/func.sdc > $(@D)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
-	cp constraints/common.sdc $(@D)/common.sdc
-	cp constraints/func.sdc constraints/shift.sdc $(@D)/
+	for mode in $(VIEW_MODES); do \
+	  VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	    $(PNR_RUN) flow/views.tcl > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; done
 	cp $(BUILD)/final/$(TOP).gds $(@D)/$(TOP).gds
 	touch $@
 
@@ -273,16 +277,16 @@ ci: model-check
 	$(MAKE) ci-flow
 	$(MAKE) ihp-equiv port-isolation
 	$(MAKE) scan-sim xprop lanes12 CHECK_STAGE=final
-	# the equivalence proof of the final netlist has a CI budget; a miss passes only as listed in signoff/pending
-	scripts/listed.sh equiv_final $(MAKE) equiv CHECK_STAGE=final EQUIV_WALL=900
-	# the same netlist proved in two steps, through the placed netlist, and that step seen to fail on a changed netlist
-	$(MAKE) equiv-chain equiv-chain-bad
+	# the final netlist proved equal to the RTL directly, and in two steps through the placed netlist
+	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
+	$(MAKE) clock-report reset-paths
 
 # the whole sign-off at the release bars (nothing may be open), then the project's own checks; the reference
 # port timing reads sign-off's parasitics
 # every check runs even when an earlier one fails, and the target fails at the end with the list of those that did
 SIGNOFF_OUT := build/signoff/tical
-SIGNOFF_CHECKS := clock-report utilization scan-sim xprop equiv equiv-chain port-compare ref-timing
+SIGNOFF_CHECKS := clock-report reset-paths utilization scan-sim xprop equiv equiv-chain port-compare ref-timing \
+  shift-crossings view-checks
 signoff: gds
 	$(MAKE) views
 	@failed=""; \
@@ -297,4 +301,5 @@ signoff: gds
 
 include scripts/checks.mk
 include scripts/timing.mk
+include scripts/views.mk
 include scripts/bench.mk

@@ -19,7 +19,7 @@ CHECK_FAST_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CHECK_TYPICAL_LIB := $(CHECK_CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib
 CHECK_SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/$(SRAM).v
 
-.PHONY: checks scan-sim xprop equiv equiv-chain equiv-chain-bad equiv-merged equiv-hinted ref-timing
+.PHONY: checks scan-sim xprop equiv equiv-chain equiv-chain-bad ref-timing
 checks: scan-sim xprop equiv ref-timing
 
 # cell models
@@ -101,21 +101,6 @@ equiv-chain-bad: $(SRAM_LIB)
 	@if $(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(CHECKS)/equiv_bad_input/$(TOP).v,$(CHECKS)/equiv_bad) > $(CHECKS)/equiv_bad.log 2>&1; then \
 	  echo "equiv-chain-bad: FAIL, the changed netlist passed"; exit 1; \
 	else tail -1 $(CHECKS)/equiv_bad.log; echo "equiv-chain-bad: PASS, the changed netlist fails"; fi
-
-# the cause of the direct proof's missing answer: the final netlist with the clock gate copies merged back
-# into their gates, proved against the RTL
-equiv-merged: $(SRAM_LIB) $(SYNTH_FILES)
-	@mkdir -p $(CHECKS)/equiv_merged_input
-	@$(call merge_gate_copies,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_merged_input/$(TOP).v)
-	@$(call prove_equal,$(CHECKS)/equiv_merged_input/$(TOP).v,$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv_merged)
-
-# the direct proof with hints on the clock gate copies: the final netlist with its copies merged back stands
-# as a middle netlist between the RTL and the final netlist, and each copy is paired with its gate
-equiv-hinted: $(SRAM_LIB) $(SYNTH_FILES)
-	@mkdir -p $(CHECKS)/equiv_merged_input
-	@$(call merge_gate_copies,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_merged_input/$(TOP).v)
-	@$(call gate_copy_hints,$(BUILD)/synth/stages,$(CHECKS)/equiv_merged_input/$(TOP).v,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_hints)
-	@$(call prove_equal,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_hints,$(SYNTH_FILES),$(CHECKS)/equiv_hinted)
 
 # reference port timing from the clk_ref pin
 # on the routed layout with REF_SPEF_SS and REF_SPEF_FF; before routing, parasitics are estimated from placement
