@@ -1,25 +1,59 @@
 source flow/tical/setup.tcl
 source flow/lib/hooks.tcl
-set corner $::env(VIEW_CORNER)
 set views $build/views
 file mkdir $views
+set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
-# one corner a session: with several loaded, a view takes the slow corner's clock-to-output
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 read_lef $::env(SRAM_LEF)
-read_liberty $::env(VIEW_LIB)
-read_liberty $::env(SRAM_LIB)
-read_db $build/final/$design.odb
-set ::clock_tree_built 1
-# the port drivers that name the slow library would enter every arc of the model
-read_sdc $::env(VIEW_SDC)
-extract_for_timing $rcx_rules($corner)
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-if {$corner eq "ss_100C_1v60"} {
-  write_abstract_lef $views/$design.lef
-  write_verilog $views/$design.v
-  write_spef $views/$design.spef
-  write_sdc $views/${design}_func.sdc
+if {![info exists ::env(VIEW_MODE)]} {
+  # one corner a session: with several loaded, a view takes the slow corner's clock-to-output
+  set corner $::env(VIEW_CORNER)
+  read_liberty $::env(VIEW_LIB)
+  read_liberty $::env(SRAM_LIB)
+  read_db $build/final/$design.odb
+  set ::clock_tree_built 1
+  extract_for_timing $rcx_rules($corner)
+  write_spef $views/${design}_$corner.spef
+
+  # the port drivers that name the slow library would enter every arc of the model
+  read_sdc $::env(VIEW_SDC)
+  write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+
+  # every layer in use is blocked over the whole block, so that a chip-level router finds no gap between
+  # the block's own wires on met1 to met4
+  if {$corner eq "ss_100C_1v60"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_verilog $views/$design.v
+  }
+} else {
+  # mode constraints, with every corner's SPEF loaded
+  # the clock helper then takes as each reference pin the register nearest the mean clock arrival at all
+  # three corners at once, so that one SDC serves a chip-level timer at every corner
+  set mode $::env(VIEW_MODE)
+  define_corners {*}$corners
+  set cell_libs [file dirname $::env(SLOW_LIB)]
+  foreach corner $corners {
+    read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
+    read_liberty -corner $corner $::env(SRAM_LIB)
+  }
+  read_db $build/final/$design.odb
+  foreach corner $corners {
+    read_spef -corner $corner $views/${design}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  write_sdc $views/${design}_$mode.sdc
+
+  # the port drivers lose the slow library's name, so that at each corner a timer takes buf_4 from that
+  # corner's library, as the design's own sessions do
+  set file [open $views/${design}_$mode.sdc]
+  set text [read $file]
+  close $file
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  set file [open $views/${design}_$mode.sdc w]
+  puts -nonewline $file $text
+  close $file
 }
