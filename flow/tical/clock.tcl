@@ -101,7 +101,7 @@ foreach macro [$block getInsts] {
 
 # trees
 # branches below the gates first: the core tree is then balanced against the time that each branch takes
-clock_tree_synthesis -clk_nets $gated -max_skew $clock_skew_bound -buf_list $clock_cells
+clock_tree_synthesis -clk_nets $gated -max_skew $clock_skew_bound -buf_list $clock_cells -max_slew $clock_slew_aim
 clock_tree_synthesis -clk_nets [list $core_root clk_ref clk_reg] -max_skew $clock_skew_bound -buf_list $clock_cells
 foreach {iterm register} $macro_clocks {
   $iterm connect [[$register findITerm CLK] getNet]
