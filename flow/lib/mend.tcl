@@ -134,15 +134,22 @@ proc free_site_near {inst x y reach} {
   return $best
 }
 
-# the next size of a buffer or inverter that is at least twice as strong, or none
+# the next size of a cell that is at least twice as strong, or none
 proc larger_master {master} {
-  if {![regexp {^(.*_(buf|inv)_)([0-9]+)$} $master -> stem kind size]} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
     return ""
   }
   foreach next {2 4 6 8 12 16} {
-    if {$next >= 2 * $size && [[ord::get_db] findMaster $stem$next] ne "NULL"
-        && [lsearch -exact $::dont_use $stem$next] < 0} {
-      return $stem$next
+    set name $stem$next
+    if {$next < 2 * $size || [[ord::get_db] findMaster $name] eq "NULL"} continue
+    set allowed 1
+    foreach pattern $::dont_use {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      return $name
     }
   }
   return ""
@@ -165,12 +172,36 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
     set source [$driver getInst]
     # a cell added to a net of the clock trees, whose cells the tree builder and the trunk name, would add its
     # delay to one branch of a balanced tree
+    # where the tree's driver is at its largest size, its leaf cells of the largest size, whose inputs load it
+    # most, take half that size, which moves their registers by tens of picoseconds
     if {[regexp {^(clkbuf_|clk_core_trunk_)} [$source getName]] || [regexp {__sdlclkp_} [[$source getMaster] getName]]} {
-      puts "mend: net $key is a clock net; left to the clock tree"
+      set halved 0
+      if {[larger_master [[$source getMaster] getName]] eq ""} {
+        foreach load [$net getITerms] {
+          set cell [$load getInst]
+          if {![$load isInputSignal] || ![string match clkbuf_leaf_* [$cell getName]]} continue
+          if {![regexp {^(.*_)16$} [[$cell getMaster] getName] -> stem] || [[ord::get_db] findMaster ${stem}8] eq "NULL"} continue
+          set name [string map {\\ {}} [$cell getName]]
+          replace_cell [get_cells $name] ${stem}8
+          lappend ::mend_cells [list $name [expr {[[$cell getBBox] xMin] / $units}] [expr {[[$cell getBBox] yMin] / $units}]]
+          foreach iterm [$cell getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+              dict set touched [[$iterm getNet] getName] 1
+            }
+          }
+          incr halved
+        }
+      }
+      if {$halved} {
+        puts "mend: clock net $key, $halved leaf cells from size 16 to 8"
+        incr count $halved
+      } else {
+        puts "mend: net $key is a clock net; left to the clock tree"
+      }
       continue
     }
     # a driver over the slew limit itself is too weak for its load, which a repeater's larger input
-    # makes worse: a buffer or inverter takes the next size up that is at least twice as strong
+    # makes worse: it takes the next size of its cell that is at least twice as strong
     if {$kind eq "max_slew" && $driver in $pins} {
       set master [[$source getMaster] getName]
       set larger [larger_master $master]
