@@ -2,7 +2,11 @@ Design review
 =============
 
 The plan was reviewed before design work from the requirements and the plan
-alone, and a second reading of the plan added cases 11 to 15. Each row gives
+alone, and a second reading of the plan added cases 11 to 15. The change that
+gave the adder tree and the window their own clock gates and the core reset a
+planned trunk, and that timed the crossings in shift mode, was reviewed before
+it landed from the requirements, the specification and the change; it added
+cases 16 to 21. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
 layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
@@ -107,3 +111,50 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - The front end records the fresh base after every restart, and a comparison counts only when its window lies after it.
      - testbench run ``frames``
      - passes
+   * - 16
+     - With the exceptions between clocks moved to func, shift mode timed hold on every functional path between clocks into D pins, whose checks the kit's scan flops keep while ``scan_en`` selects the scan input: hold -0.917 ns at ss_100C_1v60 on 77 endpoints, such as ``wr_gray[2]`` to the write pointer synchronizer.
+     - serious
+     - Shift mode cuts hold only from another clock into D and DE pins, with a 40 ns setup bound left on them; the chains' changes of clock through lockup latches stay timed for setup and hold.
+     - sign-off's timing in shift at every corner, ``make shift-crossings`` and ``make shift-crossings-bad``
+     - passes (run ``full4``)
+   * - 17
+     - Synthesis joins the two scan-mode multiplexers, so each tap stage's bypass arm takes the reset pin directly, and repair built that path as 34 cells in series (+0.31 ns at placement), the fragile chain that the trunk was meant to remove.
+     - moderate
+     - A second trunk carries the reset pin from its inverters at the west edge along the band to every stage's bypass arm, and the synchronizer's other loads take their branch in the slice.
+     - ``make reset-paths`` (from the reset pin)
+     - passes: +3.0 ns or more in three layouts (run ``full4``)
+   * - 18
+     - The trunk's first span from the slice to E0 crossed 1.4 mm with one buffer, 0.51 to 0.55 ns slew, on nets that repair may not touch.
+     - moderate
+     - Repeaters wherever a span would pass 400 um, the trunks on double-spaced met3 and met4, and the synchronizer's output net left to repair.
+     - sign-off's electrical check
+     - passes (run ``full4``)
+   * - 19
+     - The column buffers fell inside the lane regions and legalization pushed each about 240 um off its column.
+     - minor
+     - Each column buffer joins the lane region of its column's north macro; the trunks stand 60 um north of the clock trunk.
+     - the placement log lists every trunk cell's place
+     - passes
+   * - 20
+     - The port table still listed the removed gates and 50 clock gate instances, and the IHP shift constraints kept the exceptions between clocks.
+     - moderate
+     - The port table lists the 85 gate instances by name pattern, and the IHP constraints take the same arrangement by mode.
+     - ``make port-isolation``, the IHP equivalence proof and the port comparison
+     - passes
+   * - 21
+     - The targets that merged the clock gate copies, the pending row of the direct proof and the specification still described the copies.
+     - minor
+     - The copy-merging targets and scripts are gone, the direct proof runs in CI and ``make signoff``, and the specification describes the gates and the trunk.
+     - ``make equiv``
+     - passes (run ``full4``)
+
+Cases of the change review that hold: the gates are latch-based and open only
+while the clock is low, so an enable that changes with the reset gives no
+pulse; every new gate takes the enable and test enable of the gate it
+replaces, so no cycle changes (all testbench runs pass); the window groups
+match the lane regions at 24 and at 12 lanes (``make lanes12``); every gated
+clock passes one gate model, so simulation has no new race; scan traces its
+domains through the gates and adds no lockup latch (36, as before); the IHP
+wrapper is unchanged; the trunk adds no register, so each tap stage still
+releases one cycle after the core, as the specification gives, and the runs
+``resets`` and ``reset_min`` pass.

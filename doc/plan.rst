@@ -468,7 +468,14 @@ end of the correction slice and the output registers at its south end.
 Clock tree. The clock enters at mid-height of the west edge and is taken to
 the centre of the strip before the tree is built, with the SRAM clock pins on
 the register tree. Core insertion delay is at most 4.5 ns and skew at most
-0.7 ns.
+0.7 ns. Every clock gate stands among its own registers, so that no gated
+branch crosses the strip: one gate for each lane, each tap macro, each of the
+24 adder tree nodes and each group of four window positions beside a tap
+macro's two lanes, with one gate for the window's control registers and one
+each for the staging buffer and the pick pipeline in the slice. These 85
+gates are all in the RTL, and the layout copies none of them, so that the
+routed netlist is proved equal to the RTL directly. The gated branches aim at
+0.4 ns slew, under the 0.5 ns limit.
 
 Reset distribution. Each domain's synchronizer releases its registers within
 one cycle. The access registers of each tap macro (its enable and write) lie
@@ -478,8 +485,18 @@ released one cycle after it, and bypassed in ``scan_mode`` like the
 synchronizers. The shared reset's recovery paths across the strip then end on
 these twelve stages. No access reaches a macro before a register request has
 crossed into the core and been decoded, or ``RUN`` has been written, so the
-later release changes no behaviour. The reset nets are routed on met3 and
-met4, whose resistance is about a third of met1's and met2's.
+later release changes no behaviour. The stages are reached by two trunks of
+buf_16 cells that are drawn after the first placement, before any repair, and
+that repair leaves alone. The core synchronizer and its scan-mode multiplexer
+stand in the slice, where the multiplexer drives the head of the tree that
+repair builds for the rest of the core and one trunk each way along the band
+to the stages' registers. The reset pin's inverters stand at the pin, and a
+second trunk carries the pin east along the band to every stage's scan-mode
+arm, with the synchronizer's own branch in the slice. A trunk cell stands at
+each tap column and a repeater wherever a span would pass 400 um; the trunks
+run 60 um north of the clock trunk, on met3 and met4 with double spacing. The
+reset nets are routed on met3 and met4, whose resistance is about a third of
+met1's and met2's.
 
 Power. The grid is met1 rails, met4 vertical straps and met5 horizontal straps
 that cross the macros and reach their met4 supply pins. Static drop is at

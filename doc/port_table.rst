@@ -13,7 +13,7 @@ Remapped instances
 ------------------
 
 The instance names are those of the flat netlist. Both synthesized netlists
-hold exactly these 64 wrapper cells under the same names.
+hold exactly these 99 wrapper cells under the same names.
 
 .. list-table::
    :header-rows: 1
@@ -54,12 +54,23 @@ hold exactly these 64 wrapper cells under the same names.
      - as the lane gates
      - as the lane gates
      - as the lane gates
-   * - ``u_interp.u_pipe_gate.u_cell``, ``u_window_gate``, ``u_staging_gate``,
-       ``u_tree_gate``, ``u_tap_gate``
-     - 5
+   * - ``u_interp.u_pipe_gate.u_cell``, ``u_staging_gate``, ``u_tap_gate``
+     - 3
      - as the lane gates
      - as the lane gates
      - as the lane gates
+   * - ``u_interp.u_tree.gen_level[1..5].gen_node[*].u_gate.u_cell``
+     - 24
+     - as the lane gates
+     - as the lane gates
+     - one gate for each adder tree node (12, 6, 3, 2 and 1 nodes by level),
+       so that each stands among its own registers
+   * - ``u_interp.u_window.gen_group[0..11].u_gate.u_cell``, ``u_interp.u_window.u_control_gate.u_cell``
+     - 13
+     - as the lane gates
+     - as the lane gates
+     - one gate for each group of four window positions beside a tap macro's
+       lanes, and one for the window's control registers
    * - ``u_lms.gen_term[0..7].u_term_gate.u_cell``
      - 8
      - as the lane gates
@@ -85,6 +96,11 @@ Changed constraints
 
 Clocks, uncertainties, derates of the cells, port budgets, port loads, case
 analysis, the crossing bounds and the false paths are the same in both kits.
+In both, the crossing bounds and the reset exceptions apply in ``func`` only,
+because in ``shift`` the tester drives all three clocks from one source and
+the paths between them are timed as synchronous paths. In ``shift`` a path
+from another clock into a D or DE pin has no hold check in either kit, because
+every flop then loads its scan input.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +123,8 @@ analysis, the crossing bounds and the false paths are the same in both kits.
      - ``set_max_transition 0.5``
      - none, the library limits apply
      - No cell meets the sky130 macro's 0.04 ns limit on its address and mask
-       pins. The IHP macro inputs take 0.595 ns, which the cells meet.
+       pins (see below). The IHP macro inputs take 0.595 ns, which the cells
+       meet.
    * - Margin on the adder tree (synthesis script)
      - 1.2 ns on paths to and from ``u_interp/u_tree``
      - none
@@ -117,6 +134,82 @@ analysis, the crossing bounds and the false paths are the same in both kits.
      - ss_100C_1v60 cells, typical SRAM view
      - slow_1p08V_125C cells and SRAMs
      - The slow corner of each kit.
+
+SRAM address and mask slew
+--------------------------
+
+The sky130 macro's Liberty limits the slew on ``addr0``, ``addr1`` and
+``wmask0`` to 0.04 ns, while each of these pins loads its driver with 6.9 fF.
+In the slow Liberty of the kit, ``sky130_fd_sc_hd__buf_16``, which is stronger
+into such a load than ``clkbuf_16``, gives 0.0458 ns rising and 0.0405 ns
+falling into 6.9 fF with no wire, from an input slew of 0.01 ns (the first row
+of its ``rise_transition`` and ``fall_transition`` tables, interpolated in
+load between 2.32 and 10.77 fF). ``clkbuf_16`` gives 0.0508 and 0.0455 ns. No
+buffer of the kit therefore meets the limit at the slow corner, and a routed
+address net adds its wire. These pins are held to the design limit of 0.5 ns
+(``[[timing.macro_pin]]`` in the sign-off configuration), which is also the
+macro's limit on its other inputs.
+
+The worst slews below were measured by ``make shift-crossings`` on the layout
+of run ``full3``, with the parasitics of its sign-off run, in ``shift`` and
+``func`` alike. All 120 driven address pins are over 0.04 ns at every corner
+(the best reads 0.131, 0.080 and 0.058 ns). The other 104 address pins
+(``addr1`` of the 13 single-port macros) and all 56 ``wmask0`` pins are tied
+by ``sky130_fd_sc_hd__conb_1`` cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Corner
+     - Worst slew
+     - Pin
+     - Driver
+   * - ``addr0``
+     - ss_100C_1v60
+     - 0.317 ns
+     - ``u_interp.gen_tap[9].u_tap_ram.gen_256.u_macro/addr0[3]``
+     - ``load_slew29750`` (``clkbuf_4``)
+   * - ``addr0``
+     - tt_025C_1v80
+     - 0.194 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
+   * - ``addr0``
+     - ff_n40C_1v95
+     - 0.138 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
+   * - ``addr1``
+     - ss_100C_1v60
+     - 0.275 ns
+     - ``u_reffe.u_refh_ram.u_macro/addr1[1]``
+     - ``rebuffer3013`` (``bufinv_16``)
+   * - ``addr1``
+     - tt_025C_1v80
+     - 0.184 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
+   * - ``addr1``
+     - ff_n40C_1v95
+     - 0.133 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
+   * - ``wmask0``
+     - ss_100C_1v60
+     - 0.015 ns
+     - ``u_interp.gen_tap[4].u_tap_ram.gen_256.u_macro/wmask0[3]``
+     - a tie cell (``conb_1``)
+   * - ``wmask0``
+     - tt_025C_1v80
+     - 0.011 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
+   * - ``wmask0``
+     - ff_n40C_1v95
+     - 0.009 ns
+     - as at ss_100C_1v60
+     - as at ss_100C_1v60
 
 IHP reference synthesis
 -----------------------
@@ -132,19 +225,19 @@ the area.
    * - Figure
      - IHP
    * - Cells (all)
-     - 63,915
+     - 64,312
    * - Registers
-     - 10,241
+     - 10,253
    * - Clock gates
-     - 50
+     - 85
    * - SRAM macros
      - 14 (13 single-port, 1 two-port)
    * - Area
-     - 1.770 mm2, of which SRAMs 0.740 mm2
+     - 1.774 mm2, of which SRAMs 0.740 mm2
    * - Core clock slack, layout estimate
-     - +0.43 ns
+     - +0.37 ns
    * - Worst setup slack, longer wires and less repair
-     - -1.67 ns (TNS -276.6 ns)
+     - -1.30 ns (TNS -367.5 ns)
    * - Worst path
      - lane accumulator, ``first_sum`` to ``sum[28]`` of each lane
 
@@ -160,9 +253,9 @@ read. The reference history's read register loads only after a read. The
 sample history's and the tap macros' read registers load every cycle, but
 their words are used only in the cycles that follow a read. No output, trim or
 register read depends on the difference. In the sustained workload the sky130
-read data are unknown at about 18,500 of 80,700 clock edges of each tap macro
-(mostly while the taps are loaded), 85,300 of 116,800 of the sample history
-and 72,100 of 116,800 of the reference history. Both netlists still give
+read data are unknown at about 18,500 of 81,500 clock edges of each tap macro
+(mostly while the taps are loaded), 85,700 of 117,600 of the sample history
+and 72,300 of 117,600 of the reference history (run ``full4``). Both netlists still give
 identical records, with ``cor_data`` unknown only in the first six cycles.
 
 Checks

@@ -185,15 +185,22 @@ Runs
        All four terms converge. Two snapshots 20,200 cycles apart give the
        comparison interval over at least 10,000 comparisons. The picks from
        ``FIRST_PICK`` to the last snapshot meet all 16 phases of every
-       sub-channel. Then ``RUN`` is cleared and ``cor_data`` is checked
-       exactly for 256 cycles. This run gives the activity for power.
-     - ``comparison_interval_cycles``, ``correction_latency_cycles``
+       sub-channel. The update loop is measured and must not exceed 7
+       cycles. Then ``RUN`` is cleared and ``cor_data`` is checked exactly
+       for 256 cycles. This run gives the activity for power.
+     - ``comparison_interval_cycles``, ``update_loop_cycles``,
+       ``correction_latency_cycles``
    * - ``taps``
      - Four bit patterns in every tap macro, then every tap word written and
        read back with ``RUN`` at 0, then 9,000 cycles of the closed loop on
        them with the r check. A tap write and a tap read with ``RUN`` at 1
        are acknowledged, set ``TAP_REFUSED``, the read returns 0 and the
-       write is dropped.
+       write is dropped. Then a constant input (reference code 1235) and taps
+       0, 32 and 40 of every phase rewritten so that the 48 taps sum to
+       512 modulo 1024, taps 32 to 39 to 4 modulo 8 and taps 40 to 47 to 0
+       modulo 8. Every S then lies exactly on a rounding boundary of r, so a
+       sum that is 4 low anywhere changes r, and 1,200 cycles with ``RUN`` at
+       1 and every term frozen check r in four snapshots.
      -
    * - ``open``
      - The model's open-loop case: taps, settings, streams and the rise of
@@ -233,7 +240,12 @@ Runs
      - ``clk_ref`` stops mid-frame for 1,020 core cycles: ``REF_LOST`` is set,
        the terms, the trims and ``SNAP_COMPARISONS`` hold. After the restart
        at a frame edge ``REF_LOST`` clears, ``FIRST_PICK`` follows the
-       restart, r is checked, and offset and gain converge.
+       restart, r is checked, and offset and gain converge. Then ``clk_ref``
+       stops again after word 10 for more than ``TIMEOUT`` and resumes whole
+       frames later with word 11, so that the word count runs on without a
+       break. The words up to the next word 0 must still be dropped: valid
+       comparisons resume, ``FIRST_PICK`` follows the second restart, and r
+       is checked on the new history.
      -
    * - ``rerun``
      - ``RUN`` cleared after convergence, all taps reloaded at 7/8 of their
@@ -266,6 +278,100 @@ Runs
        and gain converge again.
      -
 
+Update loop
+-----------
+
+The specification bounds the loop from the interpolator sum to the offset
+and gain at the correction multiplier at 7 cycles. Neither end of that loop
+is at a port, so the run ``workload`` measures it from the pick schedule and
+``cor_data`` once the terms have converged.
+
+The measurement starts from known terms. The sub-ADC model sets every sample
+to 8191 for 2 ``LAG`` + 60 cycles and for the register reads that follow.
+Every pick in that stretch is over range and cannot step, so once the picks
+before it have been compared the offset and gain of all eight sub-channels
+stand still, and they are read through the register port. The input then
+returns, and the bench records ``adc_data`` and ``cor_data`` of every cycle
+from the start of the stretch to 2 ``LAG`` + 400 cycles after its end.
+
+For every pick j in the record the bench predicts the step. The pick
+schedule gives the word m_j and the sub-channel k. The stated latencies
+place the sum of the comparison at
+
+    S_j = R_j + 16,  R_j = W_j + 2 LAG + 1,  W_j = m_j + 10 (m_j even) or m_j + 9 (m_j odd)
+
+A pick whose x, x(n-1) or x(n+1) is at an end code, or whose window holds a
+reference sample at 2047 or -2048, makes no step. Otherwise e = y - r, where
+y is the correction formula applied to the recorded x with the offset and
+gain that the bench holds for sub-channel k after the earlier steps, and r
+is the bench's own interpolation of the reference samples that it delivered.
+For e not 0 the offset and gain step as the LMS table of the specification
+gives, with ``STEP`` at its reset value 0x3322, and saturate to their ranges.
+
+The bench then tries every pair of loop lengths L_o and L_g from 0 to 40
+cycles. Under a pair, the offset operand of sub-channel k takes the value
+stepped by pick j from cycle S_j + L_o on and the gain operand from cycle
+S_j + L_g on. Word m is corrected with the offset operand of cycle m + 1 and
+the gain operand of cycle m + 2 and leaves in cycle m + 6. A pair fits when
+every word from 8 cycles before the input returns to the end of the record,
+on all eight sub-channels, equals ``cor_data``. Exactly one pair must fit,
+and ``FIGURE update_loop_cycles`` is the larger of its two lengths. A run in
+which no pair fits, or more than one, fails. The run fails with
+``update loop of N cycles from the interpolator sum to the correction
+operands, above 7`` when the figure exceeds 7.
+
+The figure relies on these stated latencies: the pick schedule, the write
+cycle W_j of the selector, R_j = W_j + 2 ``LAG`` + 1 and the sum in R + 16
+from the comparison pipeline, and the use of the offset operand in m + 1 and
+of the gain operand in m + 2 with the output in m + 6 from the correction
+path. The same run checks the correction latency of 6 separately. The
+prediction of the steps relies on every comparison reading terms that hold
+all earlier steps of its sub-channel, which the specification derives from
+the terms being read in R + 12.
+
+Note that the sum itself is not visible at the ports. The figure is the
+measured delay from the pick's word to the operand, less the stated 2
+``LAG`` + 26 or 27 cycles from the word to the sum, so a register added
+anywhere between the pick and the operands raises it by one. A step that the
+design makes differently from the prediction, lost, added or of the wrong
+sign, leaves no pair that fits, so the measurement also checks every offset
+and gain step in the record.
+
+In the run ``workload`` of the sign-off command's bench check (``signoff run
+signoff/tical.toml --only bench``) the bench predicted 180 steps, exactly one
+pair fitted all 3,608 words, with an offset loop and a gain loop of 4 cycles
+each, and the figure is 4.
+
+A lengthened loop is tried by ``make bench-loop``. It copies ``rtl/`` into
+``build/loop``, adds transport registers in front of the operand registers
+of the correction path from ``tests/loop/transport_stage.patch``, and runs
+the workload on the RTL as it stands, with one added stage and with four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - ``update_loop_cycles``
+     - Run
+   * - RTL as it stands
+     - 4
+     - pass
+   * - one added stage
+     - 5
+     - pass
+   * - four added stages
+     - 8
+     - fail
+
+The run with four added stages fails with::
+
+  ERROR 1112574.5 ns: update loop of 8 cycles from the interpolator sum to the correction operands, above 7
+  BENCH FAIL
+
+The target passes only when the figure grows by exactly the number of added
+stages, the run with one stage passes, and the run with four fails on this
+check alone.
+
 Status
 ------
 
@@ -285,9 +391,10 @@ that fails stays in and is listed in ``signoff/pending``, which names no testben
      - Simulator
      - Figures
    * - ``workload``
-     - pass, 2.7 s
-     - pass, 2.5 s
-     - ``comparison_interval_cycles`` 2.000, ``correction_latency_cycles`` 6
+     - pass, 4.3 s
+     - pass, 2.5 s, before the update loop measurement
+     - ``comparison_interval_cycles`` 2.000, ``update_loop_cycles`` 4,
+       ``correction_latency_cycles`` 6
    * - ``taps``
      - pass, 2.3 s
      - pass, 2.1 s
@@ -360,77 +467,201 @@ schedule at 24 lanes never produces.
 Mutants
 -------
 
-The first draw left 24 of 30 and 11 of 20 caught. A draw on an intermediate
-version of the tap macros' reset stage, which did not land, held a mutant
-that keeps the stage's output inactive, and it survived: the access
-registers' clock runs during reset, so their clocked update hides the lost
-asynchronous reset. The draw on the landed RTL holds no such mutant, and the
-weakness is listed below. Each survivor was answered
-with a test where one could reach it from the ports, and the new tests for
-the settle counter, the reset synchronizer and the lowered ``ALIGN`` were run
-on a copy of the RTL with the same fault. The reasons given for the last ten
-survivors come from reading the RTL and are not proved.
+The draw on the RTL of commit c63f7f3 (run ``full4-bench``) gives the figures below. The first draw after the clock
+gates per adder tree node and window group (RTL of commit c4c03e2) left 24 of
+30 and 12 of 20 caught. Commit c63f7f3 moved the tree nodes and window
+positions into registers of their own, which replaced the survivor in the
+adder tree and two of the window's mutants with new draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (RTL c4c03e2)
+     - After (RTL c63f7f3, run ``full4-bench``)
+     - Bar
+   * - mutants caught, all modules
+     - 80.0% (24 of 30)
+     - 90.0% (27 of 30)
+     - 85%
+   * - mutants caught, control logic
+     - 60.0% (12 of 20)
+     - 80.0% (16 of 20)
+     - 70%
+
+The second stop of ``refstop`` catches ``locked`` stuck at 1 (``tical_reffe``
+line 161). Without the clear of ``locked`` at the timeout, the word after the
+stop is taken as the successor of the last one and written at the old frame
+base, and the word 0 that follows starts no fresh base, so no comparison is
+valid again. The boundary taps of ``taps`` catch a lost low bit of a sum in
+the adder tree, as ``gen_level[3].gen_node[2].total[2]`` stuck at 0 was in
+the draw on commit c4c03e2, with every snapshot reading r one below the
+bench's value. That mutant is not part of the present draw. The other gains
+come from the new draws in the adder tree and the window, from three mutants
+that the command proved equivalent and replaced (the term clock gate held
+open, ``word_live`` in ``frame_cycle`` and ``rd_pend`` stuck at 1), from the
+inverted tap address bit, which it set aside, and from the term clock gate
+that no longer opens in reset (``tical_lms`` line 257). The run
+``reset_min`` catches that one: from a random start the synchronized core
+reset can already be low, so the term registers see no falling reset edge
+and load their reset values only through the gate.
+
+The survivors below come from reading the RTL and are not proved.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Survivor
-     - Answer
-   * - radix-4 digit of the gain, sub-channels 3 and 4 (``tical_mult`` lines 54 and 55)
-     - caught by ``registers``, which now checks ``cor_data`` for gains whose
-       bit pairs take every digit. The gains tried before never set the
-       digits concerned.
-   * - ``settle_count`` of sub-channel 7 leaves 255 for 223 (``tical_sel`` line 196)
-     - caught by ``curvature``, which sets ``SETTLE`` to 255. Only a setting
-       above 223 shows the fault.
-   * - ``cycles`` bit 25 set while ``RUN`` is 0 (``tical_regs`` line 288)
-     - caught by ``registers``, which now bounds ``SNAP_CYCLES`` after
-       ``RUN`` falls.
-   * - one-stage core reset synchronizer (``tical_reset_sync`` line 11)
-     - caught by ``resets``, whose core resets are now released in the cycle
-       of a strobe.
-   * - ``distance_new < 0`` stuck at 0 (``tical_window`` line 47)
-     - survives. ``rerun`` now lowers ``ALIGN`` while running, but the faulty
-       window reloads one comparison later on another path. The
-       specification gives no exact reload latency, so the ports cannot tell.
-   * - ``far5`` test inverted for negative advances (``tical_interp`` line 193)
-     - survives. A negative advance reloads through ``distance_new < 0`` in
-       any case, and no port input makes the window base jump by more than
-       512.
-   * - bit 2 of a level-3 sum in the adder tree (``tical_adder_tree`` line 83)
-     - survives. It changes r only when S lies within 4 of a rounding
-       boundary, about one comparison in 500, and the runs check r of about
-       500 comparisons in all. A tap set that puts S on the boundary would
-       catch it.
-   * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 181)
-     - survives, and cannot change an output: only the sign bit of
-       ``fresh_gap`` is used.
+     - Reason
    * - ``!data_drop`` stuck at 1 (``tical_staging`` line 124)
-     - survives. The extra write lands beyond the filled entries, which are
-       written again before use.
-   * - reference history write select always on (``tical_ram_dp`` line 13)
-     - survives. Between pops the macro writes the FIFO's stale word, whose
-       data is already at its address or lands beyond the head, where it is
-       written again before any read.
+     - equivalent. The second sample of a dropped word is written into the
+       entry just above the fill level, and the window never moves by more
+       than the staged count, so that entry is written again or shifted out
+       before it is taken.
+   * - history write select always on (``tical_ram_dp`` line 13)
+     - equivalent at the ports. Between pops the macro writes the last popped
+       word again at its own address. A popped word that is not accepted
+       comes before the time base starts, during a clear or after a restart,
+       all before the fresh base is set, so its address is written again
+       before any read.
+   * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 165)
+     - equivalent. Only the sign bit of ``fresh_gap`` is used.
    * - ``pending`` stuck at 0 as the condition of the window's update
-       (``tical_window`` line 86), in the draw after the selector took
-       ``LANES`` (CI run of commit 7bad619)
-     - survives. The window then steps from its flush values while it waits,
-       but every comparison follows the reload after the flush, which sets
-       the distance and the fill anew.
-   * - ``locked`` stuck at 1 (``tical_reffe`` line 161)
-     - survives. After a restart every word before the next word 0 starts
-       another restart, which has the same outcome as dropping them.
+       (``tical_window`` line 111)
+     - equivalent. While the window waits, its distance, fill and move stand
+       at their flush values, and every comparison in that time either
+       reloads or flushes.
    * - ``word_f == 0`` stuck at 0 (``tical_sel`` line 134)
-     - survives. The frame number wraps after 2,097,152 cycles, where the
-       slot sum wraps as well.
-   * - FIFO clear ignores the core reset (``tical_reffe`` line 77), and, in
-       the draw before the reset stages, the clear synchronizer bypassed
-       outside scan (``tical_reset_sync`` line 22)
-     - survive. Stale FIFO words are popped before the time base starts, or
-       are followed by a discontinuity that restarts the history, and a clear
-       that ends two reference cycles early changes no output.
+     - equivalent at 24 lanes. The frame slot wraps every 8 frames, and the
+       frame number wraps at a multiple of 8, so the other term of
+       ``base_wrap`` already holds.
+   * - FIFO clear ignores the core reset (``tical_reffe`` line 77)
+     - not observable at the ports. The only word that the clear would drop
+       and the time base would still accept is word 0 of the first frame
+       after release, which sets the fresh base one frame earlier. The
+       reload after every core reset refills the window at two samples a
+       cycle for about 100 cycles, in which the window bases move past that
+       frame, so no valid comparison can use it. Only ``FIRST_PICK`` moves,
+       and the specification does not fix the refill time. A run in
+       ``frames`` that releases the core reset half a cycle before a strobe,
+       with word 0 of that frame pushed during the clear, was tried and did
+       not fail on the mutant.
+   * - ``far5`` test inverted for negative advances (``tical_interp`` line 177)
+     - not reached. The fault reloads on a negative advance that the original
+       absorbs while the window is still behind its base, and no comparison
+       is valid in that state either way, so only ``FIRST_PICK`` can differ.
+       A check that raised ``ALIGN`` by 64 samples while running and lowered
+       it by 8 during the catch-up caught the mutant through ``FIRST_PICK``,
+       but the raise meets a full, aligned window with an advance of 64 and
+       fails the interpolator's assertion that such a window advances by 0
+       to 4 (``tical_interp`` line 455), so the check was left out. The
+       interface description allows ``ALIGN`` writes while ``RUN`` is 1, and
+       the assertion does not.
+
+Checks on bad inputs
+--------------------
+
+Each of the project's own checks has a make target named after it with
+``-bad`` added. The target copies the check's real input into a folder of its
+own under ``build/checks``, puts one fault into the copy, runs the check on it
+and passes only when the check fails with the expected line, which it prints.
+``make checks-bad`` runs them all and names every one that did not fail. The
+real inputs are never written.
+
+The routed inputs were those of run ``full3``: the final and routed DEF, the
+ECO stage's parasitics, sign-off's parasitics and the final netlist (the final
+DEF is the one of runs ``full3`` and ``release2``, sha256 555fe497...). The
+floorplan check ran on a later placed layout of the same outline, in which
+``cor_data[0]`` stands where it does in ``full3``, and the port comparison on
+a sky130 record of the workload on the final netlist (116,825 core cycles and
+199 register reads). The table gives one run of ``make checks-bad`` on two
+cores, which took 339 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 40 16
+
+   * - Check
+     - Bad input
+     - Failing line
+     - Target
+   * - floorplan
+     - placed DEF with ``cor_data[0]`` moved to the north edge
+     - ``FAIL  pin cor_data[0]: on the north edge at (1831.95, 1308.075), not south over the slice``
+     - ``check-bad``
+   * - clock insertion and skew
+     - final DEF with the clock pin of ``u_lms.trim_skew[0]`` moved onto the ``clk_core`` port net, ahead of the tree
+     - ``FAIL  skew      3.740, at most 0.7`` (earliest 0.161 ns at that pin)
+     - ``clock-report-bad``
+   * - utilization
+     - routed DEF with the first SRAM macro unplaced
+     - ``FAIL  ../checks/utilization_bad utilization 60.4%, cells 826255 um2, macros 2669976 um2, core 5789160 um2, 1 unplaced``
+     - ``utilization-bad``
+   * - scan shift
+     - final netlist with the scan input of ``u_lms.trim_skew[10]`` tied low
+     - ``chain 1: 0 chain elements follow u_lms.trim_bw[4]$_DFF_PP0_, so the chain is broken there``, and in the simulation ``scan shift: FAIL, 1 of 16 chains``
+     - ``scan-sim-bad``
+   * - four-state reset
+     - final netlist with the reset pin of ``u_lms.gen_term[0].skew_value[5]`` tied inactive
+     - ``unknown control output: reg_ack 0 trim_skew 0000000000000X trim_bw 0000000000 scan_out 0000000000000000``
+     - ``xprop-bad``
+   * - four-state reset
+     - final netlist with the reset pin of ``u_regs_port.reg_ack`` tied inactive
+     - ``unknown control output before the first clock edge: reg_ack x trim_skew 00000000000000 trim_bw 0000000000``
+     - ``xprop-bad``
+   * - four-state reset
+     - final netlist with the reset pin of ``u_lms.trim_skew[0]`` tied inactive
+     - ``unknown control output before the first clock edge: reg_ack 0 trim_skew 0000000000000X trim_bw 0000000000``
+     - ``xprop-bad``
+   * - port comparison
+     - sky130 record with bit 0 of ``cor_data`` flipped in core cycle 1000
+     - ``PORT COMPARE FAIL: 1 lines differ``
+     - ``port-compare-bad``
+   * - port isolation
+     - synthesis file list with ``rtl/ihp/tical_ram_sp.sv`` in place of the sky130 wrapper
+     - ``rtl/ihp/tical_ram_sp.sv: listed source lies in the IHP kit or the IHP sources`` (4 findings)
+     - ``port-isolation-bad``
+   * - reference port timing
+     - sign-off's parasitics with 5 pF added at the ``ref_data[0]`` pin, at both corners
+     - ``the window is empty`` (stable by -5.155 ns at ss_100C_1v60)
+     - ``ref-timing-bad``
+   * - reference port timing
+     - a slow-corner parasitics file that does not exist
+     - ``Error: ref_timing.tcl, 47 cannot read file build/checks/ref_bad/missing.spef.``
+     - ``ref-timing-bad``
+   * - direct equivalence
+     - final netlist with its first ``nand2_1`` made a ``nor2_1``, 600 s budget
+     - ``equivalence: FAIL in 80 s, not equivalent (exit 1)``
+     - ``equiv-bad``
+   * - equivalence, second step of the chain
+     - the same netlist, 3,600 s budget
+     - ``netlist equivalence: FAIL in 46 s, no answer within the budget (exit 2)``
+     - ``equiv-chain-bad``
+
+In its first run the four-state reset check passed the two bad inputs with
+the reset of ``reg_ack``'s and ``trim_skew[0]``'s registers tied off. Those
+registers take their next state from registers that are reset, and every
+clock runs during the reset, so a copy without its reset is known from the
+first clock edge in reset, and the check sampled the outputs only after the
+release. The testbench now starts the resets with a falling edge and
+requires every control output to be known before the first clock edge, and
+all three bad inputs fail (the lines above are from that run).
+
+The direct proof of the final netlist of run ``full3``, with its clock gate
+copies, gave no answer, but the changed netlist got a verdict of not
+equivalent, with a difference at ``trim_skew[28]`` and the
+changed cell named as the suspect. The second step of the chain fails on the
+same netlist with no answer, not with a verdict, and stops after 46 s
+without using its budget.
+
+The reference port timing fails only on an empty window. With 2 pF at the
+``ref_data[0]`` pin instead of 5 pF (``make ref-timing-bad REF_BAD_LOAD=2``,
+which then fails), ``ref_data[0]`` must be stable by 5.888 ns, 0.112 ns
+inside the 6.0 ns input delay that the check itself applies, and the check
+passes. The utilization check fails only on an unplaced instance or an empty
+core, and sets no bound on the utilization, which the floorplan check holds
+to 70% on the placed layout.
 
 Weak and missing checks
 -----------------------
@@ -442,9 +673,11 @@ Weak and missing checks
   returns the value before the step is not checked.
 * A ``STATUS`` write in the cycle in which a sticky bit is set cannot be
   placed either, and is not checked.
-* ``ALIGN`` is written while running only downwards. A rise of more than four
-  samples a comparison has no specified outcome short of a reload, and
-  ``LAG`` and ``STEP`` are not written while running.
+* ``ALIGN`` is written while running only downwards. A rise of more than
+  four samples on a full, aligned window fails the interpolator's own
+  assertion, although the interface description permits the write, and
+  ``LAG`` and ``STEP`` are not written while running. This disagreement
+  between the RTL's assertion and the interface description is open.
 * The exact pick of ``FIRST_PICK`` after a reload is not checked, because the
   specification bounds the refill only by "up to four samples a cycle".
 * A reference clock gap shorter than ``TIMEOUT`` that stops after word 22
@@ -462,16 +695,11 @@ Weak and missing checks
 * No run asserts the core reset in the cycle of a tap write, so a tap
   macro's reset stage that never asserts (the access registers then reset
   only at the next clock edge) would pass the bench.
-* The project's own equivalence check gives no answer when it compares the
-  routed netlist with the RTL directly (``equiv_final`` in
-  ``signoff/pending``). It finds no partner for the 35 copies of lane clock
-  gates, and a copy of the routed netlist with those copies merged back into
-  their gates is proved in 15 s (``make equiv-merged``). Hints that pair
-  each copy with its gate, in a chain from the RTL through that merged copy,
-  get the first link proved and no answer on the second in 1,800 s (``make
-  equiv-hinted``). ``make equiv-chain``
-  proves the routed netlist in two steps, through
-  the placed netlist, and its second step holds copies of a clock gate to
-  power up alike. On a routed netlist with one gate changed, that step fails
+* The second step of ``make equiv-chain`` holds copies of a clock gate to
+  power up alike, and on a routed netlist with one gate changed it fails
   with no answer and 84 compare points that differ, not with a verdict of
-  not equivalent (``make equiv-chain-bad``).
+  not equivalent (``make equiv-chain-bad``). The direct proof (``make
+  equiv``) gives that verdict.
+* The testbench's window of a pick in an even cycle, which only the loose
+  check of a restart uses, lies two cycles earlier than the specification's
+  comparison cycle; the update loop measurement uses the specification's.

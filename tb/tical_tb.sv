@@ -911,6 +911,47 @@ module tical_tb;
       $display("FIGURE correction_latency_cycles %0d", correction_latency);
   endtask
 
+  // an odd constant reference code times a tap sum of 1024 n + 512 puts S + 512 on a multiple of 1024, so a sum
+  // that is 4 low anywhere changes r. Taps 32 to 39 sum to 4 and taps 40 to 47 to 0 modulo 8, which sets bit 2
+  // in the partial sums of the upper window half. Only taps 0, 32 and 40 change (word 2p of macros 0, 8 and 10).
+  localparam int BOUNDARY_LEVEL = 1235;
+  localparam int BOUNDARY_MACROS [3] = '{0, 8, 10};
+
+  function automatic int modulo(int value, int base);
+    return ((value % base) + base) % base;
+  endfunction
+
+  function automatic void set_low_tap(int macro, int phase, int value);
+    taps[256 * macro + 2 * phase][15:0] = 16'(value);
+  endfunction
+
+  task automatic boundary_taps();
+    int lower;
+    int upper;
+    int total;
+    for (int p = 0; p < 128; p++) begin
+      lower = 0;
+      upper = 0;
+      for (int i = 32; i < 40; i++)
+        lower += tap(i, p);
+      for (int i = 40; i < 48; i++)
+        upper += tap(i, p);
+      set_low_tap(8, p, tap(32, p) + 4 - modulo(lower, 8));
+      set_low_tap(10, p, tap(40, p) - modulo(upper, 8));
+      total = 0;
+      for (int i = 0; i < 48; i++)
+        total += tap(i, p);
+      set_low_tap(0, p, tap(0, p) + modulo(512 - total + 512, 1024) - 512);
+      total = 0;
+      for (int i = 0; i < 48; i++)
+        total += tap(i, p);
+      if (modulo(total, 1024) != 512)
+        fail($sformatf("boundary taps of phase %0d sum to %0d", p, total));
+      foreach (BOUNDARY_MACROS[m])
+        host.write(tap_address(256 * BOUNDARY_MACROS[m] + 2 * p), taps[256 * BOUNDARY_MACROS[m] + 2 * p]);
+    end
+  endtask
+
   // run 2: taps through the register port
   task automatic test_taps();
     logic [31:0] data;
@@ -950,6 +991,17 @@ module tical_tb;
     set_run(0);
     check_register("tap word after the refused write", tap_address(3 * 256 + 17), taps[3 * 256 + 17]);
     check_register("tap word after the refused read", tap_address(7 * 256 + 200), taps[7 * 256 + 200]);
+
+    // constant input on a rounding boundary of r
+    tone_count = 1;
+    tone_amplitude[0] = 4.0 * BOUNDARY_LEVEL;
+    tone_frequency[0] = 0.0;
+    tone_phase[0] = 1.5707963267948966;
+    boundary_taps();
+    wait_cycles(128);
+    write_register(ADDR_CTRL, 32'h1);
+    run_with_snapshots(1200, 300, 1);
+    set_run(0);
   endtask
 
   // run 3: open loop against the model's cases
@@ -1421,6 +1473,8 @@ module tical_tb;
     logic [31:0] data;
     int held [8][4];
     longint comparisons;
+    longint stop_index;
+    longint stop_cycle;
     fast_register_port();
     start_closed_loop();
     set_run(1);
@@ -1459,6 +1513,30 @@ module tical_tb;
     if (full_pick(int'(data[15:0]), design_cycle()) * 2 < restart_cycle)
       fail($sformatf("FIRST_PICK %0d is not after the realignment", data[15:0]));
     check_convergence("after the reference restarted", 1, 0);
+
+    // a second stop resumes on the next word of the same frame position, so the word count runs on unbroken,
+    // and after the timeout the words up to the next word 0 must still be dropped
+    wait (ref_index % 23 == 11);
+    stop_index = ref_index;
+    stop_cycle = cycle;
+    ref_running = 1'b0;
+    wait_cycles(300);
+    check_register("STATUS after the second stop", ADDR_STATUS, STATUS_REF_LOST);
+    snapshot();
+    comparisons = snap_comparisons;
+    reference.restart();
+    restart_epoch = reference.epoch;
+    restart_cycle = design_cycle();
+    ref_index = stop_index + 23 * ((cycle - stop_cycle + 40) / 32 + 1);
+    ref_running = 1'b1;
+    run_with_snapshots(2400, 200, 0);
+    checks++;
+    if (snap_comparisons == comparisons)
+      fail("no valid comparison after the reference resumed within a frame");
+    read_register(ADDR_FIRST_PICK, data);
+    checks++;
+    if (full_pick(int'(data[15:0]), design_cycle()) * 2 < restart_cycle)
+      fail($sformatf("FIRST_PICK %0d is not after the second restart", data[15:0]));
   endtask
 
   // run 8: RUN cleared, taps reloaded, RUN set again
@@ -1493,6 +1571,7 @@ module tical_tb;
     checks++;
     if (((snap_pick - pick_before) & 16'hFFFF) < 1000)
       fail($sformatf("SNAP_LAST_PICK moved from %0d to %0d in 3000 cycles after ALIGN fell", pick_before, snap_pick));
+
   endtask
 
   // run 9: overload leaves offset and gain in place
