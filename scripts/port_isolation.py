@@ -72,10 +72,21 @@ def signoff(path):
     scan(path, "sign-off configuration")
     with open(path, "rb") as file:
         config = tomllib.load(file)
+    variables = config.get("vars", {})
+
+    def expand(text):
+        # the configuration's [vars] entries ($flow and the like), as the sign-off command reads them
+        for name, value in sorted(variables.items(), key=lambda item: -len(item[0])):
+            text = text.replace(f"${name}", value)
+        if "$" in text:
+            fault(path, f"unexpanded variable in {text}")
+        return text
+
     for macro in config.get("macro", []):
-        check_path(macro["lef"], "macro view")
-        scan(macro["lef"], "macro view")
-    return [sdc for mode in config.get("mode", []) for sdc in mode["sdc"]]
+        lef = expand(macro["lef"])
+        check_path(lef, "macro view")
+        scan(lef, "macro view")
+    return [expand(sdc) for mode in config.get("mode", []) for sdc in mode["sdc"]]
 
 
 def main():
