@@ -27,7 +27,10 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := constraints/func.sdc
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/tical/setup.tcl $(PNR_HOOKS)
+# each stage is keyed on the settings, the router's hooks and the libraries that its script sources, so that a
+# change to one library redoes only the stages that read it
+FLOW_LIB := flow/tical/setup.tcl $(PNR_HOOKS)
+flow_libs = $(FLOW_LIB) $(foreach library,$(1),flow/lib/$(library).tcl)
 
 .PHONY: all synth floorplan place cts route final gds eco views check clock-report reset-paths utilization ci-flow picture pictures clean FORCE
 all: place
@@ -79,22 +82,22 @@ $(BUILD)/synth/stamp: $(SYNTH_FILES) $(SYNTH_SETTINGS) $(SRAM_LIB) $(SRAM_LEF) F
 	$(call stage,$(SYNTH_FILES) $(SYNTH_SETTINGS) $$(cat $(SYNTH_FILES)) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_RUN))
 
 $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/floorplan.tcl flow/tical/floorplan.tcl,$(PNR_RUN) flow/floorplan.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks macros pins taps pdn scan_swap) flow/floorplan.tcl flow/tical/floorplan.tcl,$(PNR_RUN) flow/floorplan.tcl)
 
 $(BUILD)/place/stamp: $(BUILD)/floorplan/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/place.tcl flow/tical/reset.tcl,$(PNR_RUN) flow/place.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks macros scan_swap scan_stitch place) flow/place.tcl flow/tical/reset.tcl,$(PNR_RUN) flow/place.tcl)
 
 $(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/cts.tcl flow/tical/clock.tcl,$(PNR_RUN) flow/cts.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/cts.tcl flow/tical/clock.tcl,$(PNR_RUN) flow/cts.tcl)
 
 $(BUILD)/route/stamp: $(BUILD)/cts/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
 
 $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(FLOW_LIB) flow/eco.tcl flow/tical/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place scan_stitch mend) flow/eco.tcl flow/tical/eco.tcl,$(PNR_RUN) flow/eco.tcl)
 
 $(BUILD)/final/stamp: $(BUILD)/eco/stamp FORCE
-	$(call stage,$< $(FLOW_LIB) flow/final.tcl,FINAL_FROM=$(BUILD)/eco/$(TOP).odb $(PNR_RUN) flow/final.tcl)
+	$(call stage,$< $(call flow_libs,read) flow/final.tcl,FINAL_FROM=$(BUILD)/eco/$(TOP).odb $(PNR_RUN) flow/final.tcl)
 
 # GDS: the routed DEF with the kit's cell layouts and the SRAM layout
 CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
