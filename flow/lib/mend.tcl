@@ -155,6 +155,71 @@ proc larger_master {master} {
   return ""
 }
 
+# a tree buffer of the clock trees at its largest size, over a limit: a copy of it beside it, on the same input net,
+# drives the half of its loads on the far side of their middle along the longer extent; returns {copy {x y} moved nets}
+# in microns, or an empty list where the driver is no tree buffer (a gate or the trunk) or has a larger size
+proc split_clock_driver {net source} {
+  set block [ord::get_db_block]
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set master [$source getMaster]
+  if {![string match clkbuf_* [$source getName]] || [larger_master [$master getName]] ne ""} {
+    return {}
+  }
+  set input ""
+  foreach iterm [$source getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { set load } else continue }]
+  if {$input eq "" || [llength $loads] < 2} {
+    return {}
+  }
+  set xs [lmap load $loads { lindex [iterm_centre $load] 0 }]
+  set ys [lmap load $loads { lindex [iterm_centre $load] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [iterm_centre [net_driver $net]] dx dy
+  set driver_at [expr {$axis == 0 ? $dx : $dy}]
+  # the loads in order along the axis; the half farther from the driver moves
+  set order [lsort -real -index 1 [lmap load $loads { list $load [lindex [iterm_centre $load] $axis] }]]
+  set half [expr {[llength $order] / 2}]
+  set low [lrange $order 0 [expr {$half - 1}]]
+  set high [lrange $order $half end]
+  set low_mean [expr {[tcl::mathop::+ {*}[lmap item $low { lindex $item 1 }]] / double([llength $low])}]
+  set high_mean [expr {[tcl::mathop::+ {*}[lmap item $high { lindex $item 1 }]] / double([llength $high])}]
+  set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+  set base [string map {\\ {}} [$source getName]]
+  set name ${base}_copy
+  for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
+    set name ${base}_copy$n
+  }
+  set copy [odb::dbInst_create $block $master $name]
+  set copy_net [odb::dbNet_create $block ${name}_out]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[[$iterm getMTerm] getName] eq [[$input getMTerm] getName]} {
+      $iterm connect [$input getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    }
+  }
+  foreach item $far {
+    set load [lindex $item 0]
+    set held [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    $load disconnect
+    $load connect $copy_net
+    [$load getInst] setDoNotTouch $held
+  }
+  set n [llength $far]
+  global_connect
+  # the copy stands beside the driver: its input adds only a pin to the driver's own net, which may be a clock
+  # gate's output at its largest size, and each half of the loads keeps its share of the wire
+  list $name [list [expr {$dx / $units}] [expr {$dy / $units}]] $n \
+    [list [[$input getNet] getName] [$net getName] [$copy_net getName]]
+}
+
 # returns the names of the nets whose wires must be routed again
 proc mend_limit_pins {margin buffer_master repeater_master} {
   set ::mend_cells {}
@@ -171,30 +236,20 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
     }
     set source [$driver getInst]
     # a cell added to a net of the clock trees, whose cells the tree builder and the trunk name, would add its
-    # delay to one branch of a balanced tree
-    # where the tree's driver is at its largest size, its leaf cells of the largest size, whose inputs load it
-    # most, take half that size, which moves their registers by tens of picoseconds
+    # delay to one branch of a balanced tree; where a tree buffer is at its largest size, a copy of it beside it,
+    # on the same input net, takes the farther half of its loads, so that every register keeps the same number
+    # of cells between it and the gate (a smaller leaf would slow the clock pins that it drives instead)
     if {[regexp {^(clkbuf_|clk_core_trunk_)} [$source getName]] || [regexp {__sdlclkp_} [[$source getMaster] getName]]} {
-      set halved 0
-      if {[larger_master [[$source getMaster] getName]] eq ""} {
-        foreach load [$net getITerms] {
-          set cell [$load getInst]
-          if {![$load isInputSignal] || ![string match clkbuf_leaf_* [$cell getName]]} continue
-          if {![regexp {^(.*_)16$} [[$cell getMaster] getName] -> stem] || [[ord::get_db] findMaster ${stem}8] eq "NULL"} continue
-          set name [string map {\\ {}} [$cell getName]]
-          replace_cell [get_cells $name] ${stem}8
-          lappend ::mend_cells [list $name [expr {[[$cell getBBox] xMin] / $units}] [expr {[[$cell getBBox] yMin] / $units}]]
-          foreach iterm [$cell getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-              dict set touched [[$iterm getNet] getName] 1
-            }
-          }
-          incr halved
+      set split [split_clock_driver $net $source]
+      if {$split ne {}} {
+        lassign $split name location moved nets
+        lappend ::mend_cells [list $name {*}$location]
+        foreach name $nets {
+          dict set touched $name 1
         }
-      }
-      if {$halved} {
-        puts "mend: clock net $key, $halved leaf cells from size 16 to 8"
-        incr count $halved
+        puts [format "mend: clock net %s, a copy of its driver at (%.1f, %.1f) takes %d of its %d loads" $key \
+          {*}$location $moved [expr {[llength [$net getITerms]] - 1 + $moved}]]
+        incr count
       } else {
         puts "mend: net $key is a clock net; left to the clock tree"
       }

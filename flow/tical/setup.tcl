@@ -75,9 +75,11 @@ set gate_small_master sky130_fd_sc_hd__sdlclkp_1
 set gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_skew_bound 0.25
-# the gated branches aim well under the 0.5 ns slew limit: at the limit one level of a branch drove 21 leaf
-# buffers at 0.503 ns in sign-off's extraction, and at an aim of 0.4 ns 10 leaf buffers at 0.535 ns
-set clock_slew_aim 0.3
+# the gated branches aim at the slow corner for sign-off's 150 ps at the register clock pins at the typical corner:
+# the slow corner's slews at those pins were 1.44 to 1.77 times the typical's in sign-off's extraction, and an aim
+# of 0.3 ns left one tap macro's leaf at 0.277 ns (0.179 ns typical), so 0.2 ns keeps them under 0.139 ns; it also
+# holds a branch well under the 0.5 ns limit, which one level reached at an aim of 0.4 ns (0.535 ns)
+set clock_slew_aim 0.2
 # hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
 set hold_margin 0.1
 set setup_margin 0.1
@@ -116,6 +118,8 @@ set eco_electrical_margin 5
 # extraction read slews up to a third higher on long nets near their limit in the trial layouts of the RTL
 # clock gates, so the margin is wide
 set mend_margin 15
-set mend_passes 3
+# a driver sized up loads its own input net, and a net routed again can detour onto another; each pass mends what
+# the one before left, and the passes stop at the first with no pin over a limit
+set mend_passes 6
 set mend_buffer_master sky130_fd_sc_hd__buf_2
 set mend_repeater_master sky130_fd_sc_hd__buf_8
