@@ -111,6 +111,7 @@ REF_SPEF_FF ?=
 ref-timing: $(SRAM_LIB) $(SRAM_LEF)
 	@rm -rf $(CHECKS)/ref
 	@mkdir -p $(CHECKS)/ref
+	@for spef in $(REF_SPEF_SS) $(REF_SPEF_FF); do python3 scripts/parasitics_match.py --spef $$spef --layout $(REF_LAYOUT) || exit 1; done
 	@start=$$(date +%s); \
 	REF_LAYOUT=$(REF_LAYOUT) REF_SPEF_SS=$(REF_SPEF_SS) REF_SPEF_FF=$(REF_SPEF_FF) \
 	  SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
@@ -151,9 +152,23 @@ lanes12:
 # each target puts one fault into a copy of its check's real input, and passes only when the check fails
 # on it with the expected line, which it prints
 BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
-  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad
+  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad
 
 .PHONY: checks-bad $(BAD_CHECKS)
+
+# the guard of the checks that read sign-off's parasitics, on a copy of the final DEF with one via moved: the
+# parasitics of the sign-off run named by PARASITICS_RUN no longer belong to it
+PARASITICS_RUN ?= build/signoff/$(TOP)
+parasitics-bad:
+	@mkdir -p $(CHECKS)/parasitics_bad
+	@awk '!done && /^ *\+ (ROUTED|NEW) met1 / { sub(/met1/, "met2"); done = 1 } { print }' $(BUILD)/final/$(TOP).def \
+	  > $(CHECKS)/parasitics_bad/$(TOP).def
+	@! cmp -s $(BUILD)/final/$(TOP).def $(CHECKS)/parasitics_bad/$(TOP).def || { echo "parasitics-bad: FAIL, the DEF was not changed"; exit 1; }
+	@python3 scripts/parasitics_match.py --spef $(PARASITICS_RUN)/parasitics/ss_100C_1v60.spef --layout $(BUILD)/final/$(TOP).def \
+	  || { echo "parasitics-bad: FAIL, the guard rejects the unchanged layout too"; exit 1; }
+	@python3 scripts/parasitics_match.py --spef $(PARASITICS_RUN)/parasitics/ss_100C_1v60.spef \
+	  --layout $(CHECKS)/parasitics_bad/$(TOP).def > $(CHECKS)/parasitics_bad/check.log 2>&1; \
+	status=$$?; $(call expect_failure,parasitics-bad,$(CHECKS)/parasitics_bad/check.log,^parasitics: FAIL, .* was extracted from)
 checks-bad:
 	@failed=""; \
 	for check in $(BAD_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \

@@ -7,10 +7,11 @@ CROSSING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # one corner: $(1) corner, $(2) shift SDC, $(3) output folder
 shift_crossings = mkdir -p $(3) && \
+  python3 scripts/parasitics_match.py --spef $(CROSSING_SPEF_DIR)/$(1).spef --layout $(BUILD)/final/$(TOP).def > $(3)/run.log && \
   CROSSING_CORNER=$(1) CROSSING_OUT=$(3) CROSSING_LAYOUT=$(CROSSING_LAYOUT) \
   CROSSING_SPEF=$(CROSSING_SPEF_DIR)/$(1).spef CROSSING_SDC=$(2) \
   CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib SRAM_LIB=$(SRAM_LIB) \
-  $(PNR_RUN) scripts/shift_crossings.tcl > $(3)/run.log 2>&1
+  $(PNR_RUN) scripts/shift_crossings.tcl >> $(3)/run.log 2>&1
 
 .PHONY: shift-crossings shift-crossings-bad
 shift-crossings: $(SRAM_LIB)
@@ -18,7 +19,7 @@ shift-crossings: $(SRAM_LIB)
 	@failed=""; \
 	for corner in $(CROSSING_CORNERS); do \
 	  $(call shift_crossings,$$corner,constraints/shift.sdc,$(CROSSINGS)/$$corner); \
-	  grep -E '^(setup|hold|worst|slew|shift crossings)' $(CROSSINGS)/$$corner/run.log; \
+	  grep -E '^(parasitics|setup|hold|worst|slew|shift crossings)' $(CROSSINGS)/$$corner/run.log; \
 	  grep -q "^shift crossings: PASS at $$corner" $(CROSSINGS)/$$corner/run.log || failed="$$failed $$corner"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "shift crossings: FAIL at$$failed"; exit 1; fi; \
