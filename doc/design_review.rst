@@ -9,7 +9,8 @@ it landed from the requirements, the specification and the change; it added
 cases 16 to 21. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
-layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
+layout runs named in it (``runs/``), and of the whole sign-off run ``full5`` on the layout of
+run f5-mend (commit f6d21ba).
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +45,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - serious
      - The rise of ``RUN`` and every reset reload the staging address from the current pick and refill the window before an update.
      - gate-level runs from random and all-ones starts, and testbench run ``rerun``
-     - run ``rerun`` passes; sign-off's gate-level runs of every test pass on the synthesized and routed netlists (run ``full3``)
+     - run ``rerun`` passes; sign-off's gate-level runs of every test pass on the synthesized and routed netlists (runs ``full3`` and ``full5``)
    * - 5
      - With picks of period 8 each sub-channel saw 2 of its 16 phases.
      - serious
@@ -56,7 +57,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - serious
      - All north pins stand over the correction slice, and the reference history keeps 60 um to the north edge.
      - floorplan check of pin sides, global routing without overflow
-     - pin sides pass; global routing without overflow and detailed routing without violations (runs f3-route-7 and f3-route-9)
+     - pin sides pass; global routing without overflow and detailed routing without violations (runs f3-route-7, f3-route-9 and f5-mend)
    * - 7
      - Skew and bandwidth stepped on samples converted before the last trim change.
      - moderate
@@ -74,13 +75,13 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - moderate
      - Six adder levels a stage, five where a stage crosses 280 um or joins distant branches.
      - placed timing at ss_100C_1v60 within 5% of the period
-     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4; routed setup +0.286 ns at sign-off (runs f3-route-7 and f3-route-9, whole run full3)
+     - met, -0.40 ns at the first placement and +0.52 ns in run f2-place-4; routed setup +0.286 ns at sign-off in run full3 and +0.699 ns in run full5
    * - 10
      - The west pin count and the clock path length were understated.
      - minor
      - 123 west pins, insertion estimated on 5.5 mm of tree.
      - the insertion and skew measurement on the first clock tree
-     - on the routed design with its extracted parasitics, 3.89 ns of insertion and 0.49 ns of skew (runs f3-route-7 and f3-route-9); 4.82 ns had been read on placement estimates (run f2-cts-1)
+     - on the routed design with its extracted parasitics, 3.89 ns of insertion and 0.49 ns of skew (run f3-route-9), 4.30 ns and 0.44 ns (run f5-mend); 4.82 ns had been read on placement estimates (run f2-cts-1)
    * - 11
      - An input overload clips two thirds of the samples, and the clipped picks walk the offset towards zero.
      - serious
@@ -104,7 +105,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - moderate
      - The integration notes give the converter's launch window against the ``clk_ref`` pin, and a timing script checks ``ref_*`` from the pin at both corners.
      - the reference port timing script on the routed design
-     - passes: on the routed layout with extracted parasitics, launch window 1.425 to 13.069 ns from the pin (run full3)
+     - passes: on the routed layout with extracted parasitics, launch window 1.594 to 13.224 ns from the pin (run full5)
    * - 15
      - After a reference reset, updates resumed on history words eleven frames old.
      - serious
@@ -116,19 +117,19 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - serious
      - Shift mode cuts hold only from another clock into D and DE pins, with a 40 ns setup bound left on them; the chains' changes of clock through lockup latches stay timed for setup and hold.
      - sign-off's timing in shift at every corner, ``make shift-crossings`` and ``make shift-crossings-bad``
-     - passes (run ``full4``)
+     - passes (runs ``full4`` and ``full5``)
    * - 17
      - Synthesis joins the two scan-mode multiplexers, so each tap stage's bypass arm takes the reset pin directly, and repair built that path as 34 cells in series (+0.31 ns at placement), the fragile chain that the trunk was meant to remove.
      - moderate
      - A second trunk carries the reset pin from its inverters at the west edge along the band to every stage's bypass arm, and the synchronizer's other loads take their branch in the slice.
      - ``make reset-paths`` (from the reset pin)
-     - passes: +3.0 ns or more in three layouts (run ``full4``)
+     - passes: +2.9 ns or more in six layouts (runs ``full4`` and ``full5``)
    * - 18
      - The trunk's first span from the slice to E0 crossed 1.4 mm with one buffer, 0.51 to 0.55 ns slew, on nets that repair may not touch.
      - moderate
      - Repeaters wherever a span would pass 400 um, the trunks on double-spaced met3 and met4, and the synchronizer's output net left to repair.
      - sign-off's electrical check
-     - passes (run ``full4``)
+     - passes (runs ``full4`` and ``full5``)
    * - 19
      - The column buffers fell inside the lane regions and legalization pushed each about 240 um off its column.
      - minor
@@ -146,7 +147,7 @@ layout runs named in it (``runs/``), and of the whole sign-off run ``full3``.
      - minor
      - The copy-merging targets and scripts are gone, the direct proof runs in CI and ``make signoff``, and the specification describes the gates and the trunk.
      - ``make equiv``
-     - passes (run ``full4``)
+     - passes (runs ``full4`` and ``full5``)
 
 Cases of the change review that hold: the gates are latch-based and open only
 while the clock is low, so an enable that changes with the reset gives no

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-``tical`` is a flat hardened block of 4,519.96 x 1,308.32 um (core 4,499.72 x
+``tical`` is a flat hardened block of 4,520.88 x 1,308.32 um (core 4,500.64 x
 1,286.56 um) that sits between the sub-ADC array to the north and the output
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. The figures in this document come from the final database of run
-f3-route-9, which is the layout that run ``full3`` signed off, unless another
-run is named.
+f5-mend (commit f6d21ba), which is the layout that run ``full5`` signed off,
+unless another run is named.
 
 Views
 -----
@@ -126,7 +126,7 @@ the same corner, for three inputs of each clock and three outputs of
 taken at zero input and clock transition and at the constraints' 10 fF load.
 The analysis leaves out clock uncertainty as the models do, and it times the
 outputs without derates. The table gives ss_100C_1v60 on the final database
-of f3-route-9. Setup and hold are the time before and
+of f5-mend. Setup and hold are the time before and
 after the clock edge at the pin, in ns. No path in the table passes an SRAM,
 so none of these figures rests on the SRAM's typical-only view.
 
@@ -141,87 +141,87 @@ so none of these figures rests on the SRAM's typical-only view.
    * - ``adc_data[0]``
      - ``clk_core``
      - setup, hold
-     - -1.146, 1.964
-     - -1.146, 1.964
+     - -2.188, 3.017
+     - -2.188, 3.017
    * - ``adc_data[111]``
      - ``clk_core``
      - setup, hold
-     - -1.228, 2.028
-     - -1.228, 2.028
+     - -1.757, 2.611
+     - -1.757, 2.611
    * - ``adc_frame``
      - ``clk_core``
      - setup, hold
-     - -1.737, 2.368
-     - -1.737, 2.368
+     - -2.412, 3.081
+     - -2.412, 3.081
    * - ``ref_data[0]``
      - ``clk_ref``
      - setup, hold
-     - 0.025, 0.616
-     - 0.025, 0.616
+     - 0.116, 0.542
+     - 0.116, 0.542
    * - ``ref_data[23]``
      - ``clk_ref``
      - setup, hold
-     - 0.106, 0.544
-     - 0.106, 0.544
+     - -0.022, 0.668
+     - -0.022, 0.668
    * - ``ref_frame``
      - ``clk_ref``
      - setup, hold
-     - -0.371, 1.040
-     - -0.371, 1.040
+     - -0.402, 1.081
+     - -0.402, 1.081
    * - ``reg_req``
      - ``clk_reg``
      - setup, hold
-     - 0.839, -0.236
-     - 0.839, -0.236
+     - 0.285, 0.350
+     - 0.285, 0.350
    * - ``reg_addr[15]``
      - ``clk_reg``
      - setup, hold
-     - -0.181, 0.756
-     - -0.181, 0.756
+     - -0.149, 0.672
+     - -0.149, 0.672
    * - ``reg_wdata[0]``
      - ``clk_reg``
      - setup, hold
-     - 0.757, 0.038
-     - 0.757, 0.038
+     - 0.496, 0.170
+     - 0.496, 0.170
    * - ``cor_data[0]``
      - ``clk_core``
      - clock to output, max and min
-     - 4.541, 4.466
-     - 4.558, 4.481
+     - 5.155, 5.016
+     - 5.171, 5.030
    * - ``cor_data[127]``
      - ``clk_core``
      - clock to output, max and min
-     - 4.694, 4.566
-     - 4.711, 4.580
+     - 5.243, 5.065
+     - 5.248, 5.074
    * - ``trim_skew[55]``
      - ``clk_core``
      - clock to output, max and min
-     - 4.683, 4.659
-     - 4.700, 4.674
+     - 5.181, 5.129
+     - 5.200, 5.149
    * - ``reg_ack``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.501, 4.468
-     - 4.511, 4.491
+     - 5.111, 4.870
+     - 5.125, 4.896
    * - ``reg_rdata[0]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.346, 4.297
-     - 4.357, 4.321
+     - 4.791, 4.686
+     - 4.802, 4.711
    * - ``reg_rdata[31]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.484, 4.191
-     - 4.494, 4.214
+     - 4.877, 4.672
+     - 4.898, 4.689
 
 Setup and hold agree to 0.1 ps at all three corners. The model's clock-to-output is
-early by 10 to 24 ps at ss_100C_1v60, 5 to 14 ps at tt_025C_1v80 and 3 to 9
+early by 5 to 26 ps at ss_100C_1v60, 3 to 14 ps at tt_025C_1v80 and 2 to 9
 ps at ff_n40C_1v95. Its tables hold only four loads (1.6, 33.5, 96 and 275 fF),
 so it reads 10 fF by straight-line interpolation across the first, curved
 interval. The check holds the models to 30 ps. That is less than the 50 ps hold
 uncertainty that the specification sets at every boundary. The error makes the
 earliest output change earlier, which is pessimistic for hold at the
-chip. It also makes the latest one earlier by at most 17 ps, which the 0.3 ns
+chip. It also makes the latest one earlier by at most 20 ps, which the 0.3 ns
 setup uncertainty covers.
 
 Reference converter window
@@ -229,12 +229,13 @@ Reference converter window
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers. Timed from the ``clk_ref`` pin on the routed layout with the
-sign-off run's extracted parasitics (``make ref-timing``, run ``full3``), the
-insertion to the port registers is 1.89 to 2.10 ns at ss_100C_1v60 and 0.75
-to 0.84 ns at ff_n40C_1v95. The reference converter's outputs may change from
-1.425 ns after its clock edge at the ``clk_ref`` pin and must be stable by
-13.069 ns, a window of 11.644 ns of the 13.25 ns period. Both ends are set at
-ss_100C_1v60 (0.649 ns and 13.160 ns at ff_n40C_1v95). Paths into the port
+sign-off run's extracted parasitics (``make ref-timing``, run ``full5``), the
+insertion to the port registers is 2.06 to 2.29 ns at ss_100C_1v60 and 0.82
+to 0.91 ns at ff_n40C_1v95, derates included. The reference converter's
+outputs may change from 1.594 ns after its clock edge at the ``clk_ref`` pin
+and must be stable by 13.224 ns, a window of 11.630 ns of the 13.25 ns period.
+The first end is set at ss_100C_1v60 (0.713 ns at ff_n40C_1v95) and the
+second at ff_n40C_1v95 (13.254 ns at ss_100C_1v60). Paths into the port
 registers do not touch an SRAM.
 
 Core clock
@@ -243,10 +244,13 @@ Core clock
 ``clk_core`` must be the sample clock divided by eight, and ``clk_ref`` must
 be frequency-locked to it at 23/32 of its rate. Their phase is free. On the
 routed design with its extracted parasitics at ss_100C_1v60 (``make
-clock-report``, f3-route-9), the core tree's insertion delay is 3.889 ns and
-its skew 0.488 ns. The specification allows at most 4.5 ns and 0.7 ns, to match
+clock-report``, f5-mend), the core tree's insertion delay is 4.296 ns and
+its skew 0.436 ns. The specification allows at most 4.5 ns and 0.7 ns, to match
 the neighbouring blocks on the sample buses. Sign-off's mean arrival of
-``clk_core`` at its registers is 3.555 ns (``full3``).
+``clk_core`` at its registers is 3.937 ns, and its own skew figure, over all
+clock pins and both edges, 0.613 ns (``full5``). The gated branches aim at
+0.2 ns of slew at the slow corner, which keeps every register clock pin at or
+under 119.5 ps at tt_025C_1v80 (sign-off allows 150 ps).
 
 Frame strobes
 -------------
@@ -292,8 +296,8 @@ The supply pins are ``VDD`` and ``VSS``. They are the power grid's met5
 straps (1.6 um wide, every 54.4 um), which cross the block from west to east
 and over the SRAMs. ``VDD`` has 27 pin shapes and ``VSS`` 26. Under them lie
 met4 straps (1.6 um every 55.2 um) and the met1 rails. The level above must
-connect every strap. The static drop is 0.063% (1.13 mV) at 147.9 mW, with
-ideal supplies on the met5 pin shapes and 4 mW in each SRAM (``full3``). The
+connect every strap. The static drop is 0.063% (1.13 mV) at 149.1 mW, with
+ideal supplies on the met5 pin shapes and 4 mW in each SRAM (``full5``). The
 specification allows 3% per rail, and the drop of the level above adds to
 this one.
 
@@ -326,29 +330,27 @@ broken copy and passes only when the check fails.
 
    * - Target
      - Compares
-     - Result (f3-route-9)
+     - Result (f5-mend)
    * - ``view-lef``
      - each pin of the abstract against the layout's pin, its side against the specification and its layer against the floorplan's pin rows, every supply pin on a met5 strap of its net and every strap with a pin, and obstructions over the whole core on met1 to met4
-     - 485 signal pins and 53 supply pin shapes match, the core is obstructed on met1 to met4
+     - 487 pins (485 signal pins, ``VDD`` and ``VSS``) and 53 supply pin shapes match, the core is obstructed on met1 to met4
    * - ``view-liberty``
      - the timing models against the routed design's timing (above)
      - within 30 ps at every corner
    * - ``view-timing``
      - worst setup and hold slack from netlist, SPEF and SDC against the database extracted at the same corner under the mode's own constraints, in each mode at each corner
-     - equal to 0.1 ps at ss_100C_1v60 and ff_n40C_1v95, and in ``shift`` at every corner. At tt_025C_1v80 ``func`` setup is 32 ps lower (see below)
+     - within 0.6 ps in every mode and corner but ``shift`` hold at tt_025C_1v80, which the views give 4.3 ps lower (see below)
 
-The view timing and the database agree exactly wherever the written reference pin
-is the one that a session of a single corner picks. At tt_025C_1v80 the pin
-that serves all three corners lies 32 ps from the typical mean, and the worst
-functional setup path (the ``u_interp.gen_tap[8].u_rst_stage`` reset stage)
-moves with it. The check allows 50 ps, the hold uncertainty. At
-ss_100C_1v60 the worst functional setup path is the same as sign-off's
-(``rst_ref_n`` to ``u_reffe.u_clear_live_sync.meta``), at +0.213 ns against
-+0.286 ns in ``full3``, because sign-off uses an extraction of its own. The
-functional hold figures (+0.098 ns against +0.087 ns at ff_n40C_1v95) differ in the same way.
-The shift mode figures cannot be compared with ``full3``. The shift
-constraints have changed since that run, and give +14.43 ns of setup at
-ss_100C_1v60 against the 5.92 ns that ``full3`` read.
+The view timing and the database agree to 0.6 ps wherever the written reference
+pin is the one that a session of a single corner picks. In ``shift`` at
+tt_025C_1v80 the pin that serves all three corners lies a little from the
+typical mean, and the worst hold path moves with it by 4.3 ps. The check
+allows 50 ps, the hold uncertainty. At ss_100C_1v60 the views and the
+database give +0.581 ns of functional setup against +0.699 ns in ``full5``,
+because sign-off uses an extraction of its own, and the functional hold
+figures (+0.057 ns against +0.054 ns at ff_n40C_1v95) differ in the same way.
+In ``shift`` the views give +14.53 ns of setup at ss_100C_1v60 and +0.056 ns
+of hold at ff_n40C_1v95, against +14.52 ns and +0.046 ns in ``full5``.
 
 Limits
 ------

@@ -475,7 +475,9 @@ macro's two lanes, with one gate for the window's control registers and one
 each for the staging buffer and the pick pipeline in the slice. These 85
 gates are all in the RTL, and the layout copies none of them, so that the
 routed netlist is proved equal to the RTL directly. The gated branches aim at
-0.4 ns slew, under the 0.5 ns limit.
+0.2 ns slew at the slow corner, which keeps every register clock pin under
+sign-off's 150 ps at the typical corner and the branches well under the
+0.5 ns limit.
 
 Reset distribution. Each domain's synchronizer releases its registers within
 one cycle. The access registers of each tap macro (its enable and write) lie

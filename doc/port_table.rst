@@ -151,9 +151,10 @@ address net adds its wire. These pins are held to the design limit of 0.5 ns
 macro's limit on its other inputs.
 
 The worst slews below were measured by ``make shift-crossings`` on the layout
-of run ``full3``, with the parasitics of its sign-off run, in ``shift`` and
-``func`` alike. All 120 driven address pins are over 0.04 ns at every corner
-(the best reads 0.131, 0.080 and 0.058 ns). The other 104 address pins
+of run f5-mend, with the parasitics of its sign-off run ``full5``, in ``shift``
+and ``func`` alike. On the layout of ``full3`` all 120 driven address pins were
+over 0.04 ns at every corner (the best read 0.131, 0.080 and 0.058 ns); the
+best pin was not measured on f5-mend. The other 104 address pins
 (``addr1`` of the 13 single-port macros) and all 56 ``wmask0`` pins are tied
 by ``sky130_fd_sc_hd__conb_1`` cells.
 
@@ -167,24 +168,24 @@ by ``sky130_fd_sc_hd__conb_1`` cells.
      - Driver
    * - ``addr0``
      - ss_100C_1v60
-     - 0.317 ns
-     - ``u_interp.gen_tap[9].u_tap_ram.gen_256.u_macro/addr0[3]``
-     - ``load_slew29750`` (``clkbuf_4``)
+     - 0.331 ns
+     - ``u_interp.gen_tap[5].u_tap_ram.gen_256.u_macro/addr0[0]``
+     - ``rebuffer23146`` (``buf_2``)
    * - ``addr0``
      - tt_025C_1v80
-     - 0.194 ns
+     - 0.198 ns
      - as at ss_100C_1v60
      - as at ss_100C_1v60
    * - ``addr0``
      - ff_n40C_1v95
-     - 0.138 ns
+     - 0.139 ns
      - as at ss_100C_1v60
      - as at ss_100C_1v60
    * - ``addr1``
      - ss_100C_1v60
-     - 0.275 ns
-     - ``u_reffe.u_refh_ram.u_macro/addr1[1]``
-     - ``rebuffer3013`` (``bufinv_16``)
+     - 0.303 ns
+     - ``u_reffe.u_refh_ram.u_macro/addr1[0]``
+     - ``rebuffer3061`` (``clkbuf_1``)
    * - ``addr1``
      - tt_025C_1v80
      - 0.184 ns
@@ -192,24 +193,24 @@ by ``sky130_fd_sc_hd__conb_1`` cells.
      - as at ss_100C_1v60
    * - ``addr1``
      - ff_n40C_1v95
-     - 0.133 ns
+     - 0.131 ns
      - as at ss_100C_1v60
      - as at ss_100C_1v60
    * - ``wmask0``
      - ss_100C_1v60
-     - 0.015 ns
-     - ``u_interp.gen_tap[4].u_tap_ram.gen_256.u_macro/wmask0[3]``
+     - 0.016 ns
+     - ``u_interp.gen_tap[5].u_tap_ram.gen_256.u_macro/wmask0[2]``
      - a tie cell (``conb_1``)
    * - ``wmask0``
      - tt_025C_1v80
-     - 0.011 ns
-     - as at ss_100C_1v60
-     - as at ss_100C_1v60
+     - 0.012 ns
+     - ``u_interp.gen_tap[10].u_tap_ram.gen_256.u_macro/wmask0[2]``
+     - a tie cell (``conb_1``)
    * - ``wmask0``
      - ff_n40C_1v95
-     - 0.009 ns
-     - as at ss_100C_1v60
-     - as at ss_100C_1v60
+     - 0.010 ns
+     - as at tt_025C_1v80
+     - as at tt_025C_1v80
 
 IHP reference synthesis
 -----------------------
@@ -255,7 +256,7 @@ their words are used only in the cycles that follow a read. No output, trim or
 register read depends on the difference. In the sustained workload the sky130
 read data are unknown at about 18,500 of 81,500 clock edges of each tap macro
 (mostly while the taps are loaded), 85,700 of 117,600 of the sample history
-and 72,300 of 117,600 of the reference history (run ``full4``). Both netlists still give
+and 72,300 of 117,600 of the reference history (runs ``full4`` and ``full5``). Both netlists still give
 identical records, with ``cor_data`` unknown only in the first six cycles.
 
 Checks

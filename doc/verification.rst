@@ -467,7 +467,8 @@ schedule at 24 lanes never produces.
 Mutants
 -------
 
-The draw on the RTL of commit c63f7f3 (run ``full4-bench``) gives the figures below. The first draw after the clock
+The draw on the RTL of commit c63f7f3 (run ``full4-bench``) gives the figures below; the whole
+sign-off run ``full5`` drew the same mutants and left the same seven survivors. The first draw after the clock
 gates per adder tree node and window group (RTL of commit c4c03e2) left 24 of
 30 and 12 of 20 caught. Commit c63f7f3 moved the tree nodes and window
 positions into registers of their own, which replaced the survivor in the
@@ -569,14 +570,15 @@ and passes only when the check fails with the expected line, which it prints.
 ``make checks-bad`` runs them all and names every one that did not fail. The
 real inputs are never written.
 
-The routed inputs were those of run ``full3``: the final and routed DEF, the
-ECO stage's parasitics, sign-off's parasitics and the final netlist (the final
-DEF is the one of runs ``full3`` and ``release2``, sha256 555fe497...). The
-floorplan check ran on a later placed layout of the same outline, in which
-``cor_data[0]`` stands where it does in ``full3``, and the port comparison on
-a sky130 record of the workload on the final netlist (116,825 core cycles and
-199 register reads). The table gives one run of ``make checks-bad`` on two
-cores, which took 339 s.
+The routed inputs were those of run f5-mend: the final and routed DEF, the
+ECO stage's parasitics, the parasitics of the sign-off run ``full5`` and the
+final netlist (final DEF sha256 9d232f7d...), and the port comparison ran on a
+sky130 record of the workload on that final netlist (117,583 core cycles and
+215 register reads). The table gives one run of ``make checks-bad
+SIGNOFF_OUT=build/signoff/full5 PARASITICS_RUN=build/signoff/full5`` on five
+cores, which took about 8 minutes. An earlier run on the inputs of ``full3``
+failed in every check as well; the equivalence lines below give both where
+they differ in kind.
 
 .. list-table::
    :header-rows: 1
@@ -592,15 +594,15 @@ cores, which took 339 s.
      - ``check-bad``
    * - clock insertion and skew
      - final DEF with the clock pin of ``u_lms.trim_skew[0]`` moved onto the ``clk_core`` port net, ahead of the tree
-     - ``FAIL  skew      3.740, at most 0.7`` (earliest 0.161 ns at that pin)
+     - ``FAIL  skew      4.147, at most 0.7`` (earliest 0.162 ns at that pin)
      - ``clock-report-bad``
    * - utilization
      - routed DEF with the first SRAM macro unplaced
-     - ``FAIL  ../checks/utilization_bad utilization 60.4%, cells 826255 um2, macros 2669976 um2, core 5789160 um2, 1 unplaced``
+     - ``FAIL  ../checks/utilization_bad utilization 60.5%, cells 830333 um2, macros 2669976 um2, core 5790343 um2, 1 unplaced``
      - ``utilization-bad``
    * - scan shift
      - final netlist with the scan input of ``u_lms.trim_skew[10]`` tied low
-     - ``chain 1: 0 chain elements follow u_lms.trim_bw[4]$_DFF_PP0_, so the chain is broken there``, and in the simulation ``scan shift: FAIL, 1 of 16 chains``
+     - ``chain 0: 0 chain elements follow u_lms.gen_term[1].skew_value[8]$_DFFE_PP0P_, so the chain is broken there``, and in the simulation ``scan shift: FAIL, 1 of 16 chains``
      - ``scan-sim-bad``
    * - four-state reset
      - final netlist with the reset pin of ``u_lms.gen_term[0].skew_value[5]`` tied inactive
@@ -624,7 +626,7 @@ cores, which took 339 s.
      - ``port-isolation-bad``
    * - reference port timing
      - sign-off's parasitics with 5 pF added at the ``ref_data[0]`` pin, at both corners
-     - ``the window is empty`` (stable by -5.155 ns at ss_100C_1v60)
+     - ``the window is empty`` (stable by -5.101 ns at ss_100C_1v60)
      - ``ref-timing-bad``
    * - reference port timing
      - a slow-corner parasitics file that does not exist
@@ -632,12 +634,16 @@ cores, which took 339 s.
      - ``ref-timing-bad``
    * - direct equivalence
      - final netlist with its first ``nand2_1`` made a ``nor2_1``, 600 s budget
-     - ``equivalence: FAIL in 80 s, not equivalent (exit 1)``
+     - ``equivalence: FAIL in 69 s, not equivalent (exit 1)``
      - ``equiv-bad``
    * - equivalence, second step of the chain
      - the same netlist, 3,600 s budget
-     - ``netlist equivalence: FAIL in 46 s, no answer within the budget (exit 2)``
+     - ``netlist equivalence: FAIL in 4 s, not equivalent (exit 1)``; on the netlist of ``full3``, with its clock gate copies, ``FAIL in 46 s, no answer within the budget (exit 2)``
      - ``equiv-chain-bad``
+   * - parasitics of the checked layout
+     - final DEF with one wire segment moved from met1 to met2, against the parasitics of ``full5``
+     - ``parasitics: FAIL, build/signoff/full5/parasitics/ss_100C_1v60.spef was extracted from build/flow/final/tical.def 9d232f7d6a99, not from build/checks/parasitics_bad/tical.def aa267e9f5aa3``
+     - ``parasitics-bad``
 
 In its first run the four-state reset check passed the two bad inputs with
 the reset of ``reg_ack``'s and ``trim_skew[0]``'s registers tied off. Those
@@ -650,10 +656,10 @@ all three bad inputs fail (the lines above are from that run).
 
 The direct proof of the final netlist of run ``full3``, with its clock gate
 copies, gave no answer, but the changed netlist got a verdict of not
-equivalent, with a difference at ``trim_skew[28]`` and the
-changed cell named as the suspect. The second step of the chain fails on the
-same netlist with no answer, not with a verdict, and stops after 46 s
-without using its budget.
+equivalent, with a difference at ``trim_skew[28]`` and the changed cell named
+as the suspect. On that netlist the second step of the chain failed with no
+answer, not with a verdict, after 46 s. On the netlist of f5-mend, which
+copies no gate, both give the verdict.
 
 The reference port timing fails only on an empty window. With 2 pF at the
 ``ref_data[0]`` pin instead of 5 pF (``make ref-timing-bad REF_BAD_LOAD=2``,
@@ -695,11 +701,13 @@ Weak and missing checks
 * No run asserts the core reset in the cycle of a tap write, so a tap
   macro's reset stage that never asserts (the access registers then reset
   only at the next clock edge) would pass the bench.
-* The second step of ``make equiv-chain`` holds copies of a clock gate to
-  power up alike, and on a routed netlist with one gate changed it fails
-  with no answer and 84 compare points that differ, not with a verdict of
-  not equivalent (``make equiv-chain-bad``). The direct proof (``make
-  equiv``) gives that verdict.
+* ``make shift-crossings`` and ``make ref-timing`` read the parasitics of a
+  sign-off run from its folder, whatever layout that run judged. On the layout
+  of f5-mend, before the guard, ``make shift-crossings`` read those of
+  ``full3``'s layout and passed with SRAM address slews of 1.73 ns that belong
+  to neither layout. Both now fail unless the sign-off report beside the SPEF
+  names the checked DEF's sha256 (``make parasitics-bad``). Within ``make
+  signoff`` the parasitics are always those of its own sign-off run.
 * The testbench's window of a pick in an even cycle, which only the loose
   check of a restart uses, lies two cycles earlier than the specification's
   comparison cycle; the update loop measurement uses the specification's.

@@ -60,36 +60,40 @@ Before and after
      - +4.880
      - +3.139
      - 4.102, 0.505
+   * - commit f6d21ba, gated branches at 0.2 ns, mend in up to six passes (run ``full5``)
+     - +5.053
+     - +2.934
+     - 4.296, 0.436
 
 Each row after the first is a complete layout of the flow from placement to the ECO, on the RTL with
 the clock gates of commit c63f7f3, differing from the row before by the change named in it. The
-stage recovery slack stays between +4.59 and +5.28 ns over the five layouts, against +0.48 ns
-before, and the path from the pin between +3.0 and +4.3 ns. A run of the last layout's flow on four
+stage recovery slack stays between +4.59 and +5.28 ns over the six layouts, against +0.48 ns
+before, and the path from the pin between +2.9 and +4.3 ns. A run of the flow of commit 5dc2856 on four
 threads in place of eight gave the same layout and the same figures.
 
-The worst stage path of run ``full4``, from ``make reset-paths`` (cap in pF, slew, delay and time in
+The worst stage path of run ``full5``, from ``make reset-paths`` (cap in pF, slew, delay and time in
 ns)::
 
    Fanout    Cap    Slew   Delay    Time
-                   0.145   0.000   3.946 ^ u_rst_core_sync.sync$_DFF_PN0_/CLK (sdfrtp_1)
-        2  0.008   0.133   0.716   4.662 ^ u_rst_core_sync.sync$_DFF_PN0_/Q (sdfrtp_1)
-        3  0.036   0.313   0.539   5.200 ^ _1498_/X (mux2_2)
-        1  0.210   0.336   0.481   5.682 ^ rst_core_stage_trunk_east/X (buf_16)
-        1  0.118   0.201   0.436   6.118 ^ rst_core_stage_trunk_east_0_repeat_1/X (buf_16)
-        1  0.107   0.184   0.353   6.471 ^ rst_core_stage_trunk_east_0_repeat_2/X (buf_16)
-        3  0.215   0.341   0.458   6.929 ^ rst_core_stage_trunk_east_0/X (buf_16)
-        1  0.092   0.164   0.384   7.313 ^ rst_core_stage_trunk_east_1_repeat_1/X (buf_16)
-        3  0.206   0.329   0.437   7.750 ^ rst_core_stage_trunk_east_1/X (buf_16)
-        1  0.106   0.185   0.393   8.143 ^ rst_core_stage_trunk_east_2_repeat_1/X (buf_16)
-        2  0.135   0.226   0.372   8.515 ^ rst_core_stage_trunk_east_2/X (buf_16)
-                   0.227   0.013   8.528 ^ u_interp.gen_tap[8].u_rst_stage.sync$_DFF_PP0_/RESET_B
-                                  13.055   required, 4.880 slack
+                   0.167   0.000   4.115 ^ u_rst_core_sync.sync$_DFF_PN0_/CLK (sdfrtp_1)
+        2  0.008   0.142   0.734   4.849 ^ u_rst_core_sync.sync$_DFF_PN0_/Q (sdfrtp_1)
+        3  0.036   0.312   0.542   5.391 ^ _1498_/X (mux2_2)
+        1  0.135   0.226   0.410   5.800 ^ rst_core_stage_trunk_east/X (buf_16)
+        1  0.107   0.185   0.365   6.165 ^ rst_core_stage_trunk_east_0_repeat_1/X (buf_16)
+        1  0.102   0.177   0.338   6.503 ^ rst_core_stage_trunk_east_0_repeat_2/X (buf_16)
+        3  0.220   0.348   0.459   6.962 ^ rst_core_stage_trunk_east_0/X (buf_16)
+        1  0.084   0.152   0.380   7.342 ^ rst_core_stage_trunk_east_1_repeat_1/X (buf_16)
+        3  0.203   0.324   0.427   7.769 ^ rst_core_stage_trunk_east_1/X (buf_16)
+        1  0.105   0.183   0.389   8.158 ^ rst_core_stage_trunk_east_2_repeat_1/X (buf_16)
+        2  0.131   0.220   0.368   8.525 ^ rst_core_stage_trunk_east_2/X (buf_16)
+                   0.221   0.012   8.538 ^ u_interp.gen_tap[8].u_rst_stage.sync$_DFF_PP0_/RESET_B
+                                  13.590   required, 5.053 slack
 
-Ten trunk cells carry the reset 3.3 ns across 2.3 mm, where 38 repair buffers took 7.6 ns.
+Ten trunk cells carry the reset 3.1 ns across 2.3 mm, where 38 repair buffers took 7.6 ns.
 
 Not checked
 -----------
 
 - The slacks are the flow's timing of the routed layout with its own extraction at ss_100C_1v60;
-  sign-off times the same paths among all others (``slack``, run ``full4``).
+  sign-off times the same paths among all others (``slack``, runs ``full4`` and ``full5``).
 - The trunks' coupling to their neighbours is judged by sign-off's extraction only.

@@ -154,3 +154,41 @@ of the stage, macros included.
      - 0
      - 0
      - 3,497,758
+   * - f4-gates
+     - GDS, whole sign-off run full4 (failed: clocks); RTL clock gates, reset trunks (commit 5dc2856)
+     - +0.473
+     - 0.00
+     - 0.046
+     - not read
+     - 0
+     - 3,500,082
+   * - f5-aim
+     - GDS (trial): gated branches at 0.2 ns; clocks passed, electrical failed on 12 pins
+     - +0.700
+     - 0.00
+     - 0.046
+     - not read
+     - not run
+     - 3,502,273
+   * - f5-buffers
+     - ECO (reverted): gated branches of buffers only; insertion 4.665 ns, ECO setup +0.04 ns (flow)
+     - +0.04 (flow)
+     - 0.00
+     - 0.038 (flow)
+     - not read
+     - not run
+     - 3,502,930
+   * - f5-mend
+     - GDS, whole sign-off run full5; mend in up to six passes (commit f6d21ba)
+     - +0.699
+     - 0.00
+     - 0.046
+     - not read
+     - 0
+     - 3,502,315
+
+From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
+congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
+capacity, against 1,236 for f3-route-9, and detailed routing ended with 0 violations in each. The
+f5-aim figures are those of a ``--only clocks,electrical,slack`` run, and f5-buffers' those of the
+flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``runs/full5.rst``.
