@@ -6,7 +6,8 @@ Integration notes
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. The figures in this document come from the final database of run
 f5-mend (commit f6d21ba), which is the layout that run ``full5`` signed off,
-unless another run is named.
+unless another run is named. The release 1.0 run (``runs/release-1.0.rst``)
+rebuilt the same layout and views byte for byte.
 
 Views
 -----
