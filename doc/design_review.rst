@@ -10,7 +10,8 @@ cases 16 to 21. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
 layout runs named in it (``runs/``), and of the whole sign-off run ``full5`` on the layout of
-run f5-mend (commit f6d21ba).
+run f5-mend (commit f6d21ba), which the release 1.0 run rebuilt byte for byte and signed off again
+with every own check passing (``runs/release-1.0.rst``); each status holds on the release.
 
 .. list-table::
    :header-rows: 1
