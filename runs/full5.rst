@@ -129,4 +129,5 @@ This run judged the layout only. The project's own checks were run on the same b
 (direct proof of the routed netlist against the RTL, 22 s), ``equiv-chain``, ``port-compare``
 (117,583 core cycles and 215 register reads identical), ``shift-crossings``, ``view-checks``,
 ``port-isolation`` and ``ihp-equiv``, each passing. A release is judged by ``make signoff`` in a fresh
-clone, which runs this sign-off at its release bars and all of these checks.
+clone, which runs this sign-off at its release bars and all of these checks; release 1.0
+(``runs/release-1.0.rst``) rebuilt this layout byte for byte and passed both.
