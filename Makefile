@@ -27,6 +27,8 @@ export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := constraints/func.sdc
 
 CONSTRAINTS := $(wildcard constraints/*.sdc)
+# the whole sign-off run's folder, whose parasitics the hand-off views and the port timing checks read
+SIGNOFF_OUT := build/signoff/tical
 # each stage is keyed on the settings, the router's hooks and the libraries that its script sources, so that a
 # change to one library redoes only the stages that read it
 FLOW_LIB := flow/tical/setup.tcl $(PNR_HOOKS)
@@ -112,12 +114,17 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 # drivers, then each mode's constraints as the design reads them, with the corners' SPEF
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-$(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(TOP).gds flow/views.tcl $(CONSTRAINTS)
+# the views take the parasitics of a sign-off run of the final layout, by default the last whole run
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+$(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(TOP).gds flow/views.tcl $(CONSTRAINTS) $(wildcard $(VIEW_SPEF_DIR)/*.spef)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/*.sdc $(@D)/*.spef $(@D)/*.lib
+	for corner in $(VIEW_CORNERS); do \
+	  python3 scripts/parasitics_match.py --spef $(VIEW_SPEF_DIR)/$$corner.spef --layout $(BUILD)/final/$(TOP).def || exit 1; done
 	grep -v '^set_driving_cell' constraints/func.sdc > $(@D)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
+	  VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
 	for mode in $(VIEW_MODES); do \
 	  VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
@@ -284,16 +291,15 @@ ci: model-check
 	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
 	$(MAKE) clock-report reset-paths
 
-# the whole sign-off at the release bars (nothing may be open), then the project's own checks; the reference
-# port timing reads sign-off's parasitics
-# every check runs even when an earlier one fails, and the target fails at the end with the list of those that did
-SIGNOFF_OUT := build/signoff/tical
+# the whole sign-off at the release bars (nothing may be open), then the hand-off views, which take its
+# parasitics, then the project's own checks; the reference port timing reads the same parasitics
+# every step runs even when an earlier one fails, and the target fails at the end with the list of those that did
 SIGNOFF_CHECKS := clock-report reset-paths utilization scan-sim xprop equiv equiv-chain port-compare ref-timing \
   shift-crossings view-checks
 signoff: gds
-	$(MAKE) views
 	@failed=""; \
 	signoff run signoff/tical.toml --release || failed="$$failed signoff"; \
+	$(MAKE) views || failed="$$failed views"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check CHECK_STAGE=final REF_LAYOUT=$(BUILD)/final/$(TOP).def \
 	    REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \

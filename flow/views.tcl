@@ -15,8 +15,11 @@ if {![info exists ::env(VIEW_MODE)]} {
   read_liberty $::env(SRAM_LIB)
   read_db $build/final/$design.odb
   set ::clock_tree_built 1
-  extract_for_timing $rcx_rules($corner)
-  write_spef $views/${design}_$corner.spef
+  # the parasitics are sign-off's extraction of this layout at the corner, which the make rule has matched to
+  # the final DEF: with them the views time as sign-off does, where the flow's own extraction read up to
+  # 0.12 ns less setup slack
+  read_spef $::env(VIEW_SPEF)
+  file copy -force $::env(VIEW_SPEF) $views/${design}_$corner.spef
 
   # the port drivers that name the slow library would enter every arc of the model
   read_sdc $::env(VIEW_SDC)

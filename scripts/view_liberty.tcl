@@ -3,7 +3,7 @@ source flow/lib/hooks.tcl
 set corner $::env(LIBERTY_CORNER)
 set out $::env(LIBERTY_OUT)
 
-foreach file [list $build/final/$design.odb $::env(LIBERTY_SDC) $::env(CELL_LIB) $::env(SRAM_LIB)] {
+foreach file [list $build/final/$design.odb $::env(LIBERTY_SPEF) $::env(LIBERTY_SDC) $::env(CELL_LIB) $::env(SRAM_LIB)] {
   if {![file exists $file] || [file size $file] == 0} {
     puts "liberty check: FAIL, no $file"
     exit 1
@@ -17,7 +17,8 @@ read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 read_db $build/final/$design.odb
 set ::clock_tree_built 1
-extract_for_timing $rcx_rules($corner)
+# the parasitics from which the model was written: those of the views at the corner
+read_spef $::env(LIBERTY_SPEF)
 read_sdc $::env(LIBERTY_SDC)
 
 # the model carries no clock uncertainty, since a chip-level timer applies its own

@@ -5,11 +5,11 @@ set mode $::env(TIMING_MODE)
 set corner $::env(TIMING_CORNER)
 set views $::env(TIMING_VIEWS)
 
-if {$source eq "views"} {
-  set inputs [list $views/$design.v $views/${design}_$corner.spef $views/${design}_$mode.sdc]
-} else {
-  set inputs [list $build/final/$design.odb constraints/$mode.sdc]
+if {$source ne "views"} {
+  puts "view timing: FAIL, source $source is not views"
+  exit 1
 }
+set inputs [list $views/$design.v $views/${design}_$corner.spef $views/${design}_$mode.sdc]
 foreach file [concat $inputs [list $::env(CELL_LIB) $::env(SRAM_LIB)]] {
   if {![file exists $file] || [file size $file] == 0} {
     puts "view timing: FAIL, no $file"
@@ -23,19 +23,11 @@ read_lef $::env(SRAM_LEF)
 read_liberty $::env(CELL_LIB)
 read_liberty $::env(SRAM_LIB)
 
-# views: netlist, the corner's SPEF and the written SDC, as a chip-level timer reads them
-# database: the routed design extracted at the corner, under the mode's own constraints
-if {$source eq "views"} {
-  read_verilog $views/$design.v
-  link_design $design
-  read_spef $views/${design}_$corner.spef
-  read_sdc $views/${design}_$mode.sdc
-} else {
-  read_db $build/final/$design.odb
-  set ::clock_tree_built 1
-  extract_for_timing $rcx_rules($corner)
-  read_sdc constraints/$mode.sdc
-}
+# netlist, the corner's SPEF and the written SDC, as a chip-level timer reads them
+read_verilog $views/$design.v
+link_design $design
+read_spef $views/${design}_$corner.spef
+read_sdc $views/${design}_$mode.sdc
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

@@ -37,7 +37,7 @@ LIBERTY_TOLERANCE := 0.030
 
 # one corner: $(1) corner, $(2) model, $(3) output folder
 view_liberty = { mkdir -p $(3) && \
-  LIBERTY_CORNER=$(1) LIBERTY_OUT=$(3)/sta_$(1).txt LIBERTY_SDC=$(VIEWS)/func_views.sdc \
+  LIBERTY_CORNER=$(1) LIBERTY_OUT=$(3)/sta_$(1).txt LIBERTY_SDC=$(VIEWS)/func_views.sdc LIBERTY_SPEF=$(VIEWS)/$(TOP)_$(1).spef \
   LIBERTY_INPUTS='$(LIBERTY_INPUTS)' LIBERTY_OUTPUTS='$(LIBERTY_OUTPUTS)' \
   CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$(1).lib \
   $(PNR_RUN) scripts/view_liberty.tcl > $(3)/sta_$(1).log 2>&1 \
@@ -61,17 +61,19 @@ view-liberty-bad: $(SRAM_LIB)
 	  > $(VIEW_CHECKS)/liberty_bad.log 2>&1; \
 	status=$$?; $(call expect_view_failure,view-liberty-bad,$(VIEW_CHECKS)/liberty_bad.log,^liberty check: FAIL)
 
-# netlist, SPEF and SDC timed together, against the database timed at the same corner in the same mode
+# netlist, SPEF and SDC timed together, against the worst slack of the sign-off run of the final layout, whose
+# parasitics the views carry, at the same corner in the same mode
 VIEW_TIMING_TOLERANCE := 0.050
 
-# one run: $(1) views or database, $(2) mode, $(3) corner, $(4) views folder, $(5) output folder
+# one run: $(1) views, $(2) mode, $(3) corner, $(4) views folder, $(5) output folder
 view_timing_run = mkdir -p $(5) && TIMING_SOURCE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_VIEWS=$(4) \
   CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$(3).lib \
   $(PNR_RUN) scripts/view_timing.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1
 
 # $(1) views folder, $(2) output folder, $(3) modes, $(4) corners
 view_timing = failed=0; \
-  for mode in $(3); do for corner in $(4); do for source in database views; do \
+  python3 scripts/parasitics_match.py --spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --layout $(BUILD)/final/$(TOP).def || failed=1; \
+  for mode in $(3); do for corner in $(4); do for source in views; do \
     $(call view_timing_run,$${source},$${mode},$${corner},$(1),$(2)) || { grep -h -E 'FAIL|Error' $(2)/$${source}_$${mode}_$$corner.log; failed=1; }; \
   done; done; done; \
   [ $$failed -eq 0 ] && python3 scripts/view_timing.py --tolerance $(VIEW_TIMING_TOLERANCE) --signoff $(SIGNOFF_OUT)/report.json $(2)/*.log
