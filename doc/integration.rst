@@ -6,14 +6,17 @@ Integration notes
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. The figures in this document come from the final database of run
 f5-mend (commit f6d21ba), which is the layout that run ``full5`` signed off,
-unless another run is named. The release 1.0 run (``runs/release-1.0.rst``)
-rebuilt the same layout and views byte for byte.
+unless another run is named. The release runs rebuilt the same layout byte
+for byte (``runs/release-1.0.rst``, ``runs/release-1.1.rst``). The views of
+release 1.0 carried the flow's own extraction; from release 1.1 on they carry
+sign-off's.
 
 Views
 -----
 
 ``make views`` builds every view from the final database into
-``build/flow/views``. Each corner is written in a session of its own, because
+``build/flow/views``, after a whole sign-off run of the same layout, whose
+parasitics it takes (``make signoff`` runs them in that order). Each corner is written in a session of its own, because
 a session that holds several corners gives every model the slow corner's
 clock-to-output.
 
@@ -31,13 +34,13 @@ clock-to-output.
      - ``write_abstract_lef -bloat_occupied_layers``: pins as placed, and every layer in use blocked over the whole block
    * - Timing models
      - ``tical_<corner>.lib``
-     - ``write_timing_model`` at each corner, with that corner's extracted parasitics and the functional constraints without the port drivers (``func_views.sdc``), whose slow library would otherwise enter every arc
+     - ``write_timing_model`` at each corner, with that corner's parasitics (below) and the functional constraints without the port drivers (``func_views.sdc``), whose slow library would otherwise enter every arc
    * - Netlist
      - ``tical.v``
      - the routed netlist, with fill and tap cells
    * - Parasitics
      - ``tical_<corner>.spef``
-     - extracted at each corner with the kit's rules for it (max, nom and min)
+     - sign-off's extraction of the final layout at each corner, with the kit's rules for it (max, nom and min), taken from the whole sign-off run after its report was matched to the final DEF by sha256; the flow's own extraction read up to 0.12 ns less setup slack
    * - Constraints
      - ``tical_func.sdc``, ``tical_shift.sdc``
      - each mode's constraints as the design reads them, written out by the timer (``write_sdc``) with all three corners' parasitics loaded
@@ -124,7 +127,8 @@ The timing models give the same ports against the edge at the clock pin.
 ``make view-liberty`` compares them with the timing of the routed design at
 the same corner, for three inputs of each clock and three outputs of
 ``clk_core`` and ``clk_reg`` (``clk_ref`` drives no output). Both sides are
-taken at zero input and clock transition and at the constraints' 10 fF load.
+taken at zero input and clock transition and at the constraints' 10 fF load,
+with the views' parasitics.
 The analysis leaves out clock uncertainty as the models do, and it times the
 outputs without derates. The table gives ss_100C_1v60 on the final database
 of f5-mend. Setup and hold are the time before and
@@ -142,87 +146,87 @@ so none of these figures rests on the SRAM's typical-only view.
    * - ``adc_data[0]``
      - ``clk_core``
      - setup, hold
-     - -2.188, 3.017
-     - -2.188, 3.017
+     - -2.194, 3.025
+     - -2.194, 3.025
    * - ``adc_data[111]``
      - ``clk_core``
      - setup, hold
-     - -1.757, 2.611
-     - -1.757, 2.611
+     - -1.823, 2.683
+     - -1.823, 2.683
    * - ``adc_frame``
      - ``clk_core``
      - setup, hold
-     - -2.412, 3.081
-     - -2.412, 3.081
+     - -2.445, 3.121
+     - -2.445, 3.121
    * - ``ref_data[0]``
      - ``clk_ref``
      - setup, hold
-     - 0.116, 0.542
-     - 0.116, 0.542
+     - 0.026, 0.639
+     - 0.026, 0.639
    * - ``ref_data[23]``
      - ``clk_ref``
      - setup, hold
-     - -0.022, 0.668
-     - -0.022, 0.668
+     - -0.094, 0.747
+     - -0.094, 0.747
    * - ``ref_frame``
      - ``clk_ref``
      - setup, hold
-     - -0.402, 1.081
-     - -0.402, 1.081
+     - -0.474, 1.159
+     - -0.474, 1.159
    * - ``reg_req``
      - ``clk_reg``
      - setup, hold
-     - 0.285, 0.350
-     - 0.285, 0.350
+     - 0.223, 0.414
+     - 0.223, 0.414
    * - ``reg_addr[15]``
      - ``clk_reg``
      - setup, hold
-     - -0.149, 0.672
-     - -0.149, 0.672
+     - -0.184, 0.708
+     - -0.184, 0.708
    * - ``reg_wdata[0]``
      - ``clk_reg``
      - setup, hold
-     - 0.496, 0.170
-     - 0.496, 0.170
+     - 0.463, 0.211
+     - 0.463, 0.211
    * - ``cor_data[0]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.155, 5.016
-     - 5.171, 5.030
+     - 5.170, 5.044
+     - 5.185, 5.058
    * - ``cor_data[127]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.243, 5.065
-     - 5.248, 5.074
+     - 5.261, 5.097
+     - 5.266, 5.105
    * - ``trim_skew[55]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.181, 5.129
-     - 5.200, 5.149
+     - 5.190, 5.143
+     - 5.207, 5.158
    * - ``reg_ack``
      - ``clk_reg``
      - clock to output, max and min
-     - 5.111, 4.870
-     - 5.125, 4.896
+     - 5.140, 4.889
+     - 5.149, 4.911
    * - ``reg_rdata[0]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.791, 4.686
-     - 4.802, 4.711
+     - 4.797, 4.688
+     - 4.806, 4.710
    * - ``reg_rdata[31]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.877, 4.672
-     - 4.898, 4.689
+     - 4.916, 4.715
+     - 4.933, 4.731
 
 Setup and hold agree to 0.1 ps at all three corners. The model's clock-to-output is
-early by 5 to 26 ps at ss_100C_1v60, 3 to 14 ps at tt_025C_1v80 and 2 to 9
+early by 4 to 22 ps at ss_100C_1v60, 2 to 12 ps at tt_025C_1v80 and 2 to 7
 ps at ff_n40C_1v95. Its tables hold only four loads (1.6, 33.5, 96 and 275 fF),
 so it reads 10 fF by straight-line interpolation across the first, curved
 interval. The check holds the models to 30 ps. That is less than the 50 ps hold
 uncertainty that the specification sets at every boundary. The error makes the
 earliest output change earlier, which is pessimistic for hold at the
-chip. It also makes the latest one earlier by at most 20 ps, which the 0.3 ns
+chip. It also makes the latest one earlier by at most 17 ps, which the 0.3 ns
 setup uncertainty covers.
 
 Reference converter window
@@ -319,10 +323,11 @@ beside the pins. In ``shift`` mode the tester must:
 
 In ``func`` mode ``scan_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
-Views against the database
---------------------------
+Views against the database and sign-off
+---------------------------------------
 
-These checks compare each view with the database that it came from. ``make
+These checks compare each view with the database that it came from, and the
+views' timing with sign-off's. ``make
 view-checks`` runs all three, and each has a ``-bad`` target that runs it on a
 broken copy and passes only when the check fails.
 
@@ -339,19 +344,21 @@ broken copy and passes only when the check fails.
      - the timing models against the routed design's timing (above)
      - within 30 ps at every corner
    * - ``view-timing``
-     - worst setup and hold slack from netlist, SPEF and SDC against the database extracted at the same corner under the mode's own constraints, in each mode at each corner
-     - within 0.6 ps in every mode and corner but ``shift`` hold at tt_025C_1v80, which the views give 4.3 ps lower (see below)
+     - worst setup and hold slack from netlist, SPEF and SDC against sign-off's worst slack of the same layout in the same mode at the same corner
+     - within 2.4 ps but for three figures (below), all within 50 ps
 
-The view timing and the database agree to 0.6 ps wherever the written reference
-pin is the one that a session of a single corner picks. In ``shift`` at
-tt_025C_1v80 the pin that serves all three corners lies a little from the
-typical mean, and the worst hold path moves with it by 4.3 ps. The check
-allows 50 ps, the hold uncertainty. At ss_100C_1v60 the views and the
-database give +0.581 ns of functional setup against +0.699 ns in ``full5``,
-because sign-off uses an extraction of its own, and the functional hold
-figures (+0.057 ns against +0.054 ns at ff_n40C_1v95) differ in the same way.
-In ``shift`` the views give +14.53 ns of setup at ss_100C_1v60 and +0.056 ns
-of hold at ff_n40C_1v95, against +14.52 ns and +0.046 ns in ``full5``.
+Read back by a timer, the netlist, SPEF and SDC give sign-off's worst
+slack of ``full5`` within 2.4 ps, for example +0.698 ns of functional setup
+at ss_100C_1v60 against +0.699 ns, and +0.049 ns of shift hold at
+ff_n40C_1v95 against +0.046 ns. Three figures differ more. Functional setup
+is 47.9 ps lower at tt_025C_1v80 and 16.5 ps lower at ff_n40C_1v95: the
+written SDC takes for all three corners one reference pin, the register clock
+pin nearest the mean arrival at all of them, and the port paths that are
+worst there move with it, while sign-off takes the mean of each corner alone.
+Shift hold at ss_100C_1v60 is 12.4 ps higher, which is not the binding
+corner. The check allows 50 ps, the hold uncertainty. With the flow's own
+extraction the views had read +0.581 ns of functional setup at ss_100C_1v60,
+so the views now carry sign-off's parasitics.
 
 Limits
 ------
