@@ -7,7 +7,7 @@ block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. The figures in this document come from the final database of run
 f5-mend (commit f6d21ba), which is the layout that run ``full5`` signed off,
 unless another run is named. The release runs rebuilt the same layout byte
-for byte (``runs/release-1.0.rst``, ``runs/release-1.1.rst``). The views of
+for byte (the release records in ``runs/``). The views of
 release 1.0 carried the flow's own extraction; from release 1.1 on they carry
 sign-off's.
 
