@@ -10,8 +10,9 @@ cases 16 to 21. Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
 layout runs named in it (``runs/``), and of the whole sign-off run ``full5`` on the layout of
-run f5-mend (commit f6d21ba), which the release 1.0 run rebuilt byte for byte and signed off again
-with every own check passing (``runs/release-1.0.rst``); each status holds on the release.
+run f5-mend (commit f6d21ba), which the release runs of 1.0 and 1.1 rebuilt byte for byte and
+signed off again with every own check passing (``runs/release-1.0.rst``, ``runs/release-1.1.rst``);
+each status holds on release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -179,7 +179,7 @@ of the stage, macros included.
      - not run
      - 3,502,930
    * - f5-mend
-     - GDS, whole sign-off runs full5 and release-1.0 (SIGNOFF PASS); mend in up to six passes (commit f6d21ba)
+     - GDS, whole sign-off runs full5, release-1.0 and release-1.1 (SIGNOFF PASS); mend in up to six passes (commit f6d21ba)
      - +0.699
      - 0.00
      - 0.046
