@@ -309,19 +309,255 @@ this one.
 Test
 ----
 
-The block has 16 scan chains, stitched by location, on ``scan_in`` and
-``scan_out`` on the west side. Chains start and end on register port flops
-beside the pins. In ``shift`` mode the tester must:
+``tical`` is full scan. Each of its 10,253 flops is a scan flop on one of 16
+chains, chain i from ``scan_in[i]`` to ``scan_out[i]`` on the west side. The
+SRAMs are on no chain. ``capture`` is a timed mode from release 1.2 on.
 
-- hold ``scan_mode`` and ``scan_en`` high, which bypasses the reset
-  synchronizers and enables every clock gate
-- hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high
-- drive ``clk_core``, ``clk_ref`` and ``clk_reg`` at 25 MHz (40 ns) from one
-  source
-- apply ``scan_in`` and sample ``scan_out`` against ``clk_reg``, within 20 ns
-  of its edge
+.. list-table::
+   :header-rows: 1
 
-In ``func`` mode ``scan_mode``, ``scan_en`` and ``scan_in`` must be held low.
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Resets
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - each released through its synchronizer (Resets)
+     - ``clk_core`` 105 MHz, ``clk_ref`` 75.47 MHz, ``clk_reg`` 25 MHz, asynchronous
+   * - ``shift``
+     - 1
+     - 1
+     - all three held high
+     - all three at 25 MHz from one source
+   * - ``capture``
+     - 1
+     - 0
+     - all three held high
+     - one pulse of all three together, from the same source
+
+``scan_mode`` bypasses the reset synchronizers and the tap macros' reset
+stages, so each reset pin reaches its registers directly. ``scan_en`` selects
+the scan input of every flop and enables every clock gate. In ``func``,
+``scan_mode``, ``scan_en`` and ``scan_in`` must be held low.
+
+Chains
+~~~~~~
+
+The chains are stitched by location after the first placement. Each chain
+starts and ends on register port flops beside the west pins, so that scan
+data keeps the register port's budget, and its last flop has a reset, so that
+every ``scan_out`` is known after reset. Between its ends a chain takes one
+horizontal stripe of the ``clk_core`` flops, chain 0 the northernmost, and
+the ``clk_ref`` flops of a stripe form one run between two ``clk_core``
+flops. The two stages of a synchronizer stay together, first stage first.
+
+The table is the chain listing of the release layout, which ``make place``
+writes to ``build/flow/place/scan_chains.txt``, with the clock of each
+segment traced on the routed netlist. Segments are listed from ``scan_in``
+with their length in flops. The chains hold 10,253 flops and 36 lockup
+latches. ``make scan-sim`` traces every chain of the routed netlist against
+the listing and shifts a pattern through all 16 in the simulator (1,284
+shift cycles, run ``release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clocks from ``scan_in``, in flops
+     - Flops
+     - Lockup latches
+   * - 0
+     - ``clk_reg`` 4, ``clk_core`` 111, ``clk_ref`` 279, ``clk_core`` 243, ``clk_reg`` 5
+     - 642
+     - ``scan_lockup_0`` to ``scan_lockup_3``
+   * - 1
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_4``, ``scan_lockup_5``
+   * - 2
+     - ``clk_reg`` 4, ``clk_core`` 216, ``clk_ref`` 4, ``clk_core`` 412, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_6`` to ``scan_lockup_9``
+   * - 3
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_10``, ``scan_lockup_11``
+   * - 4
+     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 4
+     - 641
+     - ``scan_lockup_12``, ``scan_lockup_13``
+   * - 5
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_14``, ``scan_lockup_15``
+   * - 6
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_16``, ``scan_lockup_17``
+   * - 7
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_18``, ``scan_lockup_19``
+   * - 8
+     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 5
+     - 642
+     - ``scan_lockup_20``, ``scan_lockup_21``
+   * - 9
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_22``, ``scan_lockup_23``
+   * - 10
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_24``, ``scan_lockup_25``
+   * - 11
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_26``, ``scan_lockup_27``
+   * - 12
+     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 5
+     - 642
+     - ``scan_lockup_28``, ``scan_lockup_29``
+   * - 13
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_30``, ``scan_lockup_31``
+   * - 14
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
+     - 641
+     - ``scan_lockup_32``, ``scan_lockup_33``
+   * - 15
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
+     - 640
+     - ``scan_lockup_34``, ``scan_lockup_35``
+
+A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) stands at every change of clock
+on a chain. It is placed beside the last flop before the change and takes
+that flop's clock net on its ``GATE_N`` pin, which may be a gated branch. The
+latch is transparent while that clock is low, so it passes the flop's new
+value half a period after the launching edge and holds it over the next
+rising edge. The flop after it, on another clock tree, then has about half a
+tester period of hold margin, far more than the difference between the
+trees' insertion delays. Every chain has one latch where it enters
+``clk_core`` from ``clk_reg`` and one where it returns, and chains 0 and 2
+have two more around their ``clk_ref`` run.
+
+Test ports
+~~~~~~~~~~
+
+Each budget counts from the mean clock arrival at the port registers, as in
+Port timing. In ``capture`` every port takes half the tester period each
+way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``shift``
+     - ``capture``
+   * - ``adc_data``, ``adc_frame``
+     - ``clk_core``
+     - held low
+     - input 20 ns
+   * - ``cor_data``
+     - ``clk_core``
+     - output 4.8 ns
+     - output 20 ns
+   * - ``trim_skew``, ``trim_bw``
+     - ``clk_core``
+     - output 3.8 ns
+     - output 20 ns
+   * - ``ref_data``, ``ref_frame``
+     - ``clk_ref``
+     - held low
+     - input 20 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``clk_reg``
+     - held low
+     - input 20 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``clk_reg``
+     - output 20 ns
+     - output 20 ns
+   * - ``scan_in``
+     - ``clk_reg``
+     - input 20 ns
+     - input 20 ns
+   * - ``scan_out``
+     - ``clk_reg``
+     - output 20 ns
+     - output 20 ns
+
+Shift
+~~~~~
+
+In ``shift`` the tester must:
+
+- hold ``scan_mode`` and ``scan_en`` high,
+- hold ``rst_core_n``, ``rst_ref_n`` and ``rst_reg_n`` high,
+- hold the functional inputs low, which the shift constraints assume,
+- drive ``clk_core``, ``clk_ref`` and ``clk_reg`` together at 25 MHz from one
+  source,
+- apply ``scan_in`` and strobe ``scan_out`` within their budgets against
+  ``clk_reg``.
+
+A load takes 642 shift cycles, the length of the longest chain, and unloads
+the previous response at the same time. A chain of 640 or 641 flops takes its
+first two or one bits as fill. The functional outputs toggle while the chains
+shift.
+
+Capture
+~~~~~~~
+
+After the last shift edge of a load the tester must:
+
+- set ``scan_en`` low, with ``scan_mode`` and the three resets held high,
+- apply the pattern's values to the functional inputs within their input
+  budgets of the last shift edge,
+- pulse ``clk_core``, ``clk_ref`` and ``clk_reg`` once, together and from the
+  same source, at least one tester period (40 ns) after the last shift edge,
+- set ``scan_en`` high again after that pulse and before the first shift edge
+  of the next load.
+
+While ``scan_en`` is low every flop takes its functional input and every
+clock gate follows its own enable. The three edges are taken as aligned at the
+pins, so every path between the clocks is a single-cycle synchronous path,
+timed for setup and hold at ss_100C_1v60 and ff_n40C_1v95. The outputs that
+the loaded state drives can be compared from 20 ns after the last shift edge
+until the capture edge. The first bit of each chain's response stands at
+``scan_out`` 20 ns after the capture edge, and the rest leave during the next
+load.
+
+The SRAMs stay clocked in both test modes, and their enable and write
+registers shift with the chains, so a scan test writes them at random.
+Patterns must mask the registers that take the macros' read data. After a
+test every register and the contents of all fourteen macros are unknown, and
+the block must be reset as given in Resets and its taps loaded again.
+
+Test clock
+~~~~~~~~~~
+
+The chip's test clock must drive ``clk_core``, ``clk_ref`` and ``clk_reg``
+from one source at 25 MHz in ``shift`` and ``capture``, with the 50% duty
+cycle that the constraints assume, since the lockup latches and clock gates
+pass data while their clock is low. The three clocks must arrive within 100 ps
+of each other at the block's pins. The capture constraints carry this skew as
+0.15 ns of hold uncertainty between the clocks (the specification's 50 ps and
+the 100 ps), and the paths between the clocks meet hold with it at both
+corners.
+
+``scan_en`` must change between 10 and 20 ns after a clock edge at the pins,
+after the last shift edge of a load and again after the capture edge, so that
+it settles at every ``SCE`` pin of the 10,253 flops and every test enable of
+the 85 clock gates before the next edge. The capture and shift constraints
+hold ``scan_en`` by case analysis, so sign-off does not time it. ``make
+scan-enable`` times the paths from the pin with that window against all three
+clocks, at ss_100C_1v60 and ff_n40C_1v95 with sign-off's parasitics, and fails
+on negative slack. ``make scan-enable-bad`` shows it failing on a change 35 ns
+after the edge.
 
 Views against the database and sign-off
 ---------------------------------------

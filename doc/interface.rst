@@ -113,15 +113,21 @@ Ports
      - 1 each
      - west
      - static in ``func``
-     -
+     - ``scan_en`` changes 10 to 20 ns after a clock edge in test
      - shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
      - west
-     - every clock, in ``shift``
+     - register, in ``shift`` and ``capture``
      - 20 ns
      - scan chains; ``scan_out`` is low until scan insertion
+
+The budgets above are those of ``func``. In ``shift`` the functional outputs
+keep them. In ``capture`` (``scan_mode`` 1, ``scan_en`` 0, the three clocks
+pulsed once together at 25 MHz) every input and output, the scan ports
+included, has 20 ns each way against its clock, half of the tester's period.
+The test procedure is in the integration notes (Test).
 
 The north side has 234 pins, the south side 128 and the west side 123.
 

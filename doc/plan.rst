@@ -56,10 +56,18 @@ Clocks and modes
      - 1
      - 1
      - all three at 40 ns (25 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - all three at 40 ns (25 MHz), one pulse together
+
+In ``shift`` and ``capture`` the three clocks come from the tester's one
+source. ``capture`` pulses them once together, so every path between them is
+a single-cycle synchronous path, timed for setup and hold.
 
 Timing is signed off at ss_100C_1v60 with 5% on-chip variation, and hold also
 at ff_n40C_1v95. Setup uncertainty is 0.3 ns and hold uncertainty 50 ps in
-both modes.
+every mode.
 
 Sample numbering
 ----------------
@@ -94,7 +102,9 @@ where A is the signed alignment (register ``ALIGN``, -8192 to 8191, in units of
 1/128 of a reference period). Reference indices are 16-bit and wrap. The
 reference sample of index i = 46 f + 2 w + h is word w (0 to 22) of reference
 frame f, half h (0 older, 1 newer). A is programmed once for the pair of
-converters and changes only while ``RUN`` is 0.
+converters and should be written while ``RUN`` is 0. A write while ``RUN`` is
+1 takes effect at once and moves the window base by up to 128 samples: the
+window catches up on a rise, as after a reload, and reloads on a fall.
 
 Correction path
 ---------------

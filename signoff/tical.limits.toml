@@ -43,6 +43,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
 
+# scan capture at 25 MHz on every clock: the tester pulses all three clocks from its one source, as in shift
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
 # sub-ADC bus and its frame strobe, north
 [[timing.port]]
 name = "adc_*"
