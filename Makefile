@@ -3,6 +3,13 @@ include tools/tools.mk
 TOP := tical
 BUILD := build/flow
 DESIGN_JSON ?= design.json
+# the layout that the views and the own checks read: the flow's, or an ECO's (LAYOUT=build/eco1)
+LAYOUT ?= $(BUILD)
+FINAL := $(LAYOUT)/final
+# the routed layout's parasitics from the flow's extraction at ss_100C_1v60, for the clock and reset reports
+ROUTED_SPEF ?= $(BUILD)/eco/$(TOP).spef
+# the RTL that the equivalence proofs and the four-state simulation read: the design's, or an ECO's patched copy
+RTL_JSON ?= $(DESIGN_JSON)
 
 KIT := $(FLOW_HOME)/platforms/sky130hd
 CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -26,7 +33,8 @@ export SYNTH_OUT := $(BUILD)/synth
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := constraints/func.sdc
 
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# the release's stages are keyed on the constraints that they read; capture.sdc belongs to the ECO alone
+CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
 # the whole sign-off run's folder, whose parasitics the hand-off views and the port timing checks read
 SIGNOFF_OUT := build/signoff/tical
 # each stage is keyed on the settings, the router's hooks and the libraries that its script sources, so that a
@@ -45,7 +53,7 @@ route: $(BUILD)/route/stamp
 eco: $(BUILD)/eco/stamp
 final: $(BUILD)/final/stamp
 gds: $(BUILD)/final/$(TOP).gds
-views: $(BUILD)/views/stamp
+views: $(LAYOUT)/views/stamp
 
 # a stage runs again only when the content of its inputs, or a tool, changes
 define stage
@@ -113,36 +121,36 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 # hand-off views: each corner in a session of its own, its Liberty from constraints without the slow port
 # drivers, then each mode's constraints as the design reads them, with the corners' SPEF
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_MODES := func shift
+VIEW_MODES ?= func shift
 # the views take the parasitics of a sign-off run of the final layout, by default the last whole run
 VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-$(BUILD)/views/stamp: $(BUILD)/final/stamp $(BUILD)/final/$(TOP).gds flow/views.tcl $(CONSTRAINTS) $(wildcard $(VIEW_SPEF_DIR)/*.spef)
+$(LAYOUT)/views/stamp: $(FINAL)/stamp $(FINAL)/$(TOP).gds flow/views.tcl $(CONSTRAINTS) $(wildcard $(VIEW_SPEF_DIR)/*.spef)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/*.sdc $(@D)/*.spef $(@D)/*.lib
 	for corner in $(VIEW_CORNERS); do \
-	  python3 scripts/parasitics_match.py --spef $(VIEW_SPEF_DIR)/$$corner.spef --layout $(BUILD)/final/$(TOP).def || exit 1; done
+	  python3 scripts/parasitics_match.py --spef $(VIEW_SPEF_DIR)/$$corner.spef --layout $(FINAL)/$(TOP).def || exit 1; done
 	grep -v '^set_driving_cell' constraints/func.sdc > $(@D)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
-	  VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef \
+	  VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef FLOW_BUILD=$(LAYOUT) \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
 	for mode in $(VIEW_MODES); do \
-	  VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	  VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc FLOW_BUILD=$(LAYOUT) \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; done
-	cp $(BUILD)/final/$(TOP).gds $(@D)/$(TOP).gds
+	cp $(FINAL)/$(TOP).gds $(@D)/$(TOP).gds
 	touch $@
 
 check: $(BUILD)/place/stamp
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # core clock insertion and skew at ss_100C_1v60, on the routed design with its extracted parasitics
-clock-report: $(BUILD)/final/stamp
-	CLOCK_DEF=$(BUILD)/final/$(TOP).def CLOCK_SPEF=$(BUILD)/eco/$(TOP).spef $(PNR_RUN) scripts/clock_report.tcl | tee $(BUILD)/final/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
+clock-report: $(FINAL)/stamp
+	CLOCK_DEF=$(FINAL)/$(TOP).def CLOCK_SPEF=$(ROUTED_SPEF) $(PNR_RUN) scripts/clock_report.tcl | tee $(FINAL)/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
 
 # recovery slack of the tap macros' reset stages at ss_100C_1v60, on the routed design with its extracted parasitics
-reset-paths: $(BUILD)/final/stamp
-	RESET_DEF=$(BUILD)/final/$(TOP).def RESET_SPEF=$(BUILD)/eco/$(TOP).spef RESET_REPORT=$(BUILD)/final/reset_paths.txt \
-	  $(PNR_RUN) scripts/reset_paths.tcl | tee $(BUILD)/final/reset_paths.log | grep -E '^(pass|FAIL|worst|trunk)'
+reset-paths: $(FINAL)/stamp
+	RESET_DEF=$(FINAL)/$(TOP).def RESET_SPEF=$(ROUTED_SPEF) RESET_REPORT=$(FINAL)/reset_paths.txt \
+	  $(PNR_RUN) scripts/reset_paths.tcl | tee $(FINAL)/reset_paths.log | grep -E '^(pass|FAIL|worst|trunk)'
 
 utilization: $(BUILD)/route/stamp
 	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \
@@ -224,8 +232,8 @@ $(IHP)/equiv/stamp: $(IHP)/stamp FORCE
 # port checks
 # the sky130 netlist is the routed one once it exists, else the synthesized one (PORT_STAGE)
 PORT := build/port
-PORT_STAGE ?= $(if $(wildcard $(BUILD)/final/$(TOP).v),final,synth)
-PORT_SKY130_NETLIST := $(BUILD)/$(PORT_STAGE)/$(TOP).v
+PORT_STAGE ?= $(if $(wildcard $(FINAL)/$(TOP).v),final,synth)
+PORT_SKY130_NETLIST := $(if $(filter final,$(PORT_STAGE)),$(FINAL),$(BUILD)/$(PORT_STAGE))/$(TOP).v
 PORT_BENCH = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON)) tests/port/tical_port_record.sv
 PORT_TEST ?= workload
 PORT_TOPS := tical_port_record
@@ -265,14 +273,14 @@ $(PORT)/%.record: $(PORT)/%.f FORCE
 
 port-isolation:
 	python3 scripts/port_isolation.py \
-	  --files $(DESIGN_JSON) $(SYNTH_FILES) \
+	  --files $(DESIGN_JSON) $(SYNTH_FILES) $(wildcard $(ECO_DESIGN_JSON) $(ECO_SOURCE)/files.f) \
 	  --views $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(CELL_LEF) $(PORT_SKY130_MODELS) \
 	  --logs $(sort $(BUILD)/synth/run.log $(wildcard $(BUILD)/*/run.log)) \
-	  --netlists $(sort $(BUILD)/synth/$(TOP).v $(wildcard $(BUILD)/final/$(TOP).v)) \
-	  --layouts $(wildcard $(BUILD)/*/$(TOP).def) \
+	  --netlists $(sort $(BUILD)/synth/$(TOP).v $(wildcard $(BUILD)/final/$(TOP).v $(FINAL)/$(TOP).v)) \
+	  --layouts $(sort $(wildcard $(BUILD)/*/$(TOP).def $(FINAL)/$(TOP).def)) \
 	  --scripts $(SYNTH_SCRIPT) $(wildcard flow/*.tcl flow/*/*.tcl) \
-	  --sdc $(SYNTH_SDC) $(FLOW_SDC) \
-	  --signoff signoff/tical.toml
+	  --sdc $(SYNTH_SDC) $(FLOW_SDC) constraints/capture.sdc \
+	  --signoff signoff/tical.toml signoff/tical-eco1.toml
 
 # continuous integration: the RTL checks, the flow at full size through routing and the ECO, and the own checks
 .PHONY: ci model-check signoff
@@ -290,25 +298,36 @@ ci: model-check
 	# the final netlist proved equal to the RTL directly, and in two steps through the placed netlist
 	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
 	$(MAKE) clock-report reset-paths
+	# ECO 1: the patched copy's testbench, then the ECO on the release's layout, its netlist proved equal to the
+	# patched RTL
+	$(MAKE) eco-source
+	signoff run signoff/tical-eco1.toml --only design,bench --out build/signoff/ci-eco1
+	$(MAKE) eco1
+	$(MAKE) equiv $(ECO_CHECK_VARS) EQUIV_WALL=900
 
-# the whole sign-off at the release bars (nothing may be open), then the hand-off views, which take its
-# parasitics, then the project's own checks; the reference port timing reads the same parasitics
-# every step runs even when an earlier one fails, and the target fails at the end with the list of those that did
-SIGNOFF_CHECKS := clock-report reset-paths utilization scan-sim xprop equiv equiv-chain port-compare ref-timing \
-  shift-crossings view-checks
-signoff: gds
+# release 1.2: the release's layout and the ECO's, each signed off at the release bars (nothing may be open) in
+# runs side by side, then the hand-off views of the ECO's layout with its sign-off parasitics, then the own
+# checks on that layout; every step runs even when an earlier one fails, and the target fails at the end with
+# the list of those that did
+SIGNOFF_CHECKS := clock-report reset-paths eco1-utilization scan-sim xprop equiv equiv-chain port-compare \
+  port-isolation ref-timing shift-crossings scan-enable view-checks
+signoff: gds eco-source
 	@failed=""; \
-	signoff run signoff/tical.toml --release || failed="$$failed signoff"; \
-	$(MAKE) views || failed="$$failed views"; \
+	$(MAKE) eco1-gds || failed="$$failed eco1"; \
+	mkdir -p build/signoff; \
+	signoff run signoff/tical.toml --release > build/signoff/tical.log 2>&1 & base=$$!; \
+	signoff run signoff/tical-eco1.toml --release > build/signoff/tical-eco1.log 2>&1 & eco=$$!; \
+	wait $$base || failed="$$failed signoff-base"; wait $$eco || failed="$$failed signoff-eco1"; \
+	tail -3 build/signoff/tical.log build/signoff/tical-eco1.log; \
+	$(MAKE) views $(ECO_CHECK_VARS) || failed="$$failed views"; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check CHECK_STAGE=final REF_LAYOUT=$(BUILD)/final/$(TOP).def \
-	    REF_SPEF_SS=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef REF_SPEF_FF=$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef \
-	    || failed="$$failed $$check"; \
+	  $(MAKE) $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: PASS, the sign-off command and all $(words $(SIGNOFF_CHECKS)) own checks"
+	echo "make signoff: PASS, both sign-off runs and all $(words $(SIGNOFF_CHECKS)) own checks"
 
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/views.mk
 include scripts/bench.mk
+include scripts/eco.mk

@@ -6,7 +6,11 @@ alone, and a second reading of the plan added cases 11 to 15. The change that
 gave the adder tree and the window their own clock gates and the core reset a
 planned trunk, and that timed the crossings in shift mode, was reviewed before
 it landed from the requirements, the specification and the change; it added
-cases 16 to 21. Each row gives
+cases 16 to 21. ECO 1 (``doc/eco1.rst``) was reviewed from the requirements,
+the specification, the test procedure, the capture constraints and the ECO's
+plan and scripts before its layout was signed off; it added cases 22 to 31,
+whose status is that of the ECO's sign-off run ``eco1`` (``runs/eco1.rst``).
+Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
 layout runs named in it (``runs/``), and of the whole sign-off run ``full5`` on the layout of
@@ -150,6 +154,66 @@ each status holds on release 1.1.
      - The copy-merging targets and scripts are gone, the direct proof runs in CI and ``make signoff``, and the specification describes the gates and the trunk.
      - ``make equiv``
      - passes (runs ``full4`` and ``full5``)
+   * - 22
+     - Capture took the three clock edges as aligned at the pins, and after a first repair the crossings into ``clk_core`` met hold by 0.108 ns at ff_n40C_1v95, which no stated pin skew covered.
+     - serious
+     - The test clock must bring the three pins within 100 ps of each other; ``capture.sdc`` carries 0.15 ns of hold uncertainty between the clocks, and the repair aims at it.
+     - sign-off's ``slack`` in ``capture`` at every corner
+     - passes (run ``eco1``)
+   * - 23
+     - The delay cells of ``u_reffe.u_fifo.rd_data`` stand after the read multiplexer, so they also lengthen the core path from ``rd_bin``; a first repair left it at 0.661 ns, under the release's worst 0.699 ns, and no goal caught it.
+     - moderate
+     - The repair times ``func`` with ``capture`` and keeps every setup path over 0.75 ns; a goal holds the worst ``func`` setup at ss_100C_1v60 to 0.699 ns or more.
+     - sign-off goal ``setup_slack_func_ss_100C_1v60_ns``
+     - passes (run ``eco1``)
+   * - 24
+     - The router moved 11 release nets that the ECO did not list, a core clock leaf and two ``scan_en`` branches among them, and the ``[frozen]`` keys let that and resizing pass.
+     - moderate
+     - Goals bound ``nets_rerouted`` and hold ``cells_resized`` and ``cells_moved`` at 0; the moved nets are listed in the run record, and sign-off times them with the rest.
+     - sign-off goals and ``frozen``, ``clocks`` and ``slack``
+     - passes (run ``eco1``); the moved nets stand in the record
+   * - 25
+     - The ECO's flow script called the router's own options of ``repair_timing``.
+     - moderate
+     - The repair stands behind a hook (``flow/lib/eco_hooks.tcl`` with OpenROAD's options), and the router's own version is in ``tools/``.
+     - reading of ``flow/`` for tool options
+     - fixed
+   * - 26
+     - The widened assertion bound applies to every comparison, so a schedule fault that moves the base by 5 to 132 samples no longer fires it.
+     - moderate
+     - None in the RTL: a flag of ``ALIGN`` writes would add registers to a frozen netlist. The testbench's r checks compare every interpolated reference with the model's and catch a wrong base.
+     - every testbench run that checks r
+     - open, listed in the README
+   * - 27
+     - ``scan_en`` was timed in no mode, so its settling at the 10,338 scan enables before a capture or shift edge was unknown.
+     - moderate
+     - The test procedure has the tester change ``scan_en`` 10 to 20 ns after a clock edge, and ``make scan-enable`` times that window at both corners.
+     - ``make scan-enable`` and ``make scan-enable-bad``
+     - passes (run ``eco1``)
+   * - 28
+     - CI did not apply the patches or run the ECO, so a landing that broke a patch would show only in ``make signoff``.
+     - moderate
+     - CI applies the patches, runs the patched testbench through sign-off, runs the ECO and proves its netlist equal to the patched RTL.
+     - ``.ci/run``
+     - passes (``runs/release-1.2.rst``)
+   * - 29
+     - ``make signoff`` starts both whole sign-off runs at once, against the machine's advice of one at a time.
+     - moderate
+     - Kept side by side, which the ECO's plan allows: the two runs together took about 26 GB of 47 GB.
+     - ``make signoff``
+     - passes (``runs/release-1.2.rst``)
+   * - 30
+     - The capture timing script repeated sign-off's own check of the mode.
+     - minor
+     - It stays a diagnostic that lists the misses by class for the run records, and is not among ``make signoff``'s checks.
+     - none
+     - fixed
+   * - 31
+     - The interface description gave no budget for any port in ``capture``.
+     - minor
+     - The port table states the ``capture`` budgets and the ``scan_en`` window.
+     - none
+     - fixed
 
 Cases of the change review that hold: the gates are latch-based and open only
 while the clock is low, so an enable that changes with the reset gives no
@@ -161,3 +225,13 @@ domains through the gates and adds no lockup latch (36, as before); the IHP
 wrapper is unchanged; the trunk adds no register, so each tap stage still
 releases one cycle after the core, as the specification gives, and the runs
 ``resets`` and ``reset_min`` pass.
+
+Cases of the ECO review that hold: the explicit list of the release's
+constraints gives its stages the same keys, so make rebuilds release 1.1 byte
+for byte; the chain table adds up to 10,253 flops and 36 lockup latches, whose
+half period of hold margin covers the 1.8 ns between the trees in ``shift``;
+``ALIGN_SPAN`` of 128 is the largest change of the reference index for a change
+of ``ALIGN``, and the widened bound of 132 stays under the window's reload
+limit of 256 and within the 10-bit advance; the assertion patch changes no
+logic, so the netlist and the IHP reference stand; the ``realign`` run's two
+writes fit its 40-cycle window at the register port's 25 MHz.

@@ -82,6 +82,12 @@ hold exactly these 99 wrapper cells under the same names.
      - as the lane gates
      - as the lane gates
 
+Release 1.2 adds delay cells (``sky130_fd_sc_hd__dlygate4sd3_1`` and kin,
+named ``hold*``) on the data nets of the crossings into ``clk_core`` in the
+sky130 layout alone (``doc/eco1.rst``). They are buffers to both equivalence
+proofs, serve hold in ``capture`` against the sky130 layout's clock trees, and
+have no part in the IHP reference, which is a synthesis without a layout.
+
 Synthesis maps all other logic to each kit's own cells, so tie cells
 (``sky130_fd_sc_hd__conb_1`` against ``sg13g2_tiehi`` and ``sg13g2_tielo``)
 and every gate differ by name only. The IHP library has no flip-flop without
@@ -134,6 +140,12 @@ every flop then loads its scan input.
      - ss_100C_1v60 cells, typical SRAM view
      - slow_1p08V_125C cells and SRAMs
      - The slow corner of each kit.
+   * - ``capture`` mode (``constraints/capture.sdc``)
+     - timed from release 1.2
+     - none
+     - The mode times the sky130 layout's crossings for the tester. The IHP
+       reference has no scan and no layout, so no constraint of its own
+       serves it.
 
 SRAM address and mask slew
 --------------------------

@@ -9,8 +9,10 @@ include tools/sim.mk
 include tools/equiv.mk
 
 # the last netlist of the flow; CHECK_STAGE=place, cts or final picks another
-CHECK_STAGE ?= $(if $(wildcard $(BUILD)/final/$(TOP).v),final,place)
-CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
+CHECK_STAGE ?= $(if $(wildcard $(FINAL)/$(TOP).v),final,place)
+CHECK_NETLIST ?= $(if $(filter final,$(CHECK_STAGE)),$(FINAL),$(BUILD)/$(CHECK_STAGE))/$(TOP).v
+# the RTL file list of the equivalence proofs
+EQUIV_FILES ?= $(SYNTH_FILES)
 SCAN_LISTING ?= $(BUILD)/place/scan_chains.txt
 
 CHECK_CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -58,7 +60,7 @@ scan-sim: $(GATE_MODELS) $(SRAM_LIB)
 
 # four-state reset
 # the RTL, the synthesized netlist and the last netlist of the flow, each from an unknown start
-XPROP_RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+XPROP_RTL_FILES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RTL_JSON))
 XPROP_NETLISTS ?= $(BUILD)/synth/$(TOP).v $(CHECK_NETLIST)
 
 xprop: $(GATE_MODELS)
@@ -85,13 +87,13 @@ xprop: $(GATE_MODELS)
 
 # equivalence of the last netlist with the RTL, scan held inactive
 equiv: $(SRAM_LIB) $(SYNTH_FILES)
-	@$(call prove_equal,$(CHECK_NETLIST),$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv)
+	@$(call prove_equal,$(CHECK_NETLIST),$(BUILD)/synth/stages,$(EQUIV_FILES),$(CHECKS)/equiv)
 
 # the routed netlist proved equal to the RTL in two steps: the placed netlist against the RTL, then the final
 # netlist against the placed one, register by register (the layout stages keep every register's name)
 equiv-chain: $(SRAM_LIB) $(SYNTH_FILES)
-	@$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/synth/stages,$(SYNTH_FILES),$(CHECKS)/equiv_place)
-	@$(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/final/$(TOP).v,$(CHECKS)/equiv_layout)
+	@$(call prove_equal,$(BUILD)/place/$(TOP).v,$(BUILD)/synth/stages,$(EQUIV_FILES),$(CHECKS)/equiv_place)
+	@$(call prove_netlists_equal,$(BUILD)/place/$(TOP).v,$(FINAL)/$(TOP).v,$(CHECKS)/equiv_layout)
 
 # the second step is seen to fail on a final netlist whose first nand2_1 is made a nor2_1
 equiv-chain-bad: $(SRAM_LIB)
@@ -104,7 +106,7 @@ equiv-chain-bad: $(SRAM_LIB)
 
 # reference port timing from the clk_ref pin
 # on the routed layout with REF_SPEF_SS and REF_SPEF_FF; before routing, parasitics are estimated from placement
-REF_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def $(BUILD)/cts/$(TOP).def $(BUILD)/place/$(TOP).def))
+REF_LAYOUT ?= $(firstword $(wildcard $(FINAL)/$(TOP).def $(BUILD)/cts/$(TOP).def $(BUILD)/place/$(TOP).def))
 REF_SPEF_SS ?=
 REF_SPEF_FF ?=
 
@@ -152,7 +154,7 @@ lanes12:
 # each target puts one fault into a copy of its check's real input, and passes only when the check fails
 # on it with the expected line, which it prints
 BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
-  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad
+  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad scan-enable-bad
 
 .PHONY: checks-bad $(BAD_CHECKS)
 

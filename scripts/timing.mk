@@ -1,13 +1,13 @@
 # shift mode crossings and SRAM pin slew, on the routed layout with sign-off's parasitics
 
 CROSSINGS ?= build/checks/crossings
-CROSSING_LAYOUT ?= $(BUILD)/final/$(TOP).odb
+CROSSING_LAYOUT ?= $(FINAL)/$(TOP).odb
 CROSSING_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 CROSSING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # one corner: $(1) corner, $(2) shift SDC, $(3) output folder
 shift_crossings = mkdir -p $(3) && \
-  python3 scripts/parasitics_match.py --spef $(CROSSING_SPEF_DIR)/$(1).spef --layout $(BUILD)/final/$(TOP).def > $(3)/run.log && \
+  python3 scripts/parasitics_match.py --spef $(CROSSING_SPEF_DIR)/$(1).spef --layout $(FINAL)/$(TOP).def > $(3)/run.log && \
   CROSSING_CORNER=$(1) CROSSING_OUT=$(3) CROSSING_LAYOUT=$(CROSSING_LAYOUT) \
   CROSSING_SPEF=$(CROSSING_SPEF_DIR)/$(1).spef CROSSING_SDC=$(2) \
   CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib SRAM_LIB=$(SRAM_LIB) \
@@ -40,3 +40,59 @@ shift-crossings-bad: $(SRAM_LIB)
 	@grep -q '^shift crossings: FAIL, no scan chain crossing between clocks is timed for hold' $(CROSSINGS)_bad/ss_100C_1v60/run.log \
 	  || { echo "shift-crossings-bad: FAIL, the check failed for another cause"; exit 1; }
 	@echo "shift-crossings-bad: PASS, the cut constraints fail"
+
+# capture mode: every endpoint under zero slack, by clocks and register group, on the routed layout with
+# sign-off's parasitics, for the ECO's records; sign-off's own run judges the mode
+# $(1) corner, $(2) layout folder, $(3) parasitics folder, $(4) output folder
+CAPTURE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+capture_timing = mkdir -p $(4) && \
+  python3 scripts/parasitics_match.py --spef $(3)/$(1).spef --layout $(2)/$(TOP).def > $(4)/run.log && \
+  CAPTURE_CORNER=$(1) CAPTURE_OUT=$(4) CAPTURE_LAYOUT=$(2)/$(TOP).odb CAPTURE_SPEF=$(3)/$(1).spef \
+  CAPTURE_SDC=constraints/capture.sdc CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib SRAM_LIB=$(SRAM_LIB) \
+  $(PNR_RUN) scripts/capture_timing.tcl >> $(4)/run.log 2>&1
+
+.PHONY: capture-timing
+capture-timing: $(SRAM_LIB)
+	@rm -rf $(CROSSINGS)_capture
+	@failed=""; \
+	for corner in $(CAPTURE_CORNERS); do \
+	  $(call capture_timing,$$corner,$(FINAL),$(CROSSING_SPEF_DIR),$(CROSSINGS)_capture/$$corner); \
+	  grep -E '^(parasitics|class|setup|hold|capture timing)' $(CROSSINGS)_capture/$$corner/run.log; \
+	  grep -q "^capture timing: PASS at $$corner" $(CROSSINGS)_capture/$$corner/run.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "capture timing: FAIL at$$failed"; exit 1; fi; \
+	echo "capture timing: PASS at every corner"
+
+# scan enable: the tester changes scan_en 10 to 20 ns after a clock edge at the pins, and the change must settle at
+# every SCE and clock gate TE pin before the next edge, at both corners with sign-off's parasitics
+SCAN_ENABLE_EARLY ?= 10.0
+SCAN_ENABLE_LATE ?= 20.0
+SCAN_ENABLE_CORNERS := ss_100C_1v60 ff_n40C_1v95
+scan_enable = mkdir -p $(3) && \
+  python3 scripts/parasitics_match.py --spef $(CROSSING_SPEF_DIR)/$(1).spef --layout $(FINAL)/$(TOP).def > $(3)/run.log && \
+  ENABLE_CORNER=$(1) ENABLE_OUT=$(3) ENABLE_LAYOUT=$(FINAL)/$(TOP).odb ENABLE_SPEF=$(CROSSING_SPEF_DIR)/$(1).spef \
+  ENABLE_SDC=constraints/capture.sdc ENABLE_EARLY=$(SCAN_ENABLE_EARLY) ENABLE_LATE=$(2) \
+  CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib SRAM_LIB=$(SRAM_LIB) \
+  $(PNR_RUN) scripts/scan_enable.tcl >> $(3)/run.log 2>&1
+
+.PHONY: scan-enable scan-enable-bad
+scan-enable: $(SRAM_LIB)
+	@rm -rf $(CROSSINGS)_enable
+	@failed=""; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  $(call scan_enable,$$corner,$(SCAN_ENABLE_LATE),$(CROSSINGS)_enable/$$corner); \
+	  grep -E '^(parasitics|setup|hold|scan enable)' $(CROSSINGS)_enable/$$corner/run.log; \
+	  grep -q "^scan enable: PASS at $$corner" $(CROSSINGS)_enable/$$corner/run.log || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan enable: FAIL at$$failed"; exit 1; fi; \
+	echo "scan enable: PASS at every corner"
+
+# a tester that changes scan_en 35 ns after the edge leaves the tree too little of the 40 ns period
+scan-enable-bad: $(SRAM_LIB)
+	@rm -rf $(CROSSINGS)_enable_bad
+	@if $(call scan_enable,ss_100C_1v60,35.0,$(CROSSINGS)_enable_bad); then \
+	  echo "scan-enable-bad: FAIL, the late scan enable passed"; exit 1; fi
+	@grep -q '^scan enable: FAIL, negative slack from scan_en' $(CROSSINGS)_enable_bad/run.log \
+	  || { tail -3 $(CROSSINGS)_enable_bad/run.log; echo "scan-enable-bad: FAIL, the check failed for another cause"; exit 1; }
+	@grep -E '^(setup|scan enable: FAIL)' $(CROSSINGS)_enable_bad/run.log
+	@echo "scan-enable-bad: PASS, the late scan enable fails"

@@ -1,7 +1,7 @@
 # checks of the hand-off views against the final database
 
-VIEWS := $(BUILD)/views
-VIEW_CHECKS := $(BUILD)/view_checks
+VIEWS := $(LAYOUT)/views
+VIEW_CHECKS := $(LAYOUT)/view_checks
 VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: view-checks view-lef view-lef-bad view-liberty view-liberty-bad view-timing view-timing-bad
@@ -13,7 +13,7 @@ expect_view_failure = if [ $$status -eq 0 ]; then echo "$(1): FAIL, the check pa
   echo "$(1): PASS, the check fails on the bad input"
 
 # abstract: pins by side and layer, supply pins on the met5 straps, obstructions over the core
-view_lef = $(PIN) python3 scripts/view_lef.py --lef $(1) --def $(BUILD)/final/$(TOP).def --settings flow/tical/setup.tcl
+view_lef = $(PIN) python3 scripts/view_lef.py --lef $(1) --def $(FINAL)/$(TOP).def --settings flow/tical/setup.tcl
 
 view-lef:
 	@$(call view_lef,$(VIEWS)/$(TOP).lef)
@@ -72,7 +72,7 @@ view_timing_run = mkdir -p $(5) && TIMING_SOURCE=$(1) TIMING_MODE=$(2) TIMING_CO
 
 # $(1) views folder, $(2) output folder, $(3) modes, $(4) corners
 view_timing = failed=0; \
-  python3 scripts/parasitics_match.py --spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --layout $(BUILD)/final/$(TOP).def || failed=1; \
+  python3 scripts/parasitics_match.py --spef $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef --layout $(FINAL)/$(TOP).def || failed=1; \
   for mode in $(3); do for corner in $(4); do for source in views; do \
     $(call view_timing_run,$${source},$${mode},$${corner},$(1),$(2)) || { grep -h -E 'FAIL|Error' $(2)/$${source}_$${mode}_$$corner.log; failed=1; }; \
   done; done; done; \
