@@ -277,6 +277,17 @@ Runs
        made after the restart uses earlier history, r is checked, and offset
        and gain converge again.
      -
+   * - ``realign``
+     - From release 1.2 (``eco/tb-realign.patch``). Closed loop converged at
+       ``ALIGN`` -8192. ``ALIGN`` is raised by 64 reference samples to 0 while
+       ``RUN`` is 1 and lowered by 8 samples to -1024 in the next access, at
+       most 40 cycles later, while the window still catches up. The reference
+       converter moves with the second write. Neither write reloads, so
+       ``FIRST_PICK`` keeps the pick it had since ``RUN`` rose. Between 1 and
+       2 ``LAG`` + 100 picks go uncompared, then ``SNAP_COMPARISONS`` grows
+       with every pick over 30 snapshots, r is checked at the new alignment,
+       and offset and gain stay within the bounds.
+     - picks uncompared in the catch-up (47)
 
 Update loop
 -----------
@@ -379,7 +390,8 @@ The table gives the result of each run on the RTL of commit f5a7e79, the last
 that changed it, in Verilator as the sign-off command builds it
 (``signoff run signoff/tical.toml --only design,bench``) and in the
 simulator. Verilator times are the CPU time of the run, 23.3 s for all eleven
-together. Simulator times are the wall time of its compile and run. Every run
+together. The run ``realign`` comes with release 1.2 and runs on the patched
+copy of the RTL and testbench (``doc/eco1.rst``). Simulator times are the wall time of its compile and run. Every run
 that fails stays in and is listed in ``signoff/pending``, which names no testbench run at present.
 
 .. list-table::
@@ -435,6 +447,10 @@ that fails stays in and is listed in ``signoff/pending``, which names no testben
      - pass, 1.8 s
      - pass, 1.7 s
      - 
+   * - ``realign``
+     - pass on the patched copy of release 1.2, 2.6 s; on the RTL of release 1.1 it fails the interpolator's assertion (``tical_interp`` line 455) at 712,894 ns
+     - pass on the patched copy, 2 s
+     - 47 picks uncompared in the catch-up, 39 r comparisons, 207 checks
 
 The whole sign-off run ``full1`` (commit 0414623, RTL of commit e30baf9) gives
 for coverage and mutants:
@@ -490,6 +506,15 @@ adder tree and two of the window's mutants with new draws.
      - 80.0% (16 of 20)
      - 70%
 
+Release 1.2 draws the mutants again on the patched copy (``build/eco1/source``)
+in the ECO's sign-off run ``eco1``. The draw is the same, and the run
+``realign`` catches the ``far5`` survivor (the test inverted for negative
+advances, ``tical_interp`` line 177): the lowering of ``ALIGN`` during the
+catch-up meets a window that is still behind its base, which the original
+absorbs and the mutant reloads, so ``FIRST_PICK`` moves from the pick of the
+rise of ``RUN`` to one after the write. The control logic figure rises to
+85.0% (17 of 20), and six survivors remain, those in the table below.
+
 The second stop of ``refstop`` catches ``locked`` stuck at 1 (``tical_reffe``
 line 161). Without the clear of ``locked`` at the timeout, the word after the
 stop is taken as the successor of the last one and written at the old frame
@@ -507,7 +532,8 @@ that no longer opens in reset (``tical_lms`` line 257). The run
 reset can already be low, so the term registers see no falling reset edge
 and load their reset values only through the gate.
 
-The survivors below come from reading the RTL and are not proved.
+The survivors below come from reading the RTL and are not proved. Each
+survived the draw of run ``eco1`` too.
 
 .. list-table::
    :header-rows: 1
@@ -548,17 +574,6 @@ The survivors below come from reading the RTL and are not proved.
        ``frames`` that releases the core reset half a cycle before a strobe,
        with word 0 of that frame pushed during the clear, was tried and did
        not fail on the mutant.
-   * - ``far5`` test inverted for negative advances (``tical_interp`` line 177)
-     - not reached. The fault reloads on a negative advance that the original
-       absorbs while the window is still behind its base, and no comparison
-       is valid in that state either way, so only ``FIRST_PICK`` can differ.
-       A check that raised ``ALIGN`` by 64 samples while running and lowered
-       it by 8 during the catch-up caught the mutant through ``FIRST_PICK``,
-       but the raise meets a full, aligned window with an advance of 64 and
-       fails the interpolator's assertion that such a window advances by 0
-       to 4 (``tical_interp`` line 455), so the check was left out. The
-       interface description allows ``ALIGN`` writes while ``RUN`` is 1, and
-       the assertion does not.
 
 Checks on bad inputs
 --------------------
@@ -679,11 +694,13 @@ Weak and missing checks
   returns the value before the step is not checked.
 * A ``STATUS`` write in the cycle in which a sticky bit is set cannot be
   placed either, and is not checked.
-* ``ALIGN`` is written while running only downwards. A rise of more than
-  four samples on a full, aligned window fails the interpolator's own
-  assertion, although the interface description permits the write, and
-  ``LAG`` and ``STEP`` are not written while running. This disagreement
-  between the RTL's assertion and the interface description is open.
+* From release 1.2 the interpolator's assertion bounds the advance of a
+  settled window by the schedule's 4 samples and the span of ``ALIGN``, 128
+  samples, for every comparison, because the RTL does not know whether
+  ``ALIGN`` was written. A schedule fault that moves the base by 5 to 132
+  samples no longer fires it; the r checks of every run stand for it.
+  ``realign`` raises ``ALIGN`` by 64 samples, not by the whole span, and
+  ``LAG`` and ``STEP`` are not written while running.
 * The exact pick of ``FIRST_PICK`` after a reload is not checked, because the
   specification bounds the refill only by "up to four samples a cycle".
 * A reference clock gap shorter than ``TIMEOUT`` that stops after word 22
