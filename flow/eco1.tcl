@@ -58,10 +58,45 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set_dont_touch [get_cells *]
 
 # delay cells on the data nets of the endpoints that miss hold, and at no endpoint that meets it
 global_route -start_incremental
+
+# each endpoint that misses gets its delay cells at its own pin, so that no other load of the launching net,
+# such as a scan output, waits for them; cells are added until the pin meets the hold target in capture, and
+# a cell that takes func setup at the pin under the floor is taken out again
+proc pin_slack {pin delay mode} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay $delay -to [get_pins $pin] -scenes [get_scenes -modes $mode]] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  return $worst
+}
+set missed {}
+foreach end [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1 \
+    -scenes [get_scenes -modes capture]] {
+  lappend missed [get_full_name [get_property $end endpoint]]
+}
+set missed [lsort -unique $missed]
+set pin_cells 0
+foreach pin $missed {
+  for {set count 0} {$count < $eco_pin_cells_most} {incr count} {
+    if {[pin_slack $pin min capture] >= $eco_hold_target} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell $eco_pin_cell -load_pins [get_pins $pin] -buffer_name eco1_hold \
+      -net_name eco1_hold]
+    if {[pin_slack $pin max func] < $eco_setup_floor} {
+      remove_buffers $cell
+      break
+    }
+    incr pin_cells
+  }
+}
+puts "eco1: [llength $missed] endpoints miss hold, $pin_cells delay cells at their pins"
+report_scenes "after the pin cells"
+set_dont_touch [get_cells *]
+
 repair_missed_hold $eco_hold_beyond $eco_setup_floor
 report_scenes "after repair"
 

@@ -5,7 +5,11 @@ set eco_from $::env(ECO_FROM)
 set eco_spef_dir $::env(ECO_SPEF_DIR)
 set eco_out $::env(ECO_OUT)
 
-# the ends that miss are aimed this far past zero, for what extraction of the new wires adds
+# delay cells at the pins of the endpoints that miss hold, until each meets the target in capture
+set eco_pin_cell sky130_fd_sc_hd__dlygate4sd3_1
+set eco_pin_cells_most 4
+set eco_hold_target 0.1
+# the repair after the pin cells aims the ends that still miss this far past zero
 set eco_hold_beyond 0.1
 
 # modes of the repair
