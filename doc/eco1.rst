@@ -54,15 +54,21 @@ The ECO stage (``flow/eco1.tcl``, ``make eco1``) reads the release's final
 database with the parasitics of a sign-off run of the release's layout
 (``make eco-parasitics`` runs sign-off's extraction alone, which gives the
 same files as its whole run), and times ``capture`` and ``func`` at
-ss_100C_1v60 and ff_n40C_1v95 together, one scene each. It repairs hold at the
-endpoints that miss it, aimed 0.1 ns past zero, and pads no endpoint that
-meets it. Every cell of the release is locked, fill is taken out and laid
-again, the new cells are legalized on free sites, and the nets of the new
-cells are routed again. The stage fails on any violation of the router's rule
-check, and writes the database, the DEF, the netlist, its own extraction for
-the clock and reset reports, and the GDS (``make eco1-gds``). The router moves
-a few release nets where the new wires pass, and sign-off's ``[frozen]`` check
-counts them (``nets_rerouted``).
+ss_100C_1v60 and ff_n40C_1v95 together, one scene each. Every endpoint that
+misses hold in ``capture`` gets ``dlygate4sd3_1`` cells right before its pin,
+one at a time, until its hold slack reaches 0.1 ns, and a cell that would put
+``func`` setup at that pin under the floor is taken out again. The cells stand
+on the pin's own net, so no other load of the launching net waits for them. A
+first trial left the placement to the repair, which put a delay cell on
+``u_regs_port.req_level`` ahead of its inverter tree, so that ``scan_out[1]``
+waited for it too. The repair then pads whatever still misses, and no
+endpoint that meets hold. Every cell of the release is locked, fill is taken
+out and laid again, the new cells are legalized on free sites, and the nets of
+the new cells and the nets that they cut are routed again. The stage fails on
+any violation of the router's rule check, and writes the database, the DEF,
+the netlist, its own extraction for the clock and reset reports, and the GDS
+(``make eco1-gds``). The router moves a few release nets where the new wires
+pass, and sign-off's ``[frozen]`` check counts them (``nets_rerouted``).
 
 Assertion on ``ALIGN``
 ----------------------
@@ -94,8 +100,9 @@ ECO's layout and the modes ``func``, ``shift`` and ``capture``. Its
 placement of every existing cell, the pins, their order, the outline, the
 logic apart from buffers and delay cells, and the clock tree. Its goals are
 setup and hold in ``capture`` not negative at both corners, the release's
-worst setup slack in ``func``, at most 249 cells added, none removed, resized
-or moved, and at most 320 nets routed again.
+worst setup slack in ``func``, at most 249 cells added (three for each of the
+83 endpoints), none removed, resized or moved, and at most 320 nets routed
+again.
 
 ``make signoff`` rebuilds release 1.1, runs the ECO, and signs off both
 configurations side by side; the two runs together took about 26 GB of the

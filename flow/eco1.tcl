@@ -145,9 +145,13 @@ if {[check_antennas] > 0} {
 filler_placement $::fill_cells
 global_connect
 check_placement
+# the delay cells and the buffers that global routing adds against antenna faults, fill aside
 set channel [open $eco_out/cells_added.txt w]
-foreach inst $new_cells {
-  puts $channel "[$inst getName] [[$inst getMaster] getName]"
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $start_insts [$inst getName]] && ![string match *__fill_* $master]} {
+    puts $channel "[$inst getName] $master"
+  }
 }
 close $channel
 set channel [open $eco_out/nets_routed.txt w]

@@ -18,7 +18,7 @@ tical,wire_length_um,4.45031e+06
 tical-eco1,bench_comparison_interval_cycles,2
 tical-eco1,bench_correction_latency_cycles,6
 tical-eco1,bench_update_loop_cycles,4
-tical-eco1,cell_area_um2,782209
+tical-eco1,cell_area_um2,782383
 tical-eco1,core_area_um2,5.79034e+06
 tical-eco1,die_area_um2,5.91476e+06
 tical-eco1,excepted_endpoints,488
@@ -30,4 +30,4 @@ tical-eco1,power_mw,149.095
 tical-eco1,setup_slack_ns,0.699143
 tical-eco1,synth_cells,50662
 tical-eco1,timed_endpoints,66826
-tical-eco1,wire_length_um,4.45171e+06
+tical-eco1,wire_length_um,4.45175e+06
