@@ -4,19 +4,20 @@ Integration notes
 ``tical`` is a flat hardened block of 4,520.88 x 1,308.32 um (core 4,500.64 x
 1,286.56 um) that sits between the sub-ADC array to the north and the output
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
-grid. The figures in this document come from the final database of run
-f5-mend (commit f6d21ba), which is the layout that run ``full5`` signed off,
-unless another run is named. The release runs rebuilt the same layout byte
-for byte (the release records in ``runs/``). The views of
-release 1.0 carried the flow's own extraction; from release 1.1 on they carry
-sign-off's.
+grid. The figures in this document come from the final database of ECO 1
+(run ``eco1``, ``runs/eco1.rst``), which is release 1.2, unless another run is
+named. ECO 1 added 187 delay cells and 11 buffers to the layout of run f5-mend
+(commit f6d21ba), which releases 1.0 and 1.1 signed off, and moved none of its
+cells or pins, so every figure of the outline, pins, grid and clock tree holds
+for both. The views of release 1.0 carried the flow's own extraction; from
+release 1.1 on they carry sign-off's.
 
 Views
 -----
 
-``make views`` builds every view from the final database into
-``build/flow/views``, after a whole sign-off run of the same layout, whose
-parasitics it takes (``make signoff`` runs them in that order). Each corner is written in a session of its own, because
+``make signoff`` builds every view from the ECO's final database into
+``build/eco1/views`` (``make views LAYOUT=build/eco1`` with the ECO's sign-off
+folder), after the ECO's whole sign-off run, whose parasitics it takes. Each corner is written in a session of its own, because
 a session that holds several corners gives every model the slow corner's
 clock-to-output.
 
@@ -42,7 +43,7 @@ clock-to-output.
      - ``tical_<corner>.spef``
      - sign-off's extraction of the final layout at each corner, with the kit's rules for it (max, nom and min), taken from the whole sign-off run after its report was matched to the final DEF by sha256; the flow's own extraction read up to 0.12 ns less setup slack
    * - Constraints
-     - ``tical_func.sdc``, ``tical_shift.sdc``
+     - ``tical_func.sdc``, ``tical_shift.sdc``, ``tical_capture.sdc``
      - each mode's constraints as the design reads them, written out by the timer (``write_sdc``) with all three corners' parasitics loaded
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The written
@@ -234,13 +235,15 @@ Reference converter window
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers. Timed from the ``clk_ref`` pin on the routed layout with the
-sign-off run's extracted parasitics (``make ref-timing``, run ``full5``), the
+sign-off run's extracted parasitics (``make ref-timing``, run ``eco1``), the
 insertion to the port registers is 2.06 to 2.29 ns at ss_100C_1v60 and 0.82
 to 0.91 ns at ff_n40C_1v95, derates included. The reference converter's
-outputs may change from 1.594 ns after its clock edge at the ``clk_ref`` pin
-and must be stable by 13.224 ns, a window of 11.630 ns of the 13.25 ns period.
+outputs may change from 1.595 ns after its clock edge at the ``clk_ref`` pin
+and must be stable by 13.224 ns, a window of 11.629 ns of the 13.25 ns period.
 The first end is set at ss_100C_1v60 (0.713 ns at ff_n40C_1v95) and the
-second at ff_n40C_1v95 (13.254 ns at ss_100C_1v60). Paths into the port
+second at ff_n40C_1v95 (13.255 ns at ss_100C_1v60). Release 1.1 (run
+``full5``) gave 1.594 and 13.224 ns; the ECO left the reference clock tree
+and port paths alone. Paths into the port
 registers do not touch an SRAM.
 
 Core clock
@@ -572,7 +575,7 @@ broken copy and passes only when the check fails.
 
    * - Target
      - Compares
-     - Result (f5-mend)
+     - Result (eco1)
    * - ``view-lef``
      - each pin of the abstract against the layout's pin, its side against the specification and its layer against the floorplan's pin rows, every supply pin on a met5 strap of its net and every strap with a pin, and obstructions over the whole core on met1 to met4
      - 487 pins (485 signal pins, ``VDD`` and ``VSS``) and 53 supply pin shapes match, the core is obstructed on met1 to met4
@@ -584,7 +587,8 @@ broken copy and passes only when the check fails.
      - within 2.4 ps but for three figures (below), all within 50 ps
 
 Read back by a timer, the netlist, SPEF and SDC give sign-off's worst
-slack of ``full5`` within 2.4 ps, for example +0.698 ns of functional setup
+slack of ``eco1`` within 2.4 ps in all three modes, as they gave that of
+``full5``, for example +0.698 ns of functional setup
 at ss_100C_1v60 against +0.699 ns, and +0.049 ns of shift hold at
 ff_n40C_1v95 against +0.046 ns. Three figures differ more. Functional setup
 is 47.9 ps lower at tt_025C_1v80 and 16.5 ps lower at ff_n40C_1v95: the
@@ -592,7 +596,9 @@ written SDC takes for all three corners one reference pin, the register clock
 pin nearest the mean arrival at all of them, and the port paths that are
 worst there move with it, while sign-off takes the mean of each corner alone.
 Shift hold at ss_100C_1v60 is 12.4 ps higher, which is not the binding
-corner. The check allows 50 ps, the hold uncertainty. With the flow's own
+corner. The check allows 50 ps, the hold uncertainty. Constraints written
+for each corner alone were tried on the ECO's layout and read functional setup
+up to 146 ps lower, so one SDC for each mode stays. With the flow's own
 extraction the views had read +0.581 ns of functional setup at ss_100C_1v60,
 so the views now carry sign-off's parasitics.
 

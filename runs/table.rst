@@ -186,9 +186,19 @@ of the stage, macros included.
      - not read
      - 0
      - 3,502,315
+   * - eco1
+     - ECO 1 on f5-mend's routed database, GDS, whole sign-off run of ``signoff/tical-eco1.toml`` (SIGNOFF PASS); 198 cells added, capture timed (commit 41f1d07)
+     - +0.699
+     - 0.00
+     - 0.046
+     - not run (incremental routes of the ECO's nets)
+     - 0
+     - 3,504,226
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
 capacity, against 1,236 for f3-route-9, and detailed routing ended with 0 violations in each. The
 f5-aim figures are those of a ``--only clocks,electrical,slack`` run, and f5-buffers' those of the
 flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``runs/full5.rst``.
+The eco1 row's hold is the worst of all three modes at ff_n40C_1v95; its
+area adds the 1,911 um2 by which sign-off's cell area grew to f5-mend's. Record: ``runs/eco1.rst``.
