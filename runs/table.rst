@@ -187,7 +187,7 @@ of the stage, macros included.
      - 0
      - 3,502,315
    * - eco1
-     - ECO 1 on f5-mend's routed database, GDS, whole sign-off run of ``signoff/tical-eco1.toml`` (SIGNOFF PASS); 198 cells added, capture timed (commit 41f1d07)
+     - ECO 1 on f5-mend's routed database, GDS, whole sign-off runs eco1 and release-1.2 of ``signoff/tical-eco1.toml`` (SIGNOFF PASS); 198 cells added, capture timed (commit 41f1d07)
      - +0.699
      - 0.00
      - 0.046
