@@ -14,8 +14,6 @@ SYNTH_SCRIPT := tools/synth.tcl
 
 # the router's own commands behind the layout scripts' hook procs
 export PNR_HOOKS := tools/pnr_hooks.tcl
-# and behind the ECO's
-export ECO_HOOKS := tools/eco_hooks.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
