@@ -1,7 +1,12 @@
 include tools/tools.mk
 
 TOP := tical
-BUILD := build/flow
+# the speed grade whose periods the constraints take (constraints/grade.sdc): the layout is built at the faster
+# grade, 920 MS/s, and signed off at both; GRADE sets the grade of the own checks and views
+FLOW_GRADE := 920
+GRADE ?= $(FLOW_GRADE)
+export GRADE
+BUILD ?= build/flow
 DESIGN_JSON ?= design.json
 # the layout that the views and the own checks read: the flow's, or an ECO's (LAYOUT=build/eco1)
 LAYOUT ?= $(BUILD)
@@ -33,22 +38,26 @@ export SYNTH_OUT := $(BUILD)/synth
 export SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
 export FLOW_SDC := constraints/func.sdc
 
-# the release's stages are keyed on the constraints that they read; capture.sdc belongs to the ECO alone
-CONSTRAINTS := constraints/common.sdc constraints/func.sdc constraints/shift.sdc
-# the whole sign-off run's folder, whose parasitics the hand-off views and the port timing checks read
-SIGNOFF_OUT := build/signoff/tical
+# the stages are keyed on the constraints that they read, and on the grade that the flow builds at
+CONSTRAINTS := constraints/grade.sdc constraints/common.sdc constraints/func.sdc constraints/shift.sdc $(BUILD)/grade.txt
+# each grade's sign-off configuration, and the folder of its whole run, whose parasitics the port timing checks read;
+# the hand-off views take the 920 MS/s run's, extracted from the same layout
+SIGNOFF_CONFIGURATION_840 := tical
+SIGNOFF_CONFIGURATION_920 := tical920
+SIGNOFF_OUT ?= build/signoff/$(SIGNOFF_CONFIGURATION_$(GRADE))
 # each stage is keyed on the settings, the router's hooks and the libraries that its script sources, so that a
 # change to one library redoes only the stages that read it
 FLOW_LIB := flow/tical/setup.tcl $(PNR_HOOKS)
 flow_libs = $(FLOW_LIB) $(foreach library,$(1),flow/lib/$(library).tcl)
 
-.PHONY: all synth floorplan place cts route final gds eco views check clock-report reset-paths utilization ci-flow picture pictures clean FORCE
+.PHONY: all synth floorplan place cts capture route final gds eco views check clock-report reset-paths utilization ci-flow picture pictures clean FORCE
 all: place
 
 synth: $(BUILD)/synth/stamp
 floorplan: $(BUILD)/floorplan/stamp
 place: $(BUILD)/place/stamp
 cts: $(BUILD)/cts/stamp
+capture: $(BUILD)/capture/stamp
 route: $(BUILD)/route/stamp
 eco: $(BUILD)/eco/stamp
 final: $(BUILD)/final/stamp
@@ -61,7 +70,7 @@ define stage
 	@key="$$(cat $(1) | sha256sum | cut -c1-32) $$(echo '$(TOOL_VERSIONS)' | sha256sum | cut -c1-16)"; \
 	if [ -f $@ ] && [ "$$(cat $@)" = "$$key" ]; then echo "$(@D): up to date"; \
 	else rm -f $@; echo "$(@D): running"; start=$$(date +%s); \
-	  if $(2) > $(@D)/run.log 2>&1; then echo "$$key" > $@; echo "$(@D): done in $$(( $$(date +%s) - start )) s"; \
+	  if GRADE=$(FLOW_GRADE) $(2) > $(@D)/run.log 2>&1; then echo "$$key" > $@; echo "$(@D): done in $$(( $$(date +%s) - start )) s"; \
 	  else tail -40 $(@D)/run.log; echo "$(@D): failed, see $(@D)/run.log"; exit 1; fi; fi
 endef
 
@@ -81,6 +90,12 @@ $(SYNTH_FILES): FORCE
 	@python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"]))' $(DESIGN_JSON) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# the grade that the constraints read from the environment, kept in a file so that every stage's key sees it
+$(BUILD)/grade.txt: FORCE
+	@mkdir -p $(@D)
+	@echo 'GRADE=$(FLOW_GRADE)' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # settings that synthesis reads from the environment, kept in a file so that the stage's key sees them
 SYNTH_SETTINGS := $(BUILD)/synth/settings.txt
 $(SYNTH_SETTINGS): FORCE
@@ -88,7 +103,7 @@ $(SYNTH_SETTINGS): FORCE
 	@echo 'DONT_USE=$(DONT_USE)' > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(BUILD)/synth/stamp: $(SYNTH_FILES) $(SYNTH_SETTINGS) $(SRAM_LIB) $(SRAM_LEF) FORCE
+$(BUILD)/synth/stamp: $(SYNTH_FILES) $(SYNTH_SETTINGS) $(BUILD)/grade.txt $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call stage,$(SYNTH_FILES) $(SYNTH_SETTINGS) $$(cat $(SYNTH_FILES)) $(SYNTH_SCRIPT) $(CONSTRAINTS) $(SRAM_LIB) $(SRAM_LEF),$(SYNTH_RUN))
 
 $(BUILD)/floorplan/stamp: $(BUILD)/synth/stamp FORCE
@@ -98,9 +113,13 @@ $(BUILD)/place/stamp: $(BUILD)/floorplan/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks macros scan_swap scan_stitch place) flow/place.tcl flow/tical/reset.tcl,$(PNR_RUN) flow/place.tcl)
 
 $(BUILD)/cts/stamp: $(BUILD)/place/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/cts.tcl flow/tical/clock.tcl,$(PNR_RUN) flow/cts.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/cts.tcl flow/tical/clock.tcl flow/tical/clock_balance.tcl,$(PNR_RUN) flow/cts.tcl)
 
-$(BUILD)/route/stamp: $(BUILD)/cts/stamp FORCE
+# hold between the clocks in capture, with func's setup kept
+$(BUILD)/capture/stamp: $(BUILD)/cts/stamp FORCE
+	$(call stage,$< $(CONSTRAINTS) constraints/capture.sdc $(call flow_libs,read hooks place) flow/capture.tcl,$(PNR_RUN) flow/capture.tcl)
+
+$(BUILD)/route/stamp: $(BUILD)/capture/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
 
 $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
@@ -118,25 +137,25 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 	  -r flow/lib/gds.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 	tail -1 $(BUILD)/final/gds.log
 
-# hand-off views: each corner in a session of its own, its Liberty from constraints without the slow port
-# drivers, then each mode's constraints as the design reads them, with the corners' SPEF
+# hand-off views: each corner in a session of its own, its Liberty from the 920 MS/s constraints without the slow
+# port drivers, then each mode's constraints at each grade as the design reads them, with the corners' SPEF
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_MODES ?= func shift
+VIEW_MODES ?= func shift capture
 # the views take the parasitics of a sign-off run of the final layout, by default the last whole run
-VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
-$(LAYOUT)/views/stamp: $(FINAL)/stamp $(FINAL)/$(TOP).gds flow/views.tcl $(CONSTRAINTS) $(wildcard $(VIEW_SPEF_DIR)/*.spef)
+VIEW_SPEF_DIR ?= build/signoff/$(SIGNOFF_CONFIGURATION_$(FLOW_GRADE))/parasitics
+$(LAYOUT)/views/stamp: $(FINAL)/stamp $(FINAL)/$(TOP).gds flow/views.tcl $(CONSTRAINTS) constraints/capture.sdc $(wildcard $(VIEW_SPEF_DIR)/*.spef)
 	@mkdir -p $(@D)
 	rm -f $@ $(@D)/*.sdc $(@D)/*.spef $(@D)/*.lib
 	for corner in $(VIEW_CORNERS); do \
 	  python3 scripts/parasitics_match.py --spef $(VIEW_SPEF_DIR)/$$corner.spef --layout $(FINAL)/$(TOP).def || exit 1; done
 	grep -v '^set_driving_cell' constraints/func.sdc > $(@D)/func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
+	  GRADE=$(FLOW_GRADE) VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
 	  VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef FLOW_BUILD=$(LAYOUT) \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
-	for mode in $(VIEW_MODES); do \
-	  VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc FLOW_BUILD=$(LAYOUT) \
-	    $(PNR_RUN) flow/views.tcl > $(@D)/$$mode.log 2>&1 || { tail -20 $(@D)/$$mode.log; exit 1; }; done
+	for grade in $(GRADES); do for mode in $(VIEW_MODES); do \
+	  GRADE=$$grade VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc FLOW_BUILD=$(LAYOUT) \
+	    $(PNR_RUN) flow/views.tcl > $(@D)/$${mode}_$$grade.log 2>&1 || { tail -20 $(@D)/$${mode}_$$grade.log; exit 1; }; done; done
 	cp $(FINAL)/$(TOP).gds $(@D)/$(TOP).gds
 	touch $@
 
@@ -145,12 +164,12 @@ check: $(BUILD)/place/stamp
 
 # core clock insertion and skew at ss_100C_1v60, on the routed design with its extracted parasitics
 clock-report: $(FINAL)/stamp
-	CLOCK_DEF=$(FINAL)/$(TOP).def CLOCK_SPEF=$(ROUTED_SPEF) $(PNR_RUN) scripts/clock_report.tcl | tee $(FINAL)/clock_report.txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
+	CLOCK_DEF=$(FINAL)/$(TOP).def CLOCK_SPEF=$(ROUTED_SPEF) $(PNR_RUN) scripts/clock_report.tcl | tee $(FINAL)/clock_report_$(GRADE).txt | grep -E 'pass|FAIL|clock pins|earliest|latest'
 
 # recovery slack of the tap macros' reset stages at ss_100C_1v60, on the routed design with its extracted parasitics
 reset-paths: $(FINAL)/stamp
-	RESET_DEF=$(FINAL)/$(TOP).def RESET_SPEF=$(ROUTED_SPEF) RESET_REPORT=$(FINAL)/reset_paths.txt \
-	  $(PNR_RUN) scripts/reset_paths.tcl | tee $(FINAL)/reset_paths.log | grep -E '^(pass|FAIL|worst|trunk)'
+	RESET_DEF=$(FINAL)/$(TOP).def RESET_SPEF=$(ROUTED_SPEF) RESET_REPORT=$(FINAL)/reset_paths_$(GRADE).txt \
+	  $(PNR_RUN) scripts/reset_paths.tcl | tee $(FINAL)/reset_paths_$(GRADE).log | grep -E '^(pass|FAIL|worst|trunk)'
 
 utilization: $(BUILD)/route/stamp
 	for stage in place route; do UTILIZATION_STAGE=$$stage $(PNR_RUN) scripts/utilization.tcl > $(BUILD)/$$stage/utilization.txt 2>&1; \
@@ -194,7 +213,7 @@ $(BUILD)/$(TOP)_congestion.png: $(BUILD)/route/reports_global/congestion.rpt flo
 IHP := build/ihp
 IHP_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IHP_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-IHP_CONSTRAINTS := $(wildcard constraints/ihp/*.sdc)
+IHP_CONSTRAINTS := $(wildcard constraints/ihp/*.sdc) constraints/grade.sdc $(BUILD)/grade.txt
 
 IHP_FILES := $(IHP)/files.f
 IHP_SLOW_LIB := $(IHP_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -221,7 +240,7 @@ $(IHP_FILES): FORCE
 	@for file in $$(cat $@.new); do test -f $$file || { echo "$$file: no such wrapper"; rm $@.new; exit 1; }; done
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(IHP)/stamp: $(IHP_FILES) FORCE
+$(IHP)/stamp: $(IHP_FILES) $(BUILD)/grade.txt FORCE
 	$(call stage,$(IHP_FILES) $$(cat $(IHP_FILES)) $(IHP_SYNTH_SCRIPT) $(IHP_CONSTRAINTS) $(IHP_SLOW_LIB) $(IHP_SRAM_LIBS),$(IHP_SYNTH_RUN))
 
 ihp-equiv: $(IHP)/equiv/stamp
@@ -273,61 +292,79 @@ $(PORT)/%.record: $(PORT)/%.f FORCE
 
 port-isolation:
 	python3 scripts/port_isolation.py \
-	  --files $(DESIGN_JSON) $(SYNTH_FILES) $(wildcard $(ECO_DESIGN_JSON) $(ECO_SOURCE)/files.f) \
+	  --files $(DESIGN_JSON) $(SYNTH_FILES) \
 	  --views $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIB) $(SRAM_LEF) $(TECH_LEF) $(CELL_LEF) $(PORT_SKY130_MODELS) \
 	  --logs $(sort $(BUILD)/synth/run.log $(wildcard $(BUILD)/*/run.log)) \
 	  --netlists $(sort $(BUILD)/synth/$(TOP).v $(wildcard $(BUILD)/final/$(TOP).v $(FINAL)/$(TOP).v)) \
 	  --layouts $(sort $(wildcard $(BUILD)/*/$(TOP).def $(FINAL)/$(TOP).def)) \
 	  --scripts $(SYNTH_SCRIPT) $(wildcard flow/*.tcl flow/*/*.tcl) \
-	  --sdc $(SYNTH_SDC) $(FLOW_SDC) constraints/capture.sdc \
-	  --signoff signoff/tical.toml signoff/tical-eco1.toml
+	  --sdc $(SYNTH_SDC) $(FLOW_SDC) constraints/grade.sdc constraints/capture.sdc \
+	  --signoff signoff/tical.toml signoff/tical920.toml
 
-# continuous integration: the RTL checks, the flow at full size through routing and the ECO, and the own checks
-.PHONY: ci model-check signoff
+# continuous integration: the RTL checks at both grades, the flow at full size through routing and the ECO, and the
+# own checks
+.PHONY: ci model-check signoff grade-design grade-design-check grade-design-bad
 model-check:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-ci: model-check
+# the 920 MS/s grade's design description: design.json with the grade's periods from constraints/grade.sdc
+grade-design:
+	python3 scripts/grade_design.py --out design920.json
+
+grade-design-check:
+	python3 scripts/grade_design.py --check --out design920.json
+
+# a description whose bench list has drifted from design.json's must fail
+grade-design-bad:
+	@mkdir -p build/checks/grade_design_bad
+	@python3 -c 'import json,sys; d=json.load(open("design920.json")); d["bench"]["plusargs"].pop(); \
+	  open(sys.argv[1],"w").write(json.dumps(d,indent=2)+"\n")' build/checks/grade_design_bad/design920.json
+	@if python3 scripts/grade_design.py --check --out build/checks/grade_design_bad/design920.json \
+	  > build/checks/grade_design_bad/check.log 2>&1; then \
+	  echo "grade-design-bad: FAIL, the drifted description passed"; exit 1; fi
+	@grep '^grade design: FAIL' build/checks/grade_design_bad/check.log
+	@echo "grade-design-bad: PASS, the drifted description fails"
+
+ci: model-check grade-design-check
 	signoff run signoff/tical.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	signoff run signoff/tical920.toml --only design,bench --out build/signoff/ci920
 	$(MAKE) place check
-	signoff run signoff/tical.toml --early $(BUILD)/place/$(TOP).def
+	signoff run signoff/tical920.toml --early $(BUILD)/place/$(TOP).def
 	$(MAKE) ci-flow
 	$(MAKE) ihp-equiv port-isolation
 	$(MAKE) scan-sim xprop lanes12 CHECK_STAGE=final
 	# the final netlist proved equal to the RTL directly, and in two steps through the placed netlist
 	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
-	$(MAKE) clock-report reset-paths
-	# ECO 1: the patched copy's testbench, then the ECO on the release's layout, its netlist proved equal to the
-	# patched RTL
-	$(MAKE) eco-source
-	signoff run signoff/tical-eco1.toml --only design,bench --out build/signoff/ci-eco1
-	$(MAKE) eco1
-	$(MAKE) equiv $(ECO_CHECK_VARS) EQUIV_WALL=900
+	for grade in $(GRADES); do $(MAKE) clock-report reset-paths GRADE=$$grade || exit 1; done
 
-# release 1.2: the release's layout and the ECO's, each signed off at the release bars (nothing may be open) in
-# runs side by side, then the hand-off views of the ECO's layout with its sign-off parasitics, then the own
-# checks on that layout; every step runs even when an earlier one fails, and the target fails at the end with
-# the list of those that did
-SIGNOFF_CHECKS := clock-report reset-paths eco1-utilization scan-sim xprop equiv equiv-chain port-compare \
-  port-isolation ref-timing shift-crossings scan-enable view-checks
-signoff: gds eco-source
+# release 2.0: the layout to GDS, signed off at both grades at the release bars (nothing may be open) in runs side by
+# side, then the hand-off views with the sign-off parasitics, then the own checks, at both grades where a check
+# depends on the period and once where it does not; every step runs even when an earlier one fails, and the target
+# fails at the end with the list of those that did
+GRADES := 840 920
+grade_spef = build/signoff/$(SIGNOFF_CONFIGURATION_$(1))/parasitics/$(2).spef
+GRADE_CHECKS := clock-report reset-paths ref-timing shift-crossings scan-enable view-checks
+SIGNOFF_CHECKS := utilization scan-sim xprop equiv equiv-chain port-compare port-isolation
+signoff: gds
 	@failed=""; \
-	$(MAKE) eco1-gds || failed="$$failed eco1"; \
 	mkdir -p build/signoff; \
-	signoff run signoff/tical.toml --release > build/signoff/tical.log 2>&1 & base=$$!; \
-	signoff run signoff/tical-eco1.toml --release > build/signoff/tical-eco1.log 2>&1 & eco=$$!; \
-	wait $$base || failed="$$failed signoff-base"; wait $$eco || failed="$$failed signoff-eco1"; \
-	tail -3 build/signoff/tical.log build/signoff/tical-eco1.log; \
-	$(MAKE) views $(ECO_CHECK_VARS) || failed="$$failed views"; \
+	signoff run signoff/tical.toml --release > build/signoff/tical.log 2>&1 & slow=$$!; \
+	signoff run signoff/tical920.toml --release > build/signoff/tical920.log 2>&1 & fast=$$!; \
+	wait $$slow || failed="$$failed signoff-840"; wait $$fast || failed="$$failed signoff-920"; \
+	tail -3 build/signoff/tical.log build/signoff/tical920.log; \
+	$(MAKE) views || failed="$$failed views"; \
+	$(foreach grade,$(GRADES),for check in $(GRADE_CHECKS); do \
+	  $(MAKE) $$check GRADE=$(grade) REF_SPEF_SS=$(call grade_spef,$(grade),ss_100C_1v60) \
+	    REF_SPEF_FF=$(call grade_spef,$(grade),ff_n40C_1v95) || failed="$$failed $$check-$(grade)"; \
+	done; ) \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check $(ECO_CHECK_VARS) || failed="$$failed $$check"; \
+	  $(MAKE) $$check CHECK_STAGE=final || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: PASS, both sign-off runs and all $(words $(SIGNOFF_CHECKS)) own checks"
+	echo "make signoff: PASS, both sign-off runs, $(words $(GRADE_CHECKS)) own checks at both grades and $(words $(SIGNOFF_CHECKS)) once"
 
 include scripts/checks.mk
 include scripts/timing.mk
 include scripts/views.mk
 include scripts/bench.mk
-include scripts/eco.mk

@@ -81,7 +81,8 @@
       "+test=rerun",
       "+test=overload",
       "+test=curvature",
-      "+test=frames"
+      "+test=frames",
+      "+test=realign"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,7 +1,8 @@
-# clocks
-create_clock -name clk_core -period 9.523 [get_ports clk_core]
-create_clock -name clk_ref -period 13.25 [get_ports clk_ref]
-create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+# clocks, at the speed grade's periods
+source constraints/grade.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ref -period $ref_period [get_ports clk_ref]
+create_clock -name clk_reg -period $reg_period [get_ports clk_reg]
 
 # test controls
 # functional mode holds the scan controls low: the reset synchronizers are in use and clock gates follow their enables
@@ -42,26 +43,26 @@ source constraints/common.sdc
 
 # crossings between reference and core
 # the FIFO's Gray pointers pass two-stage synchronizers and its words are read only after the pointer says so; one core period keeps a pointer's bits within one capture edge
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_core]
 # asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_core]
 # the FIFO's read pointer and the core's synchronized reset cross in Gray code or as levels; one core period keeps them within one reference edge
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ref]
 # asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ref]
 
 # crossings between register port and core
 # the request is a synchronized level, and address and data stand still for at least two core cycles before it arrives; one core period bounds their skew to the level
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # the acknowledge is a synchronized level, and the read data stand still before it; one core period bounds their skew to the level
-set_max_delay 9.523 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # asynchronous clocks: the synchronizers absorb any phase, so hold between them means nothing
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # asynchronous resets
 # each reset is released through a two-stage synchronizer of its own domain; one core period bounds the release to the synchronizer
-set_max_delay 9.523 -ignore_clock_latency -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]
 # a reset asserts asynchronously and releases through a synchronizer, so its hold against any clock means nothing
 set_false_path -hold -from [get_ports {rst_core_n rst_ref_n rst_reg_n}]

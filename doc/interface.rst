@@ -23,14 +23,14 @@ Ports
      - west
      -
      -
-     - core clock, 105 MHz
+     - core clock, 105 MHz (840 MS/s) or 115 MHz (920 MS/s)
    * - ``clk_ref``
      - in
      - 1
      - west
      -
      -
-     - reference clock, 75.47 MHz
+     - reference clock, 75.47 MHz (840 MS/s) or 82.66 MHz (920 MS/s)
    * - ``clk_reg``
      - in
      - 1

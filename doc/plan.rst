@@ -1,13 +1,14 @@
 Garcinia-TICAL specification
 ============================
 
-Garcinia-TICAL is the background mismatch calibrator of a 14-bit, 840 MS/s,
-eight-way time-interleaved ADC. It removes the offset and gain of each of the
+Garcinia-TICAL is the background mismatch calibrator of a 14-bit, 840 MS/s
+or 920 MS/s, eight-way time-interleaved ADC. It removes the offset and gain of each of the
 eight sub-ADCs from the output stream, and it estimates the sampling skew and
 the bandwidth of each sub-ADC and returns them to the converter as trim codes.
 The estimates come from a slower reference converter that samples the same
 input. The block is built for sky130 (sky130_fd_sc_hd cells and
-sky130_sram_macros) as one flat hardened level, ``tical``, closed at 105 MHz.
+sky130_sram_macros) as one flat hardened level, ``tical``, closed at 115 MHz
+for the 920 MS/s grade and at 105 MHz for the 840 MS/s grade.
 An IHP SG13G2 synthesis of the same RTL is kept as the reference of the port.
 
 Ports, registers, resets and the outcome of colliding requests are given in
@@ -22,24 +23,30 @@ Clocks and modes
 
    * - Clock
      - Port
-     - Frequency
-     - Period
+     - 840 MS/s grade
+     - 920 MS/s grade
      - Relation
    * - core
      - ``clk_core``
-     - 105 MHz (sample rate / 8)
-     - 9.523 ns
-     - main clock
+     - 105 MHz, 9.523 ns
+     - 115 MHz, 8.695 ns
+     - main clock (sample rate / 8)
    * - reference
      - ``clk_ref``
-     - 75.46875 MHz (23/256 of the sample rate)
-     - 13.25 ns
-     - frequency-locked, asynchronous at the boundary
+     - 75.46875 MHz, 13.25 ns
+     - 82.65625 MHz, 12.098 ns
+     - 23/256 of the sample rate, frequency-locked, asynchronous at the boundary
    * - register port
      - ``clk_reg``
-     - 25 MHz
-     - 40 ns
+     - 25 MHz, 40 ns
+     - 25 MHz, 40 ns
      - asynchronous
+
+The block is sold at two speed grades on the same die, 840 MS/s and
+920 MS/s, and one layout meets both. Port budgets stay in nanoseconds at both
+grades, since they are the neighbours' clock-to-output and setup times, and
+latency budgets stay in cycles. The constraints take the two grades' periods
+from one table (``constraints/grade.sdc``), chosen by the setting ``GRADE``.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +58,7 @@ Clocks and modes
    * - ``func``
      - 0
      - 0
-     - 9.523, 13.25 and 40 ns
+     - the grade's periods
    * - ``shift``
      - 1
      - 1
@@ -488,6 +495,20 @@ routed netlist is proved equal to the RTL directly. The gated branches aim at
 0.2 ns slew at the slow corner, which keeps every register clock pin under
 sign-off's 150 ps at the typical corner and the branches well under the
 0.5 ns limit.
+
+Trees in ``capture``. The tester pulses the three clocks together, so the
+crossings between them are timed for hold in ``capture``. The core tree spans
+the strip and reaches its registers about 1.8 ns after the reference and
+register port trees reach theirs, which their small groups beside the west pins
+need (release 1.1: mean arrival 3.94 ns against 2.18 and 2.10 ns at
+ss_100C_1v60), and data from those two clocks then overtook the core's capture
+edge. After the trees are built, each of the two trees gets a chain of clkbuf_2
+cells at its pin, added one at a time until its mean arrival at its registers
+lies within 0.1 ns below the core tree's at the slow corner. The chains scale
+with the corner as the trees do. In ``func`` the clocks are asynchronous and
+the port budgets count from each tree's mean arrival, so the chains change no
+budget. They move the reference converter's window, measured from the
+``clk_ref`` pin, by the added insertion, and add about 20 cells.
 
 Reset distribution. Each domain's synchronizer releases its registers within
 one cycle. The access registers of each tap macro (its enable and write) lie

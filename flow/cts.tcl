@@ -15,6 +15,7 @@ legalize
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+source flow/tical/clock_balance.tcl
 report_clock_latency
 report_clock_skew
 

@@ -4,7 +4,7 @@ foreach library {read hooks place} {
 }
 
 read_corner_views
-read_db $build/cts/$design.odb
+read_db $build/capture/$design.odb
 set ::clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -32,7 +32,7 @@ if {![info exists ::env(VIEW_MODE)]} {
     write_verilog $views/$design.v
   }
 } else {
-  # mode constraints, with every corner's SPEF loaded
+  # each mode's constraints at the grade that GRADE names, with every corner's SPEF loaded
   # the clock helper then takes as each reference pin the register nearest the mean clock arrival at all
   # three corners at once, so that one SDC serves a chip-level timer at every corner
   set mode $::env(VIEW_MODE)
@@ -48,15 +48,16 @@ if {![info exists ::env(VIEW_MODE)]} {
   }
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  write_sdc $views/${design}_$mode.sdc
+  set sdc $views/${design}_${mode}_$::env(GRADE).sdc
+  write_sdc $sdc
 
   # the port drivers lose the slow library's name, so that at each corner a timer takes buf_4 from that
   # corner's library, as the design's own sessions do
-  set file [open $views/${design}_$mode.sdc]
+  set file [open $sdc]
   set text [read $file]
   close $file
   regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-  set file [open $views/${design}_$mode.sdc w]
+  set file [open $sdc w]
   puts -nonewline $file $text
   close $file
 }

@@ -451,9 +451,18 @@ module tical_interp #(
   assert property (@(posedge clk) disable iff (!rst_n)
     tap_req |-> !run);
 
-  // a settled window moves at most one step per comparison, but for a reload
-  assert property (@(posedge clk) disable iff (!rst_n)
-    compare5 && !window_pending && window_full && window_aligned && !window_reload |-> (advance5 >= 0) && (advance5 <= 10'(MOVE_MAX)));
+  // a settled window moves at most one step per comparison, but for a reload or an ALIGN write
+  // ALIGN reaches advance5 four cycles after its register (base_now, pk_base, base4, advance5), so only the
+  // comparison whose base took another ALIGN than the base T cycles before it may also move by the change, up to
+  // the whole span of ALIGN. After a rise the window stands short of its base until it has caught up, and a fall
+  // reloads it, so no later comparison is settled before the bound holds again.
+  // ALIGN is read from the top by an upward name, which leaves the ports as they are
+  localparam int ALIGN_SPAN = 128;
+
+  settled_window_advance: assert property (@(posedge clk) disable iff (!rst_n)
+    compare5 && !window_pending && window_full && window_aligned && !window_reload |->
+    (advance5 >= 0) && ((advance5 <= 10'(MOVE_MAX))
+    || (advance5 <= 10'(MOVE_MAX + ALIGN_SPAN)) && ($past(tical.cfg_align, 4) != $past(tical.cfg_align, 4 + T))));
 
   // a comparison counts only on a full window at its base
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -111,16 +111,16 @@ REF_SPEF_SS ?=
 REF_SPEF_FF ?=
 
 ref-timing: $(SRAM_LIB) $(SRAM_LEF)
-	@rm -rf $(CHECKS)/ref
-	@mkdir -p $(CHECKS)/ref
+	@rm -rf $(CHECKS)/$(GRADE)/ref
+	@mkdir -p $(CHECKS)/$(GRADE)/ref
 	@for spef in $(REF_SPEF_SS) $(REF_SPEF_FF); do python3 scripts/parasitics_match.py --spef $$spef --layout $(REF_LAYOUT) || exit 1; done
 	@start=$$(date +%s); \
 	REF_LAYOUT=$(REF_LAYOUT) REF_SPEF_SS=$(REF_SPEF_SS) REF_SPEF_FF=$(REF_SPEF_FF) \
 	  SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
 	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
-	  $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl > $(CHECKS)/ref/run.log 2>&1; \
-	status=$$?; grep -v '^\[\(WARNING\|INFO\)' $(CHECKS)/ref/run.log | tee $(CHECKS)/ref/report.txt; \
-	grep -q 'reference timing: PASS' $(CHECKS)/ref/run.log || status=1; \
+	  $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl > $(CHECKS)/$(GRADE)/ref/run.log 2>&1; \
+	status=$$?; grep -v '^\[\(WARNING\|INFO\)' $(CHECKS)/$(GRADE)/ref/run.log | tee $(CHECKS)/$(GRADE)/ref/report.txt; \
+	grep -q 'reference timing: PASS' $(CHECKS)/$(GRADE)/ref/run.log || status=1; \
 	echo "reference timing: took $$(( $$(date +%s) - start )) s"; \
 	test $$status -eq 0
 
@@ -154,7 +154,8 @@ lanes12:
 # each target puts one fault into a copy of its check's real input, and passes only when the check fails
 # on it with the expected line, which it prints
 BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
-  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad scan-enable-bad
+  port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad scan-enable-bad grade-design-bad \
+  assertion-bad
 
 .PHONY: checks-bad $(BAD_CHECKS)
 
@@ -325,7 +326,7 @@ port-isolation-bad:
 
 # reference port timing on the final layout with sign-off's parasitics, first with 5 pF added at the
 # ref_data[0] pin at both corners, then with a parasitics file that does not exist
-REF_BAD := $(CHECKS)/ref_bad
+REF_BAD := $(CHECKS)/$(GRADE)/ref_bad
 REF_BAD_LOAD := 5
 REF_BAD_CORNERS := ss_100C_1v60 ff_n40C_1v95
 ref_timing_bad_run = REF_LAYOUT=$(BUILD)/final/$(TOP).def REF_SPEF_SS=$(1) REF_SPEF_FF=$(2) \

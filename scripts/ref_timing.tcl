@@ -1,7 +1,8 @@
 source flow/tical/setup.tcl
 
 set layout $::env(REF_LAYOUT)
-set period 13.25
+source constraints/grade.sdc
+set period $ref_period
 set budget 6.0
 
 foreach file [list $layout $::env(SLOW_LIB) $::env(FAST_LIB) $::env(SRAM_LIB)] {

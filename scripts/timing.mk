@@ -1,8 +1,8 @@
 # shift mode crossings and SRAM pin slew, on the routed layout with sign-off's parasitics
 
-CROSSINGS ?= build/checks/crossings
+CROSSINGS ?= build/checks/$(GRADE)/crossings
 CROSSING_LAYOUT ?= $(FINAL)/$(TOP).odb
-CROSSING_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+CROSSING_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CROSSING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
 # one corner: $(1) corner, $(2) shift SDC, $(3) output folder
@@ -96,3 +96,20 @@ scan-enable-bad: $(SRAM_LIB)
 	  || { tail -3 $(CROSSINGS)_enable_bad/run.log; echo "scan-enable-bad: FAIL, the check failed for another cause"; exit 1; }
 	@grep -E '^(setup|scan enable: FAIL)' $(CROSSINGS)_enable_bad/run.log
 	@echo "scan-enable-bad: PASS, the late scan enable fails"
+
+# setup misses by class (clocks, unit, register group) at ss_100C_1v60 on a stage's layout, for the run records:
+# before the tree with ideal clocks and the placement estimate, after it with propagated clocks, and on a routed
+# stage with the flow's extraction
+CLASS_STAGE ?= place
+CLASS_MODES ?= func shift capture
+# endpoints under this setup slack, in ns, are counted
+CLASS_BELOW ?= 0.0
+.PHONY: setup-classes
+setup-classes: $(SRAM_LIB)
+	@mkdir -p $(BUILD)/$(CLASS_STAGE)/classes
+	@CLASS_LAYOUT=$(BUILD)/$(CLASS_STAGE)/$(TOP).odb CLASS_MODES="$(CLASS_MODES)" CLASS_OUT=$(BUILD)/$(CLASS_STAGE)/classes \
+	  CLASS_PROPAGATED=$(if $(filter synth floorplan place,$(CLASS_STAGE)),0,1) CLASS_SPEF=$(CLASS_SPEF) CLASS_BELOW=$(CLASS_BELOW) \
+	  CLASS_EXTRACT=$(if $(filter route eco final,$(CLASS_STAGE)),1,0) \
+	  $(PNR_RUN) scripts/setup_classes.tcl > $(BUILD)/$(CLASS_STAGE)/classes/run.log 2>&1 \
+	  || { tail -5 $(BUILD)/$(CLASS_STAGE)/classes/run.log; exit 1; }
+	@grep -E '^(class|mode|setup classes)' $(BUILD)/$(CLASS_STAGE)/classes/run.log

@@ -1,7 +1,7 @@
 # checks of the hand-off views against the final database
 
 VIEWS := $(LAYOUT)/views
-VIEW_CHECKS := $(LAYOUT)/view_checks
+VIEW_CHECKS := $(LAYOUT)/view_checks/$(GRADE)
 VIEW_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
 .PHONY: view-checks view-lef view-lef-bad view-liberty view-liberty-bad view-timing view-timing-bad
@@ -89,9 +89,9 @@ view-timing-bad: $(SRAM_LIB)
 	@for file in $(TOP).v $(TOP)_ss_100C_1v60.spef; do \
 	  test -s $(VIEWS)/$$file || { echo "view-timing-bad: FAIL, no $(VIEWS)/$$file"; exit 1; }; \
 	  ln -s $(abspath $(VIEWS))/$$file $(VIEW_CHECKS)/timing_bad/views/$$file; done
-	@grep -v '^set_timing_derate' $(VIEWS)/$(TOP)_func.sdc > $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func.sdc
-	@! cmp -s $(VIEWS)/$(TOP)_func.sdc $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func.sdc \
-	  || { echo "view-timing-bad: FAIL, no derate in $(VIEWS)/$(TOP)_func.sdc"; exit 1; }
+	@grep -v '^set_timing_derate' $(VIEWS)/$(TOP)_func_$(GRADE).sdc > $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE).sdc
+	@! cmp -s $(VIEWS)/$(TOP)_func_$(GRADE).sdc $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE).sdc \
+	  || { echo "view-timing-bad: FAIL, no derate in $(VIEWS)/$(TOP)_func_$(GRADE).sdc"; exit 1; }
 	@{ $(call view_timing,$(VIEW_CHECKS)/timing_bad/views,$(VIEW_CHECKS)/timing_bad,func,ss_100C_1v60); } \
 	  > $(VIEW_CHECKS)/timing_bad.log 2>&1; \
 	status=$$?; $(call expect_view_failure,view-timing-bad,$(VIEW_CHECKS)/timing_bad.log,^view timing: FAIL)

@@ -145,6 +145,6 @@ proc reset_nets_on_fast_layers {layers} {
 # along the strip (sign-off read 1.3 ns of slew on it), so it is freed for the electrical repair alone
 proc repair_electrical {} {
   unset_case_analysis [get_ports scan_mode]
-  repair_design
+  repair_design -slew_margin $::estimate_electrical_margin -cap_margin $::estimate_electrical_margin
   set_case_analysis 0 [get_ports scan_mode]
 }

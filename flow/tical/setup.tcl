@@ -58,6 +58,15 @@ set scan_buffer_master sky130_fd_sc_hd__buf_2
 
 # placement
 set place_density 0.62
+# wire values of the placement estimate, per um: the platform's met1 values with the capacitance scaled by 1.3,
+# since the kit's extraction at ss_100C_1v60 read 1.26 to 1.37 times the estimate's wire capacitance on routed
+# nets of 20 to 2,000 um (0.22 to 0.25 fF per um of half perimeter against 0.17 to 0.18)
+set estimate_wire_resistance 8.929e-04
+set estimate_wire_capacitance 2.241e-04
+# percent of each slew and load limit kept in hand on estimated wires: at 115 MHz the routed, extracted layout of
+# release 1.2's source had 321 pins over the slew limit, by up to 0.42 ns, against none on the estimate, and the
+# mend on the routed database then ran out of room beside the adder tree
+set estimate_electrical_margin 20
 set placement_padding 1
 set max_fanout 24
 set reset_trunk_master sky130_fd_sc_hd__buf_16
@@ -80,6 +89,11 @@ set clock_skew_bound 0.25
 # of 0.3 ns left one tap macro's leaf at 0.277 ns (0.179 ns typical), so 0.2 ns keeps them under 0.139 ns; it also
 # holds a branch well under the 0.5 ns limit, which one level reached at an aim of 0.4 ns (0.535 ns)
 set clock_slew_aim 0.2
+# the reference and register port trees are delayed at their pins to the core tree's mean arrival for capture,
+# less a tolerance of about one buffer, so that no tree ends later than the core's
+set clock_balance_master sky130_fd_sc_hd__clkbuf_2
+set clock_balance_tolerance 0.1
+set clock_balance_limit 24
 # hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
 set hold_margin 0.1
 set setup_margin 0.1

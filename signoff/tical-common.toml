@@ -1,19 +1,8 @@
-include = "signoff/tical.limits.toml"
-# the RTL and testbench with the ECO's patches, as the build applies them to a copy
-design = "build/eco1/source/design.json"
-patience = 3
-
-# the flow's build folder, and the ECO's
-[vars]
-flow = "build/flow"
-eco = "build/eco1"
-
-# the equivalence proof compares with the release's synthesized netlist, since the RTL patch changes an
-# assertion and no logic
+# the parts that both speed grades' configurations share: one layout, its files, ports, scan and crossings
 [files]
 synth = "$flow/synth/tical.v"
-def = "$eco/final/tical.def"
-gds = "$eco/final/tical.gds"
+def = "$flow/final/tical.def"
+gds = "$flow/final/tical.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -22,24 +11,6 @@ lef = "$flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 # the power workload keeps the register port at its specified 40 ns
 [power]
 workload = "test=workload +reg_period_ns=40"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-# the release's routed design: nothing but the ECO's delay cells, their nets and the fill may change
-[frozen]
-start = "$flow/final/tical.def"
-keep = ["placement", "pins", "pin_order", "outline", "logic", "clock_tree"]
-reason = "ECO 1 adds delay cells on the crossings into the core domain for hold in capture, and routes only their nets again"
 
 [[timing.port]]
 name = "scan_out"
@@ -148,48 +119,3 @@ reason = "read data held from before the acknowledge level changes until the nex
 scheme = "qualified"
 from = ["u_reffe.u_fifo.mem"]
 reason = "reference FIFO words, read only at addresses below the synchronized Gray write pointer"
-
-# the ECO's own targets
-[[goal]]
-figure = "setup_slack_capture_ss_100C_1v60_ns"
-min = 0.0
-
-[[goal]]
-figure = "setup_slack_capture_ff_n40C_1v95_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_capture_ss_100C_1v60_ns"
-min = 0.0
-
-[[goal]]
-figure = "hold_slack_capture_ff_n40C_1v95_ns"
-min = 0.0
-
-# no setup path of func ends below the release's worst slack at ss_100C_1v60 (run full5)
-[[goal]]
-figure = "setup_slack_func_ss_100C_1v60_ns"
-min = 0.699
-
-# at most three delay cells for each of the 83 endpoints that miss hold at either corner, and no cell of the
-# release removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 249
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# the new cells' nets, and the few release nets that the router moves where new wires pass
-[[goal]]
-figure = "nets_rerouted"
-max = 320
