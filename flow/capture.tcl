@@ -33,7 +33,6 @@ foreach {mode sdc} $modes {
   set_propagated_clock [all_clocks]
 }
 source $::kit/setRC.tcl
-set_wire_rc -signal -resistance $estimate_wire_resistance -capacitance $estimate_wire_capacitance
 set_dont_use $::dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

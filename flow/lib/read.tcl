@@ -24,7 +24,6 @@ proc read_constraints {} {
   # repair too, while scan_mode stays low, since no mode times a reset through its bypass
   unset_case_analysis [get_ports {scan_en scan_in[*]}]
   source $::kit/setRC.tcl
-  set_wire_rc -signal -resistance $::estimate_wire_resistance -capacitance $::estimate_wire_capacitance
   set_dont_use $::dont_use
 }
 

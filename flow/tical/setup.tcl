@@ -57,12 +57,10 @@ set lockup_master sky130_fd_sc_hd__dlxtn_1
 set scan_buffer_master sky130_fd_sc_hd__buf_2
 
 # placement
-set place_density 0.62
-# wire values of the placement estimate, per um: the platform's met1 values with the capacitance scaled by 1.3,
-# since the kit's extraction at ss_100C_1v60 read 1.26 to 1.37 times the estimate's wire capacitance on routed
-# nets of 20 to 2,000 um (0.22 to 0.25 fF per um of half perimeter against 0.17 to 0.18)
-set estimate_wire_resistance 8.929e-04
-set estimate_wire_capacitance 2.241e-04
+# at 0.62 the routed design had 115 to 321 pins over the slew limit at 115 MHz, on nets that detour round the
+# crowded channel mouths, and the routed repair took 20 minutes or more and gave up setup; at 0.5, 46, which the
+# mend cleared in one pass
+set place_density 0.5
 # percent of each slew and load limit kept in hand on estimated wires: at 115 MHz the routed, extracted layout of
 # release 1.2's source had 321 pins over the slew limit, by up to 0.42 ns, against none on the estimate, and the
 # mend on the routed database then ran out of room beside the adder tree
