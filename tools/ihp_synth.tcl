@@ -26,7 +26,8 @@ set_keep_hierarchy -all -across
 set files [split [string trim [read [open $env(IHP_FILES)]]] "\n"]
 read_rtl -top $env(TOP) {*}$files
 link_design $env(TOP)
-read_sdc -read_dir /opt/signoff -read_dir constraints/ihp $env(IHP_SDC)
+# the grade table lies in constraints/, beside the sky130 constraints
+read_sdc -read_dir /opt/signoff -read_dir constraints/ihp -read_dir constraints $env(IHP_SDC)
 
 synthesize -effort medium -stages $out/stages
 write_netlist -flat -paths $out/$env(TOP).v
