@@ -177,7 +177,7 @@ utilization: $(BUILD)/route/stamp
 
 # the flow at full size through detailed routing and the ECO, held to the checks that CI asks for
 ci-flow: $(BUILD)/final/stamp
-	for mode in func shift; do CHECK_STAGE=final CHECK_MODE=$$mode $(PNR_RUN) scripts/flow_check.tcl > $(BUILD)/final/flow_check_$$mode.txt 2>&1; \
+	for mode in func shift capture; do CHECK_STAGE=final CHECK_MODE=$$mode $(PNR_RUN) scripts/flow_check.tcl > $(BUILD)/final/flow_check_$$mode.txt 2>&1; \
 	  status=$$?; grep -E '^(pass|miss|FAIL|pending)|flow check' $(BUILD)/final/flow_check_$$mode.txt; [ $$status -eq 0 ] || exit 1; done
 
 clean:
@@ -326,9 +326,20 @@ grade-design-bad:
 	@grep '^grade design: FAIL' build/checks/grade_design_bad/check.log
 	@echo "grade-design-bad: PASS, the drifted description fails"
 
+# the RTL checks run beside the flow, on the CPUs that the flow leaves free, and are waited for at the end
+CI_RTL_CPUS ?= 0-6
 ci: model-check grade-design-check
-	signoff run signoff/tical.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
-	signoff run signoff/tical920.toml --only design,bench --out build/signoff/ci920
+	mkdir -p build/signoff
+	{ $(PIN_RTL) signoff run signoff/tical.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci && \
+	  $(PIN_RTL) signoff run signoff/tical920.toml --only design,bench --out build/signoff/ci920; } > build/signoff/ci.log 2>&1 & \
+	rtl=$$!; status=0; \
+	$(MAKE) ci-layout CHECK_CPUS=$(CI_RTL_CPUS) || status=1; \
+	wait $$rtl || { echo "ci: the RTL checks failed"; status=1; }; \
+	cat build/signoff/ci.log; exit $$status
+
+PIN_RTL = taskset -c $(CI_RTL_CPUS)
+.PHONY: ci-layout
+ci-layout:
 	$(MAKE) place check
 	signoff run signoff/tical920.toml --early $(BUILD)/place/$(TOP).def
 	$(MAKE) ci-flow

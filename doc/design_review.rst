@@ -214,6 +214,42 @@ each status holds on release 1.1.
      - The port table states the ``capture`` budgets and the ``scan_en`` window.
      - none
      - fixed
+   * - 32
+     - A speed fix in new logic (a recoded gain operand, about 128 register bits) joins the mutant draw, and two survivors there would fail ``mutants`` while the locked testbench can take no new check.
+     - serious
+     - Release 2.0 changes no logic: the floorplan, the clock trees and the flow close 115 MHz, and the RTL changes only the interpolator's assertion. A survivor in a changed unit is listed in ``signoff/pending`` with the check that would catch it.
+     - the mutant run of sign-off on the 2.0 RTL
+     - see the README
+   * - 33
+     - No locked bound holds insertion delay or skew while the tree is used to close timing, and sign-off's own skew figure counts every clock pin and both edges.
+     - minor
+     - No useful skew is used. The project's clock report measures the core insertion and skew on the 2.0 layout at both periods, against 4.5 and 0.7 ns.
+     - ``make clock-report`` at both grades in ``make signoff``
+     - see the README
+   * - 34
+     - The delay chain at the ``clk_ref`` pin took 1.725 ns at ss_100C_1v60 and 0.636 ns at ff_n40C_1v95, so the reference converter's window seen from the pin moved later and narrowed by about 1.26 ns (840 MS/s: 1.961 to 13.490 ns without it, 3.859 to 14.123 ns with it, placement estimate of run g5-wires), while sign-off, counting from the mean arrival, and ``make ref-timing``, which failed only on an empty window, saw nothing.
+     - serious
+     - The registers at the ports keep the tree as built. Every other sink of ``clk_ref`` and ``clk_reg`` goes below a branch buffer of its own before the trees are built, and only that branch is delayed. ``make ref-timing`` fails where the window is narrower than the one that the integration notes publish for the grade.
+     - ``make ref-timing`` at both grades, ``make ref-timing-bad``
+     - see the README
+   * - 35
+     - The balance was tuned at the slow corner alone and stopped at the first buffer within the tolerance, so a tree could end later than the core's (run g3: 3.607 against 3.583 ns) and at ff_n40C_1v95 the gap stayed about 0.2 ns; the chain also took early and late derates on the port paths (``reg_wdata[16]`` hold 0.065 against 0.140 ns without it).
+     - minor
+     - The branch takes buffers while the worse corner's gap exceeds 0.1 ns, and a buffer that would bring it later than the core tree at either corner is taken out again; the port registers are off the chain (case 34). The capture stage pads what remains.
+     - the cts stage's log, sign-off's ``capture`` and ``func`` hold
+     - see the README
+   * - 36
+     - The narrowed assertion still passes backward schedule faults (-12 and -2 samples from pick 4096) and small forward ones (+3), since a negative advance reloads the window in the same cycle and ``!window_reload`` stands in the antecedent; a 1-LSB ``ALIGN`` write opens the whole 132-sample allowance.
+     - minor
+     - See ``doc/verification.rst``: the bench's r and ``SNAP_COMPARISONS`` checks fail on all three faults (54 to 76 errors).
+     - ``make assertion-bad``, every bench run that checks r
+     - see the README
+   * - 37
+     - The integration notes gave the mode table, the reference window and the frame strobe's arrival window in nanoseconds of the 840 MS/s grade only; at 920 MS/s, 250 ns is 28.75 core cycles, outside the 4 to 27 cycles yet inside ``FRAME_ERR``'s 2 to 29, so the lost margin is never flagged.
+     - minor
+     - The integration notes give the strobe window in cycles with the nanoseconds of each grade, and the reference window and the mode table for each grade.
+     - none
+     - fixed
 
 Cases of the change review that hold: the gates are latch-based and open only
 while the clock is low, so an enable that changes with the reset gives no

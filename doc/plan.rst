@@ -510,6 +510,22 @@ the port budgets count from each tree's mean arrival, so the chains change no
 budget. They move the reference converter's window, measured from the
 ``clk_ref`` pin, by the added insertion, and add about 20 cells.
 
+Hold in ``capture``. With the trees' mean arrivals matched, what remains is
+the skew between single registers on the short paths into and out of the
+synchronizers, which ``func`` leaves untimed for hold. A stage after the tree
+times ``func`` and ``capture`` together at both corners and pads those paths
+to the flow's hold margin, without taking ``func`` setup (72 hold buffers on
+the release layout).
+
+Placement density. The band across each macro channel's mouth is the only
+area between two tap columns outside the lane regions, and placement and
+repair fill it to 80 to 85% with adder tree nodes, window logic and repair
+buffers, against 30 to 40% in the lanes beside it. At 115 MHz the nets there
+detoured to two to five times their length and broke the slew limit. Global
+placement therefore aims at a density of 0.5, which spreads the band and
+leaves the router room. The outline, pins, macro rows and orientations stay
+those of release 1.2, and the starting utilization stays 55%.
+
 Reset distribution. Each domain's synchronizer releases its registers within
 one cycle. The access registers of each tap macro (its enable and write) lie
 up to 2.3 mm from the core synchronizer, so each macro has a register stage

@@ -72,5 +72,38 @@ extraction, ``capture`` met hold by +0.369 ns at ss_100C_1v60 and +0.018 ns at
 ff_n40C_1v95, where the worst ends are the register port's input registers
 (``u_regs_port.port_wdata``), as in ``func``.
 
-Run g6-density was repeated in the checkout's own build folder, and the release
-figures come from sign-off's runs on that layout (``runs/release-2.0.rst``).
+Run g6-density was repeated in the checkout's own build folder (final DEF
+sha256 4ffdb56d..., the same as the trial's) and signed off at both grades
+(``signoff run --record``, commit 40a985e with the run's flow). Every check passed
+but ``electrical``: 3 pins over the 0.5 ns slew limit at ss_100C_1v60 in every
+mode (``load_slew34120/A`` 0.5109 ns, ``load_slew34119/A`` 0.5108 ns,
+``rebuffer6606/A``). Setup was +0.457 ns at 920 MS/s and +1.285 ns at 840 MS/s,
+hold +0.084 ns, power 162.1 mW at 920 MS/s and 154.4 mW at 840 MS/s, and the
+mutants 26 of 30 at 920 MS/s and 27 of 30 at 840 MS/s (17 of 20 in control at
+both). The router's own timer read 0.118 ns at ``load_slew34120/A`` on sign-off's
+parasitics, where OpenROAD, which sign-off runs, read 0.511 ns: the two tools
+reduce the long net's wire differently, and the mend had followed the router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Routed setup (ns)
+     - Slew pins
+     - Outcome
+   * - g7-branches
+     - g6, with the reviews' cases 34 and 35: only the inner branch of ``clk_ref`` and ``clk_reg`` is delayed, by the worse corner's gap and never past the core tree; the mend takes its pins from an OpenROAD session on the routed DEF and extraction
+     - +0.428
+     - 129
+     - branches of 258 and 53 flip-flops, 9 and 7 buffers, gaps to the core tree 0.065/0.129 ns and 0.123/0.095 ns (ss/ff); the capture stage added 104 hold buffers; the mend passes read 27, 13, 12, 4, 4 and 4 pins over a limit: the last four were on drivers at their largest size (a clkbuf_16 driving 2 mm to one load)
+   * - g8-repeaters
+     - g7, and a driver at its largest size gets a repeater for its far loads
+     - +0.428
+     - 129
+     - 25, 11, 6, 6, 12 and 1 pins over a limit in six passes (one scan input at 0.509 ns), setup +0.165 ns on the flow's timing
+   * - g9-passes
+     - g8, with up to ten mend passes
+     - see ``runs/release-2.0.rst``
+     -
+     - the release's flow

@@ -8,7 +8,14 @@
 # is neither a heading, a rule nor a row stops the stage
 proc limit_rows {kind count} {
   set file $::build/eco/limits_$kind.txt
-  report_check_types -$kind -max_count $count -digits 4 -no_line_splits > $file
+  if {$::mend_timer eq "openroad"} {
+    # written for this pass by an OpenROAD session on the routed design
+    if {![file exists $file]} {
+      error "mend: no $file from the OpenROAD session"
+    }
+  } else {
+    report_check_types -$kind -max_count $count -digits 4 -no_line_splits > $file
+  }
   set rows {}
   set channel [open $file]
   foreach line [split [read $channel] \n] {
@@ -256,14 +263,23 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
       continue
     }
     # a driver over the slew limit itself is too weak for its load, which a repeater's larger input
-    # makes worse: it takes the next size of its cell that is at least twice as strong
+    # makes worse: it takes the next size of its cell that is at least twice as strong; a driver at its largest
+    # size gets a repeater for its far loads instead, where a load is over the limit too (a clkbuf_16 of run g7
+    # drove 2 mm to a single load, 0.85 ns there)
+    set largest 0
     if {$kind eq "max_slew" && $driver in $pins} {
       set master [[$source getMaster] getName]
       set larger [larger_master $master]
-      if {$larger eq "" || [$source isDoNotTouch]} {
-        puts "mend: net $key is over its slew limit at its driver $master, which has no larger size here"
+      if {[$source isDoNotTouch]} {
+        puts "mend: net $key is over its slew limit at its driver $master, which is not to be touched"
         continue
       }
+      if {$larger eq ""} {
+        puts "mend: net $key is over its slew limit at its driver $master, which has no larger size here"
+        set largest 1
+      }
+    }
+    if {$kind eq "max_slew" && $driver in $pins && !$largest} {
       set name [string map {\\ {}} [$source getName]]
       replace_cell [get_cells $name] $larger
       incr count
@@ -343,9 +359,47 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
 
 # the mend on the routed design: cells that stand as routed are locked, so that only the new buffers are
 # legalized; the nets that they cut are routed again, with antenna repair, and the design extracted
+# the slews and loads of the routed design as an OpenROAD session reads them from its DEF and extraction
+proc openroad_limits {rules count} {
+  set eco $::build/eco
+  file delete -force $eco/limits_max_slew.txt $eco/limits_max_capacitance.txt
+  write_def $eco/mend_pass.def
+  write_spef $eco/mend_pass.spef
+  set ::env(LIMITS_DEF) $eco/mend_pass.def
+  set ::env(LIMITS_SPEF) $eco/mend_pass.spef
+  set ::env(LIMITS_OUT) $eco
+  set ::env(LIMITS_COUNT) $count
+  if {[catch {exec openroad -no_init -no_splash -exit flow/lib/limits.tcl > $eco/limits.log 2>@1} message]} {
+    error "mend: the OpenROAD session failed ($message), see $eco/limits.log"
+  }
+  if {![string match "*limits: written*" [exec cat $eco/limits.log]]} {
+    error "mend: the OpenROAD session ended early, see $eco/limits.log"
+  }
+}
+
+# pins over a limit in the timer that the mend follows
+proc limit_violations {} {
+  if {$::mend_timer ne "openroad"} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  }
+  set over 0
+  foreach kind {max_slew max_capacitance} {
+    foreach row [limit_rows $kind 200] {
+      lassign $row name limit value slack
+      if {$slack < 0} {
+        incr over
+      }
+    }
+  }
+  return $over
+}
+
 proc mend_routed_limits {margin buffer_master repeater_master rules} {
   set block [ord::get_db_block]
   extract_for_timing $rules
+  if {$::mend_timer eq "openroad"} {
+    openroad_limits $rules 200
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {

@@ -12,7 +12,10 @@ puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 # a mended net can put its driver's own input net over a limit, which the next pass mends
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
-  set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$mend_timer eq "openroad"} {
+    openroad_limits $rules 200
+  }
+  set over [limit_violations]
   puts [format "eco: mend pass %d, setup %.3f ns, hold %.3f ns, %d pins over a limit" $pass \
     [sta::worst_slack -max] [sta::worst_slack -min] $over]
   if {$over == 0} break

@@ -87,8 +87,9 @@ set clock_skew_bound 0.25
 # of 0.3 ns left one tap macro's leaf at 0.277 ns (0.179 ns typical), so 0.2 ns keeps them under 0.139 ns; it also
 # holds a branch well under the 0.5 ns limit, which one level reached at an aim of 0.4 ns (0.535 ns)
 set clock_slew_aim 0.2
-# the reference and register port trees are delayed at their pins to the core tree's mean arrival for capture,
-# less a tolerance of about one buffer, so that no tree ends later than the core's
+# the inner branches of the reference and register port trees are delayed to the core tree's mean arrival for
+# capture, within a tolerance of about one buffer at the worse corner, and never later than the core tree
+set clock_inner_master sky130_fd_sc_hd__clkbuf_8
 set clock_balance_master sky130_fd_sc_hd__clkbuf_2
 set clock_balance_tolerance 0.1
 set clock_balance_limit 24
@@ -132,6 +133,11 @@ set eco_electrical_margin 5
 set mend_margin 15
 # a driver sized up loads its own input net, and a net routed again can detour onto another; each pass mends what
 # the one before left, and the passes stop at the first with no pin over a limit
-set mend_passes 6
+# with sign-off's timer the passes of run g8 went 25, 11, 6, 6, 12 and 1 pins over a limit, so a few more are allowed
+set mend_passes 10
+# sign-off times the routed design with OpenROAD, whose slews at the far loads of long routed nets read up to four
+# times the router's own (load_slew34120/A of run g6: 0.511 ns against 0.118 ns on the same parasitics), so the mend
+# takes its pins from an OpenROAD session on the routed DEF and its extraction
+set mend_timer openroad
 set mend_buffer_master sky130_fd_sc_hd__buf_2
 set mend_repeater_master sky130_fd_sc_hd__buf_8
