@@ -181,9 +181,9 @@ each status holds on release 1.1.
    * - 26
      - The widened assertion bound applies to every comparison, so a schedule fault that moves the base by 5 to 132 samples no longer fires it.
      - moderate
-     - None in the RTL: a flag of ``ALIGN`` writes would add registers to a frozen netlist. The testbench's r checks compare every interpolated reference with the model's and catch a wrong base.
-     - every testbench run that checks r
-     - open, listed in the README
+     - Release 2.0 folds the assertion into ``rtl/`` and takes the change of ``ALIGN`` into the bound only where it reaches the comparison (case 36), with no new signal.
+     - ``make assertion-bad``
+     - fixed in release 2.0
    * - 27
      - ``scan_en`` was timed in no mode, so its settling at the 10,338 scan enables before a capture or shift edge was unknown.
      - moderate
@@ -241,9 +241,9 @@ each status holds on release 1.1.
    * - 36
      - The narrowed assertion still passes backward schedule faults (-12 and -2 samples from pick 4096) and small forward ones (+3), since a negative advance reloads the window in the same cycle and ``!window_reload`` stands in the antecedent; a 1-LSB ``ALIGN`` write opens the whole 132-sample allowance.
      - minor
-     - See ``doc/verification.rst``: the bench's r and ``SNAP_COMPARISONS`` checks fail on all three faults (54 to 76 errors).
-     - ``make assertion-bad``, every bench run that checks r
-     - see the README
+     - The assertion bounds each settled comparison at full resolution: the advance with the phase, less the change of ``ALIGN`` between the two picks, lies within 23 times the schedule's 2 to 8 T + 2 samples, and a settled window may reload only on its own advance. The -12, -2 and +3 faults fire it at 24 lanes; at 12 lanes a +3 fault at the period wrap stays inside the wider bound and only the r checks catch it.
+     - ``make assertion-bad`` (a fault ahead of the schedule and one behind it), every bench run
+     - fixed
    * - 37
      - The integration notes gave the mode table, the reference window and the frame strobe's arrival window in nanoseconds of the 840 MS/s grade only; at 920 MS/s, 250 ns is 28.75 core cycles, outside the 4 to 27 cycles yet inside ``FRAME_ERR``'s 2 to 29, so the lost margin is never flagged.
      - minor

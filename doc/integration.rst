@@ -15,9 +15,10 @@ release 1.1 on they carry sign-off's.
 Views
 -----
 
-``make signoff`` builds every view from the ECO's final database into
-``build/eco1/views`` (``make views LAYOUT=build/eco1`` with the ECO's sign-off
-folder), after the ECO's whole sign-off run, whose parasitics it takes. Each corner is written in a session of its own, because
+``make signoff`` builds every view from the final database into
+``build/flow/views`` (``make views``), after the two whole sign-off runs, and
+takes the parasitics of the 920 MS/s run, which extracts the same layout as
+the 840 MS/s run. Each corner is written in a session of its own, because
 a session that holds several corners gives every model the slow corner's
 clock-to-output.
 
@@ -35,7 +36,7 @@ clock-to-output.
      - ``write_abstract_lef -bloat_occupied_layers``: pins as placed, and every layer in use blocked over the whole block
    * - Timing models
      - ``tical_<corner>.lib``
-     - ``write_timing_model`` at each corner, with that corner's parasitics (below) and the functional constraints without the port drivers (``func_views.sdc``), whose slow library would otherwise enter every arc
+     - ``write_timing_model`` at each corner, with that corner's parasitics (below) and the functional constraints at 920 MS/s without the port drivers (``func_views.sdc``), whose slow library would otherwise enter every arc; the arcs do not depend on the period, and the view checks compare them at both grades
    * - Netlist
      - ``tical.v``
      - the routed netlist, with fill and tap cells
@@ -43,8 +44,8 @@ clock-to-output.
      - ``tical_<corner>.spef``
      - sign-off's extraction of the final layout at each corner, with the kit's rules for it (max, nom and min), taken from the whole sign-off run after its report was matched to the final DEF by sha256; the flow's own extraction read up to 0.12 ns less setup slack
    * - Constraints
-     - ``tical_func.sdc``, ``tical_shift.sdc``, ``tical_capture.sdc``
-     - each mode's constraints as the design reads them, written out by the timer (``write_sdc``) with all three corners' parasitics loaded
+     - ``tical_<mode>_<grade>.sdc`` for ``func``, ``shift`` and ``capture`` at 840 and 920
+     - each mode's constraints at each grade as the design reads them, written out by the timer (``write_sdc``) with all three corners' parasitics loaded; ``shift`` and ``capture`` are the same at both grades
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The written
 constraints need no helper script. Each port budget counts from a fixed
@@ -269,8 +270,10 @@ same frame. The block numbers a reference frame after the core frame in
 which its first word leaves the crossing, so that word must leave it while
 the time base shows 4 to 27 cycles into the core frame. The crossing and the
 time base's lag of two cycles nearly cancel, so ``ref_frame`` should reach the
-reference port 4 to 27 core cycles (40 to 250 ns) after the core cycle that
-carries ``adc_frame``. The testbench places it 6.5 core periods after that
+reference port 4 to 27 core cycles after the core cycle that carries
+``adc_frame``: 38 to 257 ns at 840 MS/s and 35 to 235 ns at 920 MS/s. The
+window is set in cycles, so a delay in nanoseconds that suits one grade can
+fall outside it at the other. The testbench places it 6.5 core periods after that
 cycle begins. An arrival outside 2 to 29 cycles sets ``FRAME_ERR``, which
 the testbench run ``frames`` shows at a frame edge. A difference in converter
 latency beyond that window is taken up by ``ALIGN``, which spans 64
@@ -328,7 +331,7 @@ SRAMs are on no chain. ``capture`` is a timed mode from release 1.2 on.
      - 0
      - 0
      - each released through its synchronizer (Resets)
-     - ``clk_core`` 105 MHz, ``clk_ref`` 75.47 MHz, ``clk_reg`` 25 MHz, asynchronous
+     - ``clk_core`` 105 MHz (840 MS/s) or 115 MHz (920 MS/s), ``clk_ref`` 75.47 or 82.66 MHz, ``clk_reg`` 25 MHz, asynchronous
    * - ``shift``
      - 1
      - 1

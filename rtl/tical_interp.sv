@@ -451,18 +451,20 @@ module tical_interp #(
   assert property (@(posedge clk) disable iff (!rst_n)
     tap_req |-> !run);
 
-  // a settled window moves at most one step per comparison, but for a reload or an ALIGN write
-  // ALIGN reaches advance5 four cycles after its register (base_now, pk_base, base4, advance5), so only the
-  // comparison whose base took another ALIGN than the base T cycles before it may also move by the change, up to
-  // the whole span of ALIGN. After a rise the window stands short of its base until it has caught up, and a fall
-  // reloads it, so no later comparison is settled before the bound holds again.
+  // a settled comparison takes the pick T cycles after the one before it, 2 to 8 T + 2 sub-ADC samples later on
+  // the schedule, and a sample moves the reference position (128 base + phase) by 23. So the advance with the
+  // phase, less the change of ALIGN between the two picks, lies in 23 * [2, 8 T + 2]. ALIGN reaches advance5
+  // four cycles after its register (base_now, pk_base, base4, advance5), and the phase stands on pk_phase two
+  // cycles before it. A settled window reloads only on its own advance, which only a fall of ALIGN explains,
+  // and a flush for RUN or a reference restart leaves the advance as the schedule made it, so neither is exempt.
   // ALIGN is read from the top by an upward name, which leaves the ports as they are
-  localparam int ALIGN_SPAN = 128;
+  localparam int STEP_MIN = 23 * 2;
+  localparam int STEP_MAX = 23 * (8 * T + 2);
 
   settled_window_advance: assert property (@(posedge clk) disable iff (!rst_n)
-    compare5 && !window_pending && window_full && window_aligned && !window_reload |->
-    (advance5 >= 0) && ((advance5 <= 10'(MOVE_MAX))
-    || (advance5 <= 10'(MOVE_MAX + ALIGN_SPAN)) && ($past(tical.cfg_align, 4) != $past(tical.cfg_align, 4 + T))));
+    compare5 && !window_pending && window_full && window_aligned |->
+    !far5 && ((128 * int'(advance5) + int'($past(pk_phase, 2)) - int'($past(pk_phase, 2 + T))
+    - int'($past(tical.cfg_align, 4)) + int'($past(tical.cfg_align, 4 + T))) inside {[STEP_MIN:STEP_MAX]}));
 
   // a comparison counts only on a full window at its base
   assert property (@(posedge clk) disable iff (!rst_n)

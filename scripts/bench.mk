@@ -57,29 +57,37 @@ bench-loop:
 	fi; \
 	test $$status -eq 0 && echo "bench-loop: PASS, update loop $$plain, $$one and $$long cycles with 0, 1 and $(LOOP_LONG) extra stages"
 
-# settled window advance assertion, on a copy of the RTL whose window base steps ahead of the schedule
+# settled window advance assertion, on copies of the RTL whose window base steps ahead of the schedule and behind it
 ASSERTION_BAD := $(CHECKS)/assertion_bad
-ASSERTION_BAD_PATCH := tests/faults/interp_schedule_fault.patch
+ASSERTION_AHEAD_PATCH := tests/faults/interp_schedule_fault.patch
+ASSERTION_BEHIND_PATCH := tests/faults/interp_schedule_back.patch
 ASSERTION_BAD_TEST ?= workload
 ASSERTION_BAD_LABEL := u_interp.settled_window_advance
 ASSERTION_BAD_VERILATOR = $(CHECK_PIN) verilator --binary --timing -j $(CHECK_THREADS) --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module tical_tb -o bench
 
+# build and run one faulty copy: name, patch
 # the run must stop on the assertion before any other error, and before the bench gives its verdict
+define assertion_fault
+	@mkdir -p $(ASSERTION_BAD)/$(1)
+	@cp -r rtl $(ASSERTION_BAD)/$(1)/rtl
+	@patch -s -d $(ASSERTION_BAD)/$(1) -p1 < $(2) || { echo "assertion-bad: FAIL, $(2) does not apply"; exit 1; }
+	@$(ASSERTION_BAD_VERILATOR) --Mdir $(ASSERTION_BAD)/$(1)/obj $(CHECKS)/models/$(SRAM).v tests/models/sky130_fd_sc_hd_extra.v \
+	  $(addprefix $(ASSERTION_BAD)/$(1)/,$(LOOP_RTL)) $(LOOP_BENCH) > $(ASSERTION_BAD)/$(1)/build.log 2>&1 || \
+	  { tail -20 $(ASSERTION_BAD)/$(1)/build.log; echo "assertion-bad: FAIL, the $(1) copy does not build"; exit 1; }
+	@$(CHECK_PIN) $(ASSERTION_BAD)/$(1)/obj/bench +test=$(ASSERTION_BAD_TEST) +period_ns=$(LOOP_PERIOD) > $(ASSERTION_BAD)/$(1)/run.log 2>&1; \
+	status=$$?; \
+	first=$$(grep -m1 -E '%Error|^ERROR|BENCH (PASS|FAIL)' $(ASSERTION_BAD)/$(1)/run.log); \
+	if [ $$status -eq 0 ] || ! echo "$$first" | grep -q 'Assertion failed in .*\.$(ASSERTION_BAD_LABEL):'; then \
+	  tail -5 $(ASSERTION_BAD)/$(1)/run.log; \
+	  echo "assertion-bad: FAIL, the $(1) run (exit $$status) does not stop on $(ASSERTION_BAD_LABEL), see $(ASSERTION_BAD)/$(1)/run.log"; exit 1; \
+	fi; \
+	echo "assertion-bad: $(1): $$first"
+endef
+
 .PHONY: assertion-bad
 assertion-bad: $(CHECKS)/models/$(SRAM).v
 	@rm -rf $(ASSERTION_BAD)
-	@mkdir -p $(ASSERTION_BAD)
-	@cp -r rtl $(ASSERTION_BAD)/rtl
-	@patch -s -d $(ASSERTION_BAD) -p1 < $(ASSERTION_BAD_PATCH) || { echo "assertion-bad: FAIL, $(ASSERTION_BAD_PATCH) does not apply"; exit 1; }
-	@$(ASSERTION_BAD_VERILATOR) --Mdir $(ASSERTION_BAD)/obj $(CHECKS)/models/$(SRAM).v tests/models/sky130_fd_sc_hd_extra.v \
-	  $(addprefix $(ASSERTION_BAD)/,$(LOOP_RTL)) $(LOOP_BENCH) > $(ASSERTION_BAD)/build.log 2>&1 || \
-	  { tail -20 $(ASSERTION_BAD)/build.log; echo "assertion-bad: FAIL, the copy does not build"; exit 1; }
-	@$(CHECK_PIN) $(ASSERTION_BAD)/obj/bench +test=$(ASSERTION_BAD_TEST) +period_ns=$(LOOP_PERIOD) > $(ASSERTION_BAD)/run.log 2>&1; \
-	status=$$?; \
-	first=$$(grep -m1 -E '%Error|^ERROR|BENCH (PASS|FAIL)' $(ASSERTION_BAD)/run.log); \
-	if [ $$status -eq 0 ] || ! echo "$$first" | grep -q 'Assertion failed in .*\.$(ASSERTION_BAD_LABEL):'; then \
-	  tail -5 $(ASSERTION_BAD)/run.log; \
-	  echo "assertion-bad: FAIL, the run (exit $$status) does not stop on $(ASSERTION_BAD_LABEL), see $(ASSERTION_BAD)/run.log"; exit 1; \
-	fi; \
-	echo "$$first"; echo "assertion-bad: PASS, the assertion fails on the bad input"
+	$(call assertion_fault,ahead,$(ASSERTION_AHEAD_PATCH))
+	$(call assertion_fault,behind,$(ASSERTION_BEHIND_PATCH))
+	@echo "assertion-bad: PASS, the assertion fails on a base ahead of the schedule and on one behind it"

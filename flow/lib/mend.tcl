@@ -377,8 +377,10 @@ proc openroad_limits {rules count} {
   }
 }
 
-# pins over a limit in the timer that the mend follows
-proc limit_violations {} {
+# pins over a limit in the timer that the mend follows; with sign-off's timer, pins within the margin count too,
+# since the margin is all that stands between the flow's extraction and sign-off's (run g10 stopped with none
+# over and sign-off read 0.5019 ns at rebuffer31779/A)
+proc limit_violations {margin} {
   if {$::mend_timer ne "openroad"} {
     return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   }
@@ -386,7 +388,7 @@ proc limit_violations {} {
   foreach kind {max_slew max_capacitance} {
     foreach row [limit_rows $kind 200] {
       lassign $row name limit value slack
-      if {$slack < 0} {
+      if {$value >= $limit * (1.0 - $margin / 100.0)} {
         incr over
       }
     }

@@ -152,7 +152,10 @@ foreach macro [$block getInsts] {
 
 # trees
 # branches below the gates first: the core tree is then balanced against the time that each branch takes
-clock_tree_synthesis -clk_nets [concat $gated $inner_nets] -max_skew $clock_skew_bound -buf_list $clock_cells -max_slew $clock_slew_aim
+clock_tree_synthesis -clk_nets $gated -max_skew $clock_skew_bound -buf_list $clock_cells -max_slew $clock_slew_aim
+# the inner branches in a call of their own: built with the gated branches, they took the core tree from 2.52 to
+# 2.89 ns to 2.82 to 3.27 ns on the placement estimate, and its latest clock pin from 4.15 to 4.55 ns
+clock_tree_synthesis -clk_nets $inner_nets -max_skew $clock_skew_bound -buf_list $clock_cells
 clock_tree_synthesis -clk_nets [list $core_root clk_ref clk_reg] -max_skew $clock_skew_bound -buf_list $clock_cells
 foreach {iterm register} $macro_clocks {
   $iterm connect [[$register findITerm CLK] getNet]

@@ -15,8 +15,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
   if {$mend_timer eq "openroad"} {
     openroad_limits $rules 200
   }
-  set over [limit_violations]
-  puts [format "eco: mend pass %d, setup %.3f ns, hold %.3f ns, %d pins over a limit" $pass \
+  set over [limit_violations $mend_margin]
+  puts [format "eco: mend pass %d, setup %.3f ns, hold %.3f ns, %d pins over a limit or within the margin" $pass \
     [sta::worst_slack -max] [sta::worst_slack -min] $over]
   if {$over == 0} break
 }

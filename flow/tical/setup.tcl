@@ -127,10 +127,11 @@ set eco_rounds 3
 # than the flow's (28.0 fF against 27.6 at one SRAM output)
 set eco_electrical_margin 5
 # the pins that the repair leaves within this percent of a slew or load limit are mended one net at a time:
-# a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size; sign-off's
-# extraction read slews up to a third higher on long nets near their limit in the trial layouts of the RTL
-# clock gates, so the margin is wide
-set mend_margin 15
+# a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size; the mend reads
+# the pins from sign-off's timer (mend_timer below), so the margin covers only the 2 % between the extractions
+# (with the 15 % that the router's own timer needed, run g9's later passes mended the same nets again and took
+# setup from +0.165 to -0.167 ns)
+set mend_margin 5
 # a driver sized up loads its own input net, and a net routed again can detour onto another; each pass mends what
 # the one before left, and the passes stop at the first with no pin over a limit
 # with sign-off's timer the passes of run g8 went 25, 11, 6, 6, 12 and 1 pins over a limit, so a few more are allowed
