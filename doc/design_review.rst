@@ -229,13 +229,13 @@ each status holds on release 1.1.
    * - 34
      - The delay chain at the ``clk_ref`` pin took 1.725 ns at ss_100C_1v60 and 0.636 ns at ff_n40C_1v95, so the reference converter's window seen from the pin moved later and narrowed by about 1.26 ns (840 MS/s: 1.961 to 13.490 ns without it, 3.859 to 14.123 ns with it, placement estimate of run g5-wires), while sign-off, counting from the mean arrival, and ``make ref-timing``, which failed only on an empty window, saw nothing.
      - serious
-     - The registers at the ports keep the tree as built. Every other sink of ``clk_ref`` and ``clk_reg`` goes below a branch buffer of its own before the trees are built, and only that branch is delayed. ``make ref-timing`` fails where the window is narrower than the one that the integration notes publish for the grade.
+     - Tried in run g10: the port registers kept the tree as built and only an inner branch was delayed, but sign-off holds a clock's port registers within 0.5 ns of its mean arrival, and the ``clk_ref`` port registers then stood 1.168 ns before it. Release 2.0 therefore delays the whole tree at the pin, and the cost is stated: the integration notes publish the converter's window for each grade on the release layout, and ``make ref-timing`` fails where the layout's window is narrower than the published one.
      - ``make ref-timing`` at both grades, ``make ref-timing-bad``
-     - see the README
+     - open: the window narrows (integration notes, Reference converter window)
    * - 35
      - The balance was tuned at the slow corner alone and stopped at the first buffer within the tolerance, so a tree could end later than the core's (run g3: 3.607 against 3.583 ns) and at ff_n40C_1v95 the gap stayed about 0.2 ns; the chain also took early and late derates on the port paths (``reg_wdata[16]`` hold 0.065 against 0.140 ns without it).
      - minor
-     - The branch takes buffers while the worse corner's gap exceeds 0.1 ns, and a buffer that would bring it later than the core tree at either corner is taken out again; the port registers are off the chain (case 34). The capture stage pads what remains.
+     - The chain takes buffers while the worse corner's gap exceeds 0.1 ns, and a buffer that would bring the tree later than the core tree at either corner is taken out again. The capture stage pads what remains. The port paths keep the chain's derates, since the port registers must stay on it (case 34).
      - the cts stage's log, sign-off's ``capture`` and ``func`` hold
      - see the README
    * - 36

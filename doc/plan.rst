@@ -503,12 +503,18 @@ register port trees reach theirs, which their small groups beside the west pins
 need (release 1.1: mean arrival 3.94 ns against 2.18 and 2.10 ns at
 ss_100C_1v60), and data from those two clocks then overtook the core's capture
 edge. After the trees are built, each of the two trees gets a chain of clkbuf_2
-cells at its pin, added one at a time until its mean arrival at its registers
-lies within 0.1 ns below the core tree's at the slow corner. The chains scale
-with the corner as the trees do. In ``func`` the clocks are asynchronous and
-the port budgets count from each tree's mean arrival, so the chains change no
-budget. They move the reference converter's window, measured from the
-``clk_ref`` pin, by the added insertion, and add about 20 cells.
+cells at its pin, added one at a time while the worse corner's gap to the core
+tree's mean arrival exceeds 0.1 ns; a cell that would bring the tree later
+than the core tree at either corner is taken out again. The chain's delay
+falls more from the slow to the fast corner than the core tree's (2.7 against
+2.3 times), so the fast corner keeps the larger gap. The whole tree is
+delayed, port registers included, because sign-off holds a clock's port
+registers within 0.5 ns of its mean arrival. In ``func`` the clocks are
+asynchronous and the port budgets count from each tree's mean arrival, so the
+chains change no budget. They do move the reference converter's window as
+seen from the ``clk_ref`` pin later and narrow it, since the chain takes 1.7 ns
+at ss_100C_1v60 and 0.6 ns at ff_n40C_1v95; the integration notes publish the
+window of each grade, and they add about 20 cells.
 
 Hold in ``capture``. With the trees' mean arrivals matched, what remains is
 the skew between single registers on the short paths into and out of the

@@ -104,6 +104,21 @@ reduce the long net's wire differently, and the mend had followed the router's.
      - 25, 11, 6, 6, 12 and 1 pins over a limit in six passes (one scan input at 0.509 ns), setup +0.165 ns on the flow's timing
    * - g9-passes
      - g8, with up to ten mend passes
+     - +0.428
+     - 129
+     - 0 pins over after nine passes, setup -0.029 ns on the flow's timing; the core tree's latest clock pin read 4.779 ns and its skew 0.703 ns (``make clock-report``), over the 4.5 and 0.7 ns targets: built in one call with the gated branches, the inner branches had slowed the core tree; sign-off's ``electrical`` and ``slack`` passed on this layout (the run was stopped after them)
+   * - g10-calls
+     - g9, the inner branches in a tree-building call of their own, and a mend margin of 5% on sign-off's timer
+     - +0.333
+     - not counted
+     - insertion 4.280 ns, skew 0.467 ns; the mend stopped after one pass with no pin over a limit. Whole sign-off runs at both grades (``--record``): every check passed but ``electrical`` (``rebuffer31779/A`` 0.5019 ns, which the flow's extraction read at 0.4735 ns) and ``clocks``: sign-off holds a clock's port registers within 0.5 ns of its mean arrival, and with only the inner branch delayed the ``clk_ref`` port registers stood 1.168 ns before it at ss_100C_1v60 (0.661 ns at tt_025C_1v80). Setup +0.257 ns (920 MS/s) and +1.085 ns (840 MS/s), hold +0.049 ns, power 162.4 and 154.6 mW
+   * - g11-margin
+     - g10, the mend stopping only with no pin within its margin
+     - +0.333
+     - not counted
+     - sign-off's ``electrical`` (``--only parasitics,electrical,slack``) still read 0.5019 ns at ``rebuffer31779/A``, which lay 0.1 ps under the 5% margin on the flow's extraction
+   * - g12-release
+     - g11, a mend margin of 10%, and the whole reference and register port trees delayed at their pins again, with the corner-aware count of g7
      - see ``runs/release-2.0.rst``
      -
      - the release's flow

@@ -72,57 +72,6 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock: %d gated branches, widest %.0f um below %s" [llength $gated] $widest $widest_gate]
 
-# reference and register port trees
-# the registers at the ports keep the tree as it is built, so that the port timing seen from the pins stays that of
-# the tree; every other sink goes below a buffer of its own, whose branch the capture balance delays later
-# (clock_balance.tcl): a delay at the pin moved the reference converter's window from the pin by 1.7 ns at
-# ss_100C_1v60 and 0.6 ns at ff_n40C_1v95, and so narrowed it by 1.1 ns
-set inner_nets {}
-array unset ::clock_inner
-array unset ::clock_inner_registers
-foreach {clock inputs outputs} {
-  clk_ref {ref_data[*] ref_frame} {}
-  clk_reg {reg_req reg_write reg_addr[*] reg_wdata[*]} {reg_ack reg_rdata[*] scan_out[*]}
-} {
-  set at_ports {}
-  foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only -flat] {
-    dict set at_ports [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
-  }
-  if {[llength $outputs]} {
-    foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only -flat] {
-      set cell [get_cells -quiet -of_objects $pin]
-      if {$cell ne ""} {
-        dict set at_ports [string map {\\ {}} [get_full_name $cell]] 1
-      }
-    }
-  }
-  set inner_pins {}
-  set registers {}
-  set xs {}
-  set ys {}
-  foreach iterm [[$block findNet $clock] getITerms] {
-    set inst [$iterm getInst]
-    set name [$inst getName]
-    if {[dict exists $at_ports [string map {\\ {}} $name]] || [[$inst getMaster] isBlock]} continue
-    lappend inner_pins "$name/[[$iterm getMTerm] getName]"
-    if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm GCLK] eq "NULL"} {
-      lappend registers "$name/CLK"
-    }
-    set box [$inst getBBox]
-    lappend xs [expr {[$box xMin] / $units}]
-    lappend ys [expr {[$box yMin] / $units}]
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  set inner [insert_buffer -buffer_cell $clock_inner_master -load_pins [get_pins $inner_pins] -location [list $x $y] \
-    -buffer_name ${clock}_inner -net_name ${clock}_inner]
-  set ::clock_inner($clock) [get_full_name $inner]
-  set ::clock_inner_registers($clock) $registers
-  lappend inner_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $inner -filter "direction == output"]]]
-  puts [format "clock: %s keeps %d sinks at its ports; %d others, %d of them flip-flops, below %s" $clock \
-    [expr {[llength [[$block findNet $clock] getITerms]] - 1}] [llength $inner_pins] [llength $registers] $::clock_inner($clock)]
-}
-
 # SRAM clock pins
 # the tree builder gives macro clock pins leaves of their own, balanced by the macro's insertion delay; each pin
 # comes off before the tree is built and joins the leaf net of the nearest register of its clock afterwards
@@ -153,9 +102,6 @@ foreach macro [$block getInsts] {
 # trees
 # branches below the gates first: the core tree is then balanced against the time that each branch takes
 clock_tree_synthesis -clk_nets $gated -max_skew $clock_skew_bound -buf_list $clock_cells -max_slew $clock_slew_aim
-# the inner branches in a call of their own: built with the gated branches, they took the core tree from 2.52 to
-# 2.89 ns to 2.82 to 3.27 ns on the placement estimate, and its latest clock pin from 4.15 to 4.55 ns
-clock_tree_synthesis -clk_nets $inner_nets -max_skew $clock_skew_bound -buf_list $clock_cells
 clock_tree_synthesis -clk_nets [list $core_root clk_ref clk_reg] -max_skew $clock_skew_bound -buf_list $clock_cells
 foreach {iterm register} $macro_clocks {
   $iterm connect [[$register findITerm CLK] getNet]

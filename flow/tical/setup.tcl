@@ -87,9 +87,8 @@ set clock_skew_bound 0.25
 # of 0.3 ns left one tap macro's leaf at 0.277 ns (0.179 ns typical), so 0.2 ns keeps them under 0.139 ns; it also
 # holds a branch well under the 0.5 ns limit, which one level reached at an aim of 0.4 ns (0.535 ns)
 set clock_slew_aim 0.2
-# the inner branches of the reference and register port trees are delayed to the core tree's mean arrival for
-# capture, within a tolerance of about one buffer at the worse corner, and never later than the core tree
-set clock_inner_master sky130_fd_sc_hd__clkbuf_8
+# the reference and register port trees are delayed to the core tree's mean arrival for capture, within a
+# tolerance of about one buffer at the worse corner, and never later than the core tree
 set clock_balance_master sky130_fd_sc_hd__clkbuf_2
 set clock_balance_tolerance 0.1
 set clock_balance_limit 24
@@ -128,10 +127,11 @@ set eco_rounds 3
 set eco_electrical_margin 5
 # the pins that the repair leaves within this percent of a slew or load limit are mended one net at a time:
 # a buffer beside a macro output, a repeater halfway along a long net, or a driver twice the size; the mend reads
-# the pins from sign-off's timer (mend_timer below), so the margin covers only the 2 % between the extractions
-# (with the 15 % that the router's own timer needed, run g9's later passes mended the same nets again and took
-# setup from +0.165 to -0.167 ns)
-set mend_margin 5
+# the pins from sign-off's timer (mend_timer below), so the margin covers only the difference between the flow's
+# extraction and sign-off's, which reached 6 % on one long net of run g11 (0.4735 against 0.5019 ns at
+# rebuffer31779/A); with the 15 % that the router's own timer needed, run g9's later passes mended the same nets
+# again and took setup from +0.165 to -0.167 ns
+set mend_margin 10
 # a driver sized up loads its own input net, and a net routed again can detour onto another; each pass mends what
 # the one before left, and the passes stop at the first with no pin over a limit
 # with sign-off's timer the passes of run g8 went 25, 11, 6, 6, 12 and 1 pins over a limit, so a few more are allowed
