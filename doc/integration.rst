@@ -235,31 +235,53 @@ Reference converter window
 --------------------------
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
-port registers. Timed from the ``clk_ref`` pin on the routed layout with the
-sign-off run's extracted parasitics (``make ref-timing``, run ``eco1``), the
-insertion to the port registers is 2.06 to 2.29 ns at ss_100C_1v60 and 0.82
-to 0.91 ns at ff_n40C_1v95, derates included. The reference converter's
-outputs may change from 1.595 ns after its clock edge at the ``clk_ref`` pin
-and must be stable by 13.224 ns, a window of 11.629 ns of the 13.25 ns period.
-The first end is set at ss_100C_1v60 (0.713 ns at ff_n40C_1v95) and the
-second at ff_n40C_1v95 (13.255 ns at ss_100C_1v60). Release 1.1 (run
-``full5``) gave 1.594 and 13.224 ns; the ECO left the reference clock tree
-and port paths alone. Paths into the port
-registers do not touch an SRAM.
+port registers. Timed from the ``clk_ref`` pin on the routed layout of release
+2.0 with sign-off's extracted parasitics (``make ref-timing``), the insertion to
+the port registers is 3.33 to 3.69 ns at ss_100C_1v60 and 1.26 to 1.39 ns at
+ff_n40C_1v95, derates included; it holds the chain that matches the tree to
+the core tree for ``capture`` (``doc/plan.rst``, Floorplan). The converter's
+outputs must respect this window after its clock edge at the ``clk_ref`` pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Outputs may change from
+     - Stable by
+     - Measured window
+   * - 840 MS/s (13.25 ns)
+     - 2.60 ns
+     - 13.50 ns
+     - 2.584 to 13.547 ns, 10.963 ns
+   * - 920 MS/s (12.098 ns)
+     - 2.60 ns
+     - 12.35 ns
+     - 2.584 to 12.395 ns, 9.811 ns
+
+The first end is set at ss_100C_1v60 (1.051 ns at ff_n40C_1v95), the second at
+ff_n40C_1v95 (14.128 and 12.976 ns at ss_100C_1v60). ``make ref-timing`` fails
+where a layout's window does not hold the published one. Release 1.2 gave
+1.595 to 13.224 ns at 840 MS/s, 0.67 ns wider: the chain takes 1.7 ns at the
+slow corner but 0.6 ns at the fast one, which is the cost in ``func`` of
+fixing ``capture`` at its cause. Paths into the port registers do not touch an
+SRAM.
 
 Core clock
 ----------
 
 ``clk_core`` must be the sample clock divided by eight, and ``clk_ref`` must
-be frequency-locked to it at 23/32 of its rate. Their phase is free. On the
-routed design with its extracted parasitics at ss_100C_1v60 (``make
-clock-report``, f5-mend), the core tree's insertion delay is 4.296 ns and
-its skew 0.436 ns. The specification allows at most 4.5 ns and 0.7 ns, to match
-the neighbouring blocks on the sample buses. Sign-off's mean arrival of
-``clk_core`` at its registers is 3.937 ns, and its own skew figure, over all
-clock pins and both edges, 0.613 ns (``full5``). The gated branches aim at
-0.2 ns of slew at the slow corner, which keeps every register clock pin at or
-under 119.5 ps at tt_025C_1v80 (sign-off allows 150 ps).
+be frequency-locked to it at 23/32 of its rate, at either grade. Their phase
+is free. On the routed design with the flow's extraction at ss_100C_1v60
+(``make clock-report``, release 2.0), the core tree's insertion delay is
+4.341 ns and its skew 0.628 ns, from 3.712 ns at one tap macro's reset stage to
+4.341 ns at another's. The specification allows at most
+4.5 ns and 0.7 ns at both grades, to match the neighbouring blocks on the
+sample buses; no useful skew is used. The gated branches aim at 0.2 ns of
+slew at the slow corner, which keeps every register clock pin under sign-off's
+150 ps at tt_025C_1v80. The reference and register port trees carry a chain of
+clkbuf_2 cells at their pins that brings their mean arrival within about
+0.15 ns below the core tree's at both corners, for ``capture``
+(``doc/plan.rst``, Floorplan).
 
 Frame strobes
 -------------

@@ -278,7 +278,7 @@ Runs
        and gain converge again.
      -
    * - ``realign``
-     - From release 1.2 (``eco/tb-realign.patch``). Closed loop converged at
+     - From release 1.2, in the testbench from release 2.0. Closed loop converged at
        ``ALIGN`` -8192. ``ALIGN`` is raised by 64 reference samples to 0 while
        ``RUN`` is 1 and lowered by 8 samples to -1024 in the next access, at
        most 40 cycles later, while the window still catches up. The reference
@@ -390,8 +390,11 @@ The table gives the result of each run on the RTL of commit f5a7e79, the last
 that changed it, in Verilator as the sign-off command builds it
 (``signoff run signoff/tical.toml --only design,bench``) and in the
 simulator. Verilator times are the CPU time of the run, 23.3 s for all eleven
-together. The run ``realign`` comes with release 1.2 and runs on the patched
-copy of the RTL and testbench (``doc/eco1.rst``). Simulator times are the wall time of its compile and run. Every run
+together. The run ``realign`` came with release 1.2 and is among the bench's
+runs from release 2.0, whose RTL changes only the interpolator's assertion;
+every run passes on it in Verilator and the simulator at both grades' periods
+(8.695 and 9.523 ns), and ``signoff run --only design,bench`` passes for
+``signoff/tical.toml`` and ``signoff/tical920.toml``. Simulator times are the wall time of its compile and run. Every run
 that fails stays in and is listed in ``signoff/pending``, which names no testbench run at present.
 
 .. list-table::
@@ -448,8 +451,8 @@ that fails stays in and is listed in ``signoff/pending``, which names no testben
      - pass, 1.7 s
      - 
    * - ``realign``
-     - pass on the patched copy of release 1.2, 2.6 s; on the RTL of release 1.1 it fails the interpolator's assertion (``tical_interp`` line 455) at 712,894 ns
-     - pass on the patched copy, 2 s
+     - pass, 1.7 s at 8.695 ns (1.5 s at 9.523 ns); on the RTL of release 1.1 it fails the interpolator's assertion at 712,894 ns
+     - pass, 1 s at 8.695 ns (1.7 s at 9.523 ns)
      - 47 picks uncompared in the catch-up, 39 r comparisons, 207 checks
 
 The whole sign-off run ``full1`` (commit 0414623, RTL of commit e30baf9) gives
@@ -531,6 +534,19 @@ that no longer opens in reset (``tical_lms`` line 257). The run
 ``reset_min`` catches that one: from a random start the synchronized core
 reset can already be low, so the term registers see no falling reset edge
 and load their reset values only through the gate.
+
+Release 2.0 draws the mutants on the 2.0 RTL in both grades' sign-off runs,
+each with the bench at its grade's period. At 840 MS/s the draw catches 27 of
+30 and 17 of 20 in control logic, as release 1.2. At 920 MS/s it catches 26
+of 30: ``u_interp.u_window.gen_position[15].value[7]`` inverted
+(``tical_window`` line 143), which the 840 MS/s runs catch, survives, since
+the register port's accesses at 40 ns land on other core cycles at the
+faster core clock and no r comparison meets the bad position. The window is
+no changed unit, both figures meet the bars (26 and 14), and the locked
+testbench takes no new run, so the survivor is listed here and in the README
+and not in ``signoff/pending``. ``fresh_gap`` bit 12 stuck at 0 lies in
+``tical_interp``, whose assertion changed, and survives as in release 1.2;
+it is equivalent (below), so no check can catch it.
 
 The survivors below come from reading the RTL and are not proved. Each
 survived the draw of run ``eco1`` too.
@@ -694,13 +710,20 @@ Weak and missing checks
   returns the value before the step is not checked.
 * A ``STATUS`` write in the cycle in which a sticky bit is set cannot be
   placed either, and is not checked.
-* From release 1.2 the interpolator's assertion bounds the advance of a
-  settled window by the schedule's 4 samples and the span of ``ALIGN``, 128
-  samples, for every comparison, because the RTL does not know whether
-  ``ALIGN`` was written. A schedule fault that moves the base by 5 to 132
-  samples no longer fires it; the r checks of every run stand for it.
-  ``realign`` raises ``ALIGN`` by 64 samples, not by the whole span, and
-  ``LAG`` and ``STEP`` are not written while running.
+* From release 2.0 the interpolator's assertion ``settled_window_advance``
+  bounds each settled comparison at full resolution: the advance with the
+  phase, less the change of ``ALIGN`` between the two picks, lies within 23
+  times the schedule's 2 to 8 T + 2 samples (46 to 414 units of 1/128 at 24
+  lanes), and a settled window reloads only on its own advance. ``make
+  assertion-bad`` shows it firing on schedule faults of +12 and -12 samples
+  from pick 4096, which release 1.2's bound of 132 samples at every comparison
+  let pass; -2 and +3 fire it too. At 12 lanes the bound is 46 to 782, so a +3
+  fault at the period wrap stays inside it and only the r checks catch it.
+  The assertion reads ``ALIGN`` from the top by an upward name and assumes a
+  comparison every T cycles, which a frame strobe slip while ``RUN`` is 1
+  would break; no run slips a strobe while running, and such a slip may fire
+  it on a legal input. ``realign`` raises ``ALIGN`` by 64 samples, not by the
+  whole span, and ``LAG`` and ``STEP`` are not written while running.
 * The exact pick of ``FIRST_PICK`` after a reload is not checked, because the
   specification bounds the refill only by "up to four samples a cycle".
 * A reference clock gap shorter than ``TIMEOUT`` that stops after word 22

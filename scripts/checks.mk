@@ -109,13 +109,17 @@ equiv-chain-bad: $(SRAM_LIB)
 REF_LAYOUT ?= $(firstword $(wildcard $(FINAL)/$(TOP).def $(BUILD)/cts/$(TOP).def $(BUILD)/place/$(TOP).def))
 REF_SPEF_SS ?=
 REF_SPEF_FF ?=
+# the converter's window from the clk_ref pin edge that the integration notes publish for each grade, in ns:
+# outputs may change from the first figure and are stable by the second
+REF_WINDOW_840 := 2.60 13.50
+REF_WINDOW_920 := 2.60 12.35
 
 ref-timing: $(SRAM_LIB) $(SRAM_LEF)
 	@rm -rf $(CHECKS)/$(GRADE)/ref
 	@mkdir -p $(CHECKS)/$(GRADE)/ref
 	@for spef in $(REF_SPEF_SS) $(REF_SPEF_FF); do python3 scripts/parasitics_match.py --spef $$spef --layout $(REF_LAYOUT) || exit 1; done
 	@start=$$(date +%s); \
-	REF_LAYOUT=$(REF_LAYOUT) REF_SPEF_SS=$(REF_SPEF_SS) REF_SPEF_FF=$(REF_SPEF_FF) \
+	REF_LAYOUT=$(REF_LAYOUT) REF_SPEF_SS=$(REF_SPEF_SS) REF_SPEF_FF=$(REF_SPEF_FF) REF_WINDOW="$(REF_WINDOW_$(GRADE))" \
 	  SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
 	  TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
 	  $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl > $(CHECKS)/$(GRADE)/ref/run.log 2>&1; \
@@ -329,11 +333,12 @@ port-isolation-bad:
 REF_BAD := $(CHECKS)/$(GRADE)/ref_bad
 REF_BAD_LOAD := 5
 REF_BAD_CORNERS := ss_100C_1v60 ff_n40C_1v95
-ref_timing_bad_run = REF_LAYOUT=$(BUILD)/final/$(TOP).def REF_SPEF_SS=$(1) REF_SPEF_FF=$(2) \
+ref_timing_bad_run = REF_LAYOUT=$(BUILD)/final/$(TOP).def REF_SPEF_SS=$(1) REF_SPEF_FF=$(2) REF_WINDOW="$(3)" \
   SLOW_LIB=$(CHECK_SLOW_LIB) FAST_LIB=$(CHECK_FAST_LIB) SRAM_LIB=$(SRAM_LIB) \
   TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
   $(CHECK_PIN) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ref_timing.tcl
 
+ref_window_earlier = $(shell echo '$(1)' | awk '{ printf "%.3f %.3f", $$1 - 1.0, $$2 }')
 ref-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	@rm -rf $(REF_BAD)
 	@mkdir -p $(REF_BAD)
@@ -346,12 +351,15 @@ ref-timing-bad: $(SRAM_LIB) $(SRAM_LEF)
 	    END { exit added != 1 }' $(SIGNOFF_OUT)/parasitics/$$corner.spef > $(REF_BAD)/$$corner.spef \
 	    || { echo "ref-timing-bad: FAIL, no ref_data[0] capacitance in $(SIGNOFF_OUT)/parasitics/$$corner.spef"; exit 1; }; \
 	done
-	@$(call ref_timing_bad_run,$(REF_BAD)/ss_100C_1v60.spef,$(REF_BAD)/ff_n40C_1v95.spef) > $(REF_BAD)/load.log 2>&1; \
+	@$(call ref_timing_bad_run,$(REF_BAD)/ss_100C_1v60.spef,$(REF_BAD)/ff_n40C_1v95.spef,$(REF_WINDOW_$(GRADE))) > $(REF_BAD)/load.log 2>&1; \
 	status=$$?; grep -E 'must be stable|may change|leaves' $(REF_BAD)/load.log; \
 	$(call expect_failure,ref-timing-bad,$(REF_BAD)/load.log,^the window is empty)
-	@$(call ref_timing_bad_run,$(REF_BAD)/missing.spef,$(REF_BAD)/ff_n40C_1v95.spef) > $(REF_BAD)/missing.log 2>&1; \
+	@$(call ref_timing_bad_run,$(REF_BAD)/missing.spef,$(REF_BAD)/ff_n40C_1v95.spef,$(REF_WINDOW_$(GRADE))) > $(REF_BAD)/missing.log 2>&1; \
 	status=$$?; grep -q 'reference timing: PASS' $(REF_BAD)/missing.log && status=0; \
 	$(call expect_failure,ref-timing-bad,$(REF_BAD)/missing.log,cannot read)
+	@# a converter that changes its outputs 1 ns earlier than the published window allows
+	@$(call ref_timing_bad_run,$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef,$(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef,$(call ref_window_earlier,$(REF_WINDOW_$(GRADE)))) > $(REF_BAD)/window.log 2>&1; \
+	status=$$?; $(call expect_failure,ref-timing-bad,$(REF_BAD)/window.log,^the window is narrower than the published window)
 
 # direct equivalence of the final netlist with the RTL, with its first nand2_1 made a nor2_1, on a short budget
 EQUIV_BAD_WALL ?= 600

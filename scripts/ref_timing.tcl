@@ -131,6 +131,18 @@ if {[dict exists $window ss] && [dict exists $window ff]} {
     puts "the window is empty"
     incr failures
   }
+  # the window that the integration notes publish for the grade must lie within this one
+  if {[info exists ::env(REF_WINDOW)] && $::env(REF_WINDOW) ne ""} {
+    lassign $::env(REF_WINDOW) published_from published_to
+    puts [format "  published for the converter: from %.3f ns, stable by %.3f ns" $published_from $published_to]
+    if {$hold_bound > $published_from || $setup_bound < $published_to} {
+      puts "the window is narrower than the published window"
+      incr failures
+    }
+  } else {
+    puts "no published window to compare with (REF_WINDOW)"
+    incr failures
+  }
 } else {
   incr failures
 }
