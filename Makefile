@@ -138,8 +138,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/final/stamp flow/lib/gds.py
 	tail -1 $(BUILD)/final/gds.log
 
 # hand-off views: each corner in a session of its own, its Liberty from the 920 MS/s constraints without the slow
-# port drivers, then each mode's constraints at each grade as the design reads them, with the corners' SPEF
+# port drivers, then each mode's constraints at each grade and corner as the design reads them, with that corner's SPEF
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# the mode constraints are written, and the views timed, in OpenROAD, as sign-off and a chip-level timer read them
+VIEW_STA_RUN = $(PIN) openroad -no_init -no_splash -threads $(THREADS) -exit
 VIEW_MODES ?= func shift capture
 # the views take the parasitics of a sign-off run of the final layout, by default the last whole run
 VIEW_SPEF_DIR ?= build/signoff/$(SIGNOFF_CONFIGURATION_$(FLOW_GRADE))/parasitics
@@ -153,9 +155,10 @@ $(LAYOUT)/views/stamp: $(FINAL)/stamp $(FINAL)/$(TOP).gds flow/views.tcl $(CONST
 	  GRADE=$(FLOW_GRADE) VIEW_CORNER=$$corner VIEW_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib VIEW_SDC=$(@D)/func_views.sdc \
 	  VIEW_SPEF=$(VIEW_SPEF_DIR)/$$corner.spef FLOW_BUILD=$(LAYOUT) \
 	    $(PNR_RUN) flow/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; done
-	for grade in $(GRADES); do for mode in $(VIEW_MODES); do \
-	  GRADE=$$grade VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc FLOW_BUILD=$(LAYOUT) \
-	    $(PNR_RUN) flow/views.tcl > $(@D)/$${mode}_$$grade.log 2>&1 || { tail -20 $(@D)/$${mode}_$$grade.log; exit 1; }; done; done
+	for grade in $(GRADES); do for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  GRADE=$$grade VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc FLOW_BUILD=$(LAYOUT) \
+	    $(VIEW_STA_RUN) flow/views.tcl > $(@D)/$${mode}_$${grade}_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$${mode}_$${grade}_$$corner.log; exit 1; }; done; done; done
 	cp $(FINAL)/$(TOP).gds $(@D)/$(TOP).gds
 	touch $@
 

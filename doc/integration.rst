@@ -44,13 +44,16 @@ clock-to-output.
      - ``tical_<corner>.spef``
      - sign-off's extraction of the final layout at each corner, with the kit's rules for it (max, nom and min), taken from the whole sign-off run after its report was matched to the final DEF by sha256; the flow's own extraction read up to 0.12 ns less setup slack
    * - Constraints
-     - ``tical_<mode>_<grade>.sdc`` for ``func``, ``shift`` and ``capture`` at 840 and 920
-     - each mode's constraints at each grade as the design reads them, written out by the timer (``write_sdc``) with all three corners' parasitics loaded; ``shift`` and ``capture`` are the same at both grades
+     - ``tical_<mode>_<grade>_<corner>.sdc`` for ``func``, ``shift`` and ``capture``, 840 and 920, and each corner
+     - each mode's constraints at each grade and corner as the design reads them, written out by OpenROAD (``write_sdc``) with that corner's parasitics; ``shift`` and ``capture`` are the same at both grades
 
 The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. The written
 constraints need no helper script. Each port budget counts from a fixed
-reference pin, the register clock pin nearest the mean clock arrival at all
-three corners together, and the port drivers name no library, so a timer
+reference pin, the register clock pin nearest the mean clock arrival at that
+corner, so a chip-level timer takes the SDC of the corner that it times. One
+SDC for all three corners took a ``clk_reg`` pin 35 to 64 ps from the three
+means on the release 2.0 layout, whose reference and register port trees carry
+the delay chain of ``capture``. The port drivers name no library, so a timer
 takes ``sky130_fd_sc_hd__buf_4`` from the library of the corner that it
 times.
 

@@ -32,23 +32,22 @@ if {![info exists ::env(VIEW_MODE)]} {
     write_verilog $views/$design.v
   }
 } else {
-  # each mode's constraints at the grade that GRADE names, with every corner's SPEF loaded
-  # the clock helper then takes as each reference pin the register nearest the mean clock arrival at all
-  # three corners at once, so that one SDC serves a chip-level timer at every corner
+  # each mode's constraints at the grade that GRADE names and at one corner, with that corner's SPEF, in
+  # OpenROAD, the timer of sign-off and of a chip-level timing run: the clock helper then takes as each reference
+  # pin the register nearest that corner's mean clock arrival as that timer reads it. The router's timer took a
+  # clk_reg pin 52 ps from OpenROAD's mean at ss_100C_1v60 on the release 2.0 layout, over the view check's 50 ps,
+  # and one pin for all three corners stood 35 to 64 ps from the three means
   set mode $::env(VIEW_MODE)
-  define_corners {*}$corners
+  set corner $::env(VIEW_CORNER)
+  define_corners $corner
   set cell_libs [file dirname $::env(SLOW_LIB)]
-  foreach corner $corners {
-    read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
-    read_liberty -corner $corner $::env(SRAM_LIB)
-  }
-  read_db $build/final/$design.odb
-  foreach corner $corners {
-    read_spef -corner $corner $views/${design}_$corner.spef
-  }
+  read_liberty -corner $corner $cell_libs/sky130_fd_sc_hd__$corner.lib
+  read_liberty -corner $corner $::env(SRAM_LIB)
+  read_def $build/final/$design.def
+  read_spef -corner $corner $views/${design}_$corner.spef
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
-  set sdc $views/${design}_${mode}_$::env(GRADE).sdc
+  set sdc $views/${design}_${mode}_$::env(GRADE)_$corner.sdc
   write_sdc $sdc
 
   # the port drivers lose the slow library's name, so that at each corner a timer takes buf_4 from that

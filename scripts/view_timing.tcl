@@ -10,7 +10,7 @@ if {$source ne "views"} {
   exit 1
 }
 set grade $::env(GRADE)
-set inputs [list $views/$design.v $views/${design}_$corner.spef $views/${design}_${mode}_$grade.sdc]
+set inputs [list $views/$design.v $views/${design}_$corner.spef $views/${design}_${mode}_${grade}_$corner.sdc]
 foreach file [concat $inputs [list $::env(CELL_LIB) $::env(SRAM_LIB)]] {
   if {![file exists $file] || [file size $file] == 0} {
     puts "view timing: FAIL, no $file"
@@ -28,7 +28,7 @@ read_liberty $::env(SRAM_LIB)
 read_verilog $views/$design.v
 link_design $design
 read_spef $views/${design}_$corner.spef
-read_sdc $views/${design}_${mode}_$grade.sdc
+read_sdc $views/${design}_${mode}_${grade}_$corner.sdc
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]

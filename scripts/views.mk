@@ -68,7 +68,7 @@ VIEW_TIMING_TOLERANCE := 0.050
 # one run: $(1) views, $(2) mode, $(3) corner, $(4) views folder, $(5) output folder
 view_timing_run = mkdir -p $(5) && TIMING_SOURCE=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_VIEWS=$(4) \
   CELL_LIB=$(VIEW_LIB_DIR)/sky130_fd_sc_hd__$(3).lib \
-  $(PNR_RUN) scripts/view_timing.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1
+  $(VIEW_STA_RUN) scripts/view_timing.tcl > $(5)/$(1)_$(2)_$(3).log 2>&1
 
 # $(1) views folder, $(2) output folder, $(3) modes, $(4) corners
 view_timing = failed=0; \
@@ -89,9 +89,9 @@ view-timing-bad: $(SRAM_LIB)
 	@for file in $(TOP).v $(TOP)_ss_100C_1v60.spef; do \
 	  test -s $(VIEWS)/$$file || { echo "view-timing-bad: FAIL, no $(VIEWS)/$$file"; exit 1; }; \
 	  ln -s $(abspath $(VIEWS))/$$file $(VIEW_CHECKS)/timing_bad/views/$$file; done
-	@grep -v '^set_timing_derate' $(VIEWS)/$(TOP)_func_$(GRADE).sdc > $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE).sdc
-	@! cmp -s $(VIEWS)/$(TOP)_func_$(GRADE).sdc $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE).sdc \
-	  || { echo "view-timing-bad: FAIL, no derate in $(VIEWS)/$(TOP)_func_$(GRADE).sdc"; exit 1; }
+	@grep -v '^set_timing_derate' $(VIEWS)/$(TOP)_func_$(GRADE)_ss_100C_1v60.sdc > $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE)_ss_100C_1v60.sdc
+	@! cmp -s $(VIEWS)/$(TOP)_func_$(GRADE)_ss_100C_1v60.sdc $(VIEW_CHECKS)/timing_bad/views/$(TOP)_func_$(GRADE)_ss_100C_1v60.sdc \
+	  || { echo "view-timing-bad: FAIL, no derate in $(VIEWS)/$(TOP)_func_$(GRADE)_ss_100C_1v60.sdc"; exit 1; }
 	@{ $(call view_timing,$(VIEW_CHECKS)/timing_bad/views,$(VIEW_CHECKS)/timing_bad,func,ss_100C_1v60); } \
 	  > $(VIEW_CHECKS)/timing_bad.log 2>&1; \
 	status=$$?; $(call expect_view_failure,view-timing-bad,$(VIEW_CHECKS)/timing_bad.log,^view timing: FAIL)
