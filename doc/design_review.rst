@@ -10,6 +10,12 @@ cases 16 to 21. ECO 1 (``doc/eco1.rst``) was reviewed from the requirements,
 the specification, the test procedure, the capture constraints and the ECO's
 plan and scripts before its layout was signed off; it added cases 22 to 31,
 whose status is that of the ECO's sign-off run ``eco1`` (``runs/eco1.rst``).
+The plan of release 2.0, the 920 MS/s grade, was reviewed before its layout
+was closed: cases 32 and 33 come from the review of the speed grade plan, and
+cases 34 to 37 from a reviewer who had no part in the work and was given the
+requirements, the specification, the limits and the 2.0 plan as built (the
+classes, the clock and flow changes, the assertion). Their status is that of
+release 2.0 (``runs/release-2.0.rst``).
 Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the

@@ -1,6 +1,10 @@
 ECO 1
 =====
 
+ECO 1 made release 1.2 and is retired in release 2.0, which folds its assertion and testbench run into
+the source and fixes the capture hold in the flow (``doc/plan.rst``, Floorplan); commit 41f1d07
+holds its stage, configuration and patches.
+
 ECO 1 takes release 1.1 of ``tical`` to release 1.2. It times scan capture as a
 mode of its own and fixes the hold misses there on the routed database, and it
 corrects the interpolator's assertion on an ``ALIGN`` rise while ``RUN`` is 1.

@@ -1,16 +1,13 @@
 Integration notes
 =================
 
-``tical`` is a flat hardened block of 4,520.88 x 1,308.32 um (core 4,500.64 x
+``tical`` is a flat hardened block of 4,524.10 x 1,308.32 um (core 4,503.86 x
 1,286.56 um) that sits between the sub-ADC array to the north and the output
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
-grid. The figures in this document come from the final database of ECO 1
-(run ``eco1``, ``runs/eco1.rst``), which is release 1.2, unless another run is
-named. ECO 1 added 187 delay cells and 11 buffers to the layout of run f5-mend
-(commit f6d21ba), which releases 1.0 and 1.1 signed off, and moved none of its
-cells or pins, so every figure of the outline, pins, grid and clock tree holds
-for both. The views of release 1.0 carried the flow's own extraction; from
-release 1.1 on they carry sign-off's.
+grid. One layout serves both speed grades, 840 MS/s and 920 MS/s. The figures
+in this document come from the final database of release 2.0 (run
+``release-2.0``, ``runs/release-2.0.rst``, the layout of run g12) unless
+another run is named.
 
 Views
 -----

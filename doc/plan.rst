@@ -442,11 +442,11 @@ measured size.
    * - Item
      - Value
    * - Core
-     - 4,498.34 x 1,286.56 um (3.50 to 1), die 4,518.58 x 1,308.32 um
+     - 4,503.86 x 1,286.56 um (3.50 to 1), die 4,524.10 x 1,308.32 um (release 2.0)
    * - Macros
      - 14 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5 um, in two rows of seven
    * - Columns west to east
-     - register port logic (250 um), tap columns W2, W1, W0 at x = 260.4, 800.4 and 1,340.4 um, correction slice (569.9 um), history column at 2,390.2 um, E0, E1, E2 at 2,930.2, 3,470.2 and 4,010.3 um
+     - register port logic (250 um), tap columns W2, W1, W0 at x = 260.4, 800.4 and 1,340.4 um, correction slice (575.4 um in release 2.0), history column at 2,390.2 um, E0, E1, E2 at 2,930.2, 3,470.2 and 4,010.3 um (release 1.2; release 2.0 derives them again from its wider core and slice)
    * - Macro channels
      - 60.3 um between columns
    * - Rows
@@ -529,8 +529,11 @@ repair fill it to 80 to 85% with adder tree nodes, window logic and repair
 buffers, against 30 to 40% in the lanes beside it. At 115 MHz the nets there
 detoured to two to five times their length and broke the slew limit. Global
 placement therefore aims at a density of 0.5, which spreads the band and
-leaves the router room. The outline, pins, macro rows and orientations stay
-those of release 1.2, and the starting utilization stays 55%.
+leaves the router room. The pins, macro rows and orientations stay those of
+release 1.2, and the outline follows the netlist at 55% and 3.5 to 1 as
+before: synthesis at 115 MHz gives 517,501 um2 of cells, and the core is
+4,503.86 x 1,286.56 um (die 5,918,970 um2, under the 5,920,000 um2 bound),
+3.2 um wider than release 1.2's, with the correction slice 575.4 um wide.
 
 Reset distribution. Each domain's synchronizer releases its registers within
 one cycle. The access registers of each tap macro (its enable and write) lie

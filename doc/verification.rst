@@ -601,6 +601,17 @@ and passes only when the check fails with the expected line, which it prints.
 ``make checks-bad`` runs them all and names every one that did not fail. The
 real inputs are never written.
 
+On release 2.0's layout (run g12, final DEF sha256 c2b5490f...) ``make
+checks-bad GRADE=920`` ran again with the parasitics of g12's sign-off runs in a
+copy of the checkout whose RTL still held commit 745ff47's assertion. Every bad
+input failed its check, the new ``grade-design-bad`` (a ``design920.json``
+whose bench list has drifted from ``design.json``) and the third case of
+``ref-timing-bad`` (a converter 1 ns earlier than the published window) among
+them, but for ``assertion-bad``: there the older bound let the fault behind the
+schedule pass, as the target is meant to show. ``make assertion-bad`` on the
+2.0 RTL passed, with both faults firing ``settled_window_advance`` at
+590,943 ns. The table below is the earlier record.
+
 The routed inputs were those of run f5-mend: the final and routed DEF, the
 ECO stage's parasitics, the parasitics of the sign-off run ``full5`` and the
 final netlist (final DEF sha256 9d232f7d...), and the port comparison ran on a

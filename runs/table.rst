@@ -194,6 +194,54 @@ of the stage, macros included.
      - not run (incremental routes of the ECO's nets)
      - 0
      - 3,504,226
+   * - g1-before
+     - eco (stopped in the mend); release 1.2's source at 115 MHz (``runs/g1-before.rst``)
+     - +0.244 (flow)
+     - 0.00
+     - 0.051 (flow)
+     - not read
+     - not run
+     - 3,473,289 (placed)
+   * - g2-trees to g5-global
+     - global routing to the routed repair (stopped); tree balance, margins, mouths, estimates (``runs/g2-closure.rst``)
+     - +0.418 to -2.90
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - g6-density
+     - GDS, whole sign-off runs at both grades (failed: electrical, 3 pins)
+     - +0.457 (920), +1.285 (840)
+     - 0.00
+     - 0.084
+     - not read
+     - 0
+     - not read
+   * - g7 to g9
+     - GDS; inner tree branches, OpenROAD's limits in the mend (g9: insertion 4.779 ns, skew 0.703 ns)
+     - +0.165 to -0.029 (flow)
+     - not read
+     - 0.058 (flow)
+     - not read
+     - not run
+     - not read
+   * - g10-calls
+     - GDS, whole sign-off runs at both grades (failed: clocks, electrical)
+     - +0.257 (920), +1.085 (840)
+     - 0.00
+     - 0.049
+     - not read
+     - 0
+     - not read
+   * - g12-release
+     - GDS; sign-off's parasitics, slack, power, routing, size, electrical and clocks at both grades (passed); the layout of release 2.0 (commit 172dd07)
+     - +0.428 (920), +1.256 (840)
+     - 0.00
+     - 0.088
+     - not read
+     - 0
+     - not read
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
@@ -202,3 +250,6 @@ f5-aim figures are those of a ``--only clocks,electrical,slack`` run, and f5-buf
 flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``runs/full5.rst``.
 The eco1 row's hold is the worst of all three modes at ff_n40C_1v95; its
 area adds the 1,911 um2 by which sign-off's cell area grew to f5-mend's. Record: ``runs/eco1.rst``.
+From g1 on, the rows are release 2.0's (``runs/g1-before.rst``, ``runs/g2-closure.rst`` and
+``runs/release-2.0.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
+unless a grade is named, and hold is the worst of all three modes at ff_n40C_1v95.
