@@ -242,6 +242,14 @@ of the stage, macros included.
      - not read
      - 0
      - not read
+   * - release-2.0
+     - GDS, views and own checks, whole sign-off runs of both grades at the release bars (SIGNOFF PASS), fresh clone of commit 172dd07 (``runs/release-2.0.rst``)
+     - +0.428 (920), +1.256 (840)
+     - 0.00
+     - 0.088
+     - not read
+     - 0
+     - not read
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
