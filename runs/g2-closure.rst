@@ -1,5 +1,5 @@
-Runs g2 to g6: closing 115 MHz on one layout
-============================================
+Runs g2 to g12: closing 115 MHz on one layout
+=============================================
 
 Each run builds the whole flow at ``GRADE=920`` from commit 745ff47's source
 with the change named, at 8 threads. Setup is at ss_100C_1v60 on the flow's
