@@ -381,13 +381,14 @@ horizontal stripe of the ``clk_core`` flops, chain 0 the northernmost, and
 the ``clk_ref`` flops of a stripe form one run between two ``clk_core``
 flops. The two stages of a synchronizer stay together, first stage first.
 
-The table is the chain listing of the release layout, which ``make place``
-writes to ``build/flow/place/scan_chains.txt``, with the clock of each
-segment traced on the routed netlist. Segments are listed from ``scan_in``
-with their length in flops. The chains hold 10,253 flops and 36 lockup
-latches. ``make scan-sim`` traces every chain of the routed netlist against
-the listing and shifts a pattern through all 16 in the simulator (1,284
-shift cycles, run ``release-1.1``).
+The table is the chain listing of the release 2.0 layout, which ``make
+place`` writes to ``build/flow/place/scan_chains.txt``, with the clock of each
+flop taken from the timer on the final netlist in the chain order that ``make
+capture-sim`` traces. Segments are listed from ``scan_in`` with their length in
+flops. The chains hold 10,253 flops and 36 lockup latches. ``make scan-sim``
+traces every chain of the routed netlist against the listing and shifts a
+pattern through all 16 in the simulator (1,286 shift cycles, run
+``release-2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +398,7 @@ shift cycles, run ``release-1.1``).
      - Flops
      - Lockup latches
    * - 0
-     - ``clk_reg`` 4, ``clk_core`` 111, ``clk_ref`` 279, ``clk_core`` 243, ``clk_reg`` 5
+     - ``clk_reg`` 4, ``clk_core`` 98, ``clk_ref`` 279, ``clk_core`` 256, ``clk_reg`` 5
      - 642
      - ``scan_lockup_0`` to ``scan_lockup_3``
    * - 1
@@ -405,7 +406,7 @@ shift cycles, run ``release-1.1``).
      - 641
      - ``scan_lockup_4``, ``scan_lockup_5``
    * - 2
-     - ``clk_reg`` 4, ``clk_core`` 216, ``clk_ref`` 4, ``clk_core`` 412, ``clk_reg`` 4
+     - ``clk_reg`` 4, ``clk_core`` 220, ``clk_ref`` 4, ``clk_core`` 408, ``clk_reg`` 4
      - 640
      - ``scan_lockup_6`` to ``scan_lockup_9``
    * - 3
@@ -445,12 +446,12 @@ shift cycles, run ``release-1.1``).
      - 640
      - ``scan_lockup_26``, ``scan_lockup_27``
    * - 12
-     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 5
-     - 642
+     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 6
+     - 643
      - ``scan_lockup_28``, ``scan_lockup_29``
    * - 13
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
-     - 640
+     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 3
+     - 639
      - ``scan_lockup_30``, ``scan_lockup_31``
    * - 14
      - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
@@ -532,9 +533,9 @@ In ``shift`` the tester must:
 - apply ``scan_in`` and strobe ``scan_out`` within their budgets against
   ``clk_reg``.
 
-A load takes 642 shift cycles, the length of the longest chain, and unloads
-the previous response at the same time. A chain of 640 or 641 flops takes its
-first two or one bits as fill. The functional outputs toggle while the chains
+A load takes 643 shift cycles, the length of the longest chain, and unloads
+the previous response at the same time. A chain of 639 to 642 flops takes its
+first four to one bits as fill. The functional outputs toggle while the chains
 shift.
 
 Capture
@@ -561,9 +562,170 @@ load.
 
 The SRAMs stay clocked in both test modes, and their enable and write
 registers shift with the chains, so a scan test writes them at random.
-Patterns must mask the registers that take the macros' read data. After a
-test every register and the contents of all fourteen macros are unknown, and
-the block must be reset as given in Resets and its taps loaded again.
+Patterns must mask the registers that take the macros' read data (Capture
+check). After a test every register and the contents of all fourteen macros
+are unknown, and the block must be reset as given in Resets and its taps
+loaded again.
+
+Capture check
+~~~~~~~~~~~~~
+
+``make capture-sim`` runs one scan pattern through the final netlist in the
+four-state simulator, with the cell and SRAM models of ``make scan-sim``. The
+timer first traces the 16 chains from their ``scan_in`` pins, which gives each
+flop its chain, its position and the inversions in front of it. The testbench
+then follows Shift and Capture at 25 MHz, with all three clocks driven from
+one test clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time from the last shift edge of the load
+     - Step
+   * - -25,680 to 0 ns
+     - 643 shift edges load every chain, ``scan_en`` high, functional inputs low
+   * - 15 ns
+     - ``scan_en`` low, functional inputs at the pattern's values
+   * - 80 ns
+     - capture edge of ``clk_core``, ``clk_ref`` and ``clk_reg``
+   * - 95 ns
+     - ``scan_en`` high, functional inputs low
+   * - 100 ns
+     - first ``scan_out`` strobe, then the next load of 643 shift edges, each followed 20 ns later by a strobe
+
+Each flop and each functional input takes one bit of a hashed pattern with a
+fixed seed, and the chains shorter than 643 flops take zeros first. Seed 4 is
+used because its capture edge changes ``u_regs_port.req_level``, which
+``clk_core`` samples through its request synchronizer (``u_regs.u_req_sync``),
+so a ``clk_reg`` edge ahead of the others changes what the synchronizer takes.
+Seeds 1 to 3 leave ``req_level`` as loaded and cannot show that fault. The
+expected response comes from a second instance of the netlist in the same
+testbench, whose clocks stay low until the capture edge. Its flops are written
+directly with the bits that the load must leave, and its 14 macros' read data
+outputs are copied from the first instance as the last shift cycle left them,
+both 30 ns after the last shift edge. The two instances take the same capture
+edge, and the second one's flops are read at their Q outputs 5 ns later, so
+the expected response passes no scan path.
+
+The check fails on every flop whose unloaded value differs from a known
+expected value, and on any difference between the flops unloaded as unknown
+and the mask, ``doc/capture_mask.txt``. A missing file, a line that it cannot
+read or a simulation that does not finish fails it too. It also counts the
+flops that the load left other than the pattern and those unloaded other than
+their Q after the capture edge, which tell a shift fault from a capture fault.
+Run ``capture-sim`` on the release 2.0 final netlist (sha256
+``905b38ff0955``) gave these figures in 43 s on four cores, trace included,
+with 2.0 GB of memory at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+   * - unloaded
+     - 10,253
+   * - unloaded as unknown
+     - 416
+   * - unknown in the expected response
+     - 416
+   * - differing from a known expected value
+     - 0
+   * - loaded other than the pattern
+     - 0
+   * - unloaded other than captured
+     - 0
+
+The unknown flops are the read registers of the twelve tap macros and of the
+sample history macro, which load on every capture edge. The macros' contents
+are unknown from the start, and during the load each macro reads and writes
+at the random addresses that the chains pass through its registers, with
+write data that becomes known only as the chains fill, so their read data at
+the capture edge is unknown. The read register of the reference history
+(``u_reffe.hist_rd_data``) loads only where the pattern sets
+``u_reffe.rd_pend``. Seed 4 leaves it clear, so that register keeps its loaded
+value. Seeds 1 and 3 set it, and it captured a known word, because the read
+address of the last shift cycle had been written with known data during the
+load. Seeds 1 to 5 all gave the same 416 flops. The mask is the unknown list
+of seed 4, so it is exact only for that pattern. A pattern set that does not
+simulate the macros through the load must still mask all 14 read registers.
+``make capture-mask`` reruns the simulation and writes the mask file and the
+table below.
+
+.. capture mask: start
+
+The table is written by ``make capture-mask``
+(seed 4, netlist sha256 ``905b38ff0955``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Flops
+   * - ``u_interp.gen_tap[0].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[1].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[2].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[3].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[4].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[5].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[6].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[7].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[8].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[9].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[10].word[*]``
+     - 32
+   * - ``u_interp.gen_tap[11].word[*]``
+     - 32
+   * - ``u_sel.read_word[*]``
+     - 32
+   * - total
+     - 416
+
+.. capture mask: end
+
+``make capture-sim-bad`` shows the check failing on two bad inputs, each in
+its own run. In the first, the scan inputs of two flops of chain 5
+(``carry_row[14]`` and ``carry_row[15]`` of
+``u_interp.gen_lane[21].u_lane.u_mult``, positions 300 and 302) are swapped in a copy
+of the netlist, which is simulated with the pattern ordered by the unchanged
+netlist's chains. In the second, ``clk_reg`` rises half a tester period
+(20 ns) before ``clk_core`` and ``clk_ref`` at the capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Failing line
+   * - scan inputs swapped
+     - ``capture: FAIL, the reference differs at 372 flops, on chains 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 14, 15, the first u_interp.tap_data[12]$_DFFE_PP_ (chain 2, position 528) unloaded 1, expected 0``
+   * - ``clk_reg`` first
+     - ``capture: FAIL, the reference differs at 1 flop, on chain 4, the first u_regs.u_req_sync.meta$_DFF_PP0_ (chain 4, position 104) unloaded 0, expected 1``
+
+The swap leaves the two flops between the swapped inputs on a loop of their
+own, which never loads, and shortens chain 5 by two flops, so 176 flops load
+other than the pattern and the capture spreads the difference to 12 chains.
+The early ``clk_reg`` edge is seen at one flop only. With seeds 1 to 3 the
+check passes it, because with those patterns the early edge changes no value
+that a ``clk_core`` or ``clk_ref`` flop takes at the capture edge. Both runs took 119 s
+together.
+
+The check leaves out the following. It applies one pattern and one capture
+edge, without delays, so setup, hold and the skew between the three clocks
+are left to the capture constraints and sign-off. The functional outputs are
+not strobed. The macros are their behavioural model, and the expected
+response takes their outputs from the simulated instance, so a macro's read
+path is not checked. The expected response comes from the same netlist, so
+the check tests the scan path and the capture procedure and not the logic,
+which the equivalence proofs cover. No fault coverage is measured.
 
 Test clock
 ~~~~~~~~~~

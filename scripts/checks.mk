@@ -159,7 +159,7 @@ lanes12:
 # on it with the expected line, which it prints
 BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
   port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad scan-enable-bad grade-design-bad \
-  assertion-bad
+  assertion-bad capture-sim-bad
 
 .PHONY: checks-bad $(BAD_CHECKS)
 
