@@ -352,30 +352,51 @@ ci-layout:
 	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
 	for grade in $(GRADES); do $(MAKE) clock-report reset-paths GRADE=$$grade || exit 1; done
 
-# release 2.0: the layout to GDS, signed off at both grades at the release bars (nothing may be open) in runs side by
-# side, then the hand-off views with the sign-off parasitics, then the own checks, at both grades where a check
-# depends on the period and once where it does not; every step runs even when an earlier one fails, and the target
-# fails at the end with the list of those that did
+# release: the layout to GDS, then the two grades' sign-off runs at the release bars (nothing may be open) one after
+# the other, each at its default core count. One run alone held 20.8 GiB at its peak, during its routing check, and
+# two side by side ran a machine of 47 GB out of memory. The own checks that do not depend on the period, which held
+# 1.3 GiB, run beside the 920 MS/s run; the hand-off views, which take that run's parasitics, and its grade's own
+# checks beside the 840 MS/s run; the 840 MS/s own checks last. Every step runs even when an earlier one fails, and
+# the target fails at the end with the list of those that did. The peak memory and time of each run and of the whole
+# target are kept in build/signoff/*.memory.txt.
 GRADES := 840 920
 grade_spef = build/signoff/$(SIGNOFF_CONFIGURATION_$(1))/parasitics/$(2).spef
 GRADE_CHECKS := clock-report reset-paths ref-timing shift-crossings scan-enable view-checks
 SIGNOFF_CHECKS := utilization scan-sim capture-sim xprop equiv equiv-chain port-compare port-isolation
+MEASURE := python3 scripts/peak_memory.py
+FAILED := build/signoff/failed.txt
+
+# one sign-off run at the release bars in the background: configuration, grade
+define release_run
+$(MEASURE) --out build/signoff/$(1).memory.txt --label $(1) -- signoff run signoff/$(1).toml --release \
+  > build/signoff/$(1).log 2>&1 || echo signoff-$(2) >> $(FAILED)
+endef
+
+# the own checks of one grade, on its sign-off run's parasitics
+define grade_checks
+for check in $(GRADE_CHECKS); do \
+  $(MAKE) $$check GRADE=$(1) REF_SPEF_SS=$(call grade_spef,$(1),ss_100C_1v60) \
+    REF_SPEF_FF=$(call grade_spef,$(1),ff_n40C_1v95) || echo $$check-$(1) >> $(FAILED); \
+done
+endef
+
 signoff: gds
-	@failed=""; \
-	mkdir -p build/signoff; \
-	signoff run signoff/tical.toml --release > build/signoff/tical.log 2>&1 & slow=$$!; \
-	signoff run signoff/tical920.toml --release > build/signoff/tical920.log 2>&1 & fast=$$!; \
-	wait $$slow || failed="$$failed signoff-840"; wait $$fast || failed="$$failed signoff-920"; \
-	tail -3 build/signoff/tical.log build/signoff/tical920.log; \
-	$(MAKE) views || failed="$$failed views"; \
-	$(foreach grade,$(GRADES),for check in $(GRADE_CHECKS); do \
-	  $(MAKE) $$check GRADE=$(grade) REF_SPEF_SS=$(call grade_spef,$(grade),ss_100C_1v60) \
-	    REF_SPEF_FF=$(call grade_spef,$(grade),ff_n40C_1v95) || failed="$$failed $$check-$(grade)"; \
-	done; ) \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check CHECK_STAGE=final || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	@mkdir -p build/signoff
+	@$(MEASURE) --out build/signoff/make.memory.txt --label "make signoff" -- $(MAKE) --no-print-directory signoff-steps; \
+	status=$$?; cat build/signoff/tical920.memory.txt build/signoff/tical.memory.txt; exit $$status
+
+.PHONY: signoff-steps
+signoff-steps:
+	@rm -f $(FAILED)
+	@{ $(call release_run,tical920,920); } & fast=$$!; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check CHECK_STAGE=final || echo $$check >> $(FAILED); done; \
+	wait $$fast; tail -1 build/signoff/tical920.log || true
+	@{ $(call release_run,tical,840); } & slow=$$!; \
+	$(MAKE) views || echo views >> $(FAILED); \
+	$(call grade_checks,920); \
+	wait $$slow; tail -1 build/signoff/tical.log || true
+	@$(call grade_checks,840)
+	@if [ -s $(FAILED) ]; then echo "make signoff: FAIL in $$(tr '\n' ' ' < $(FAILED))"; exit 1; fi; \
 	echo "make signoff: PASS, both sign-off runs, $(words $(GRADE_CHECKS)) own checks at both grades and $(words $(SIGNOFF_CHECKS)) once"
 
 include scripts/checks.mk
