@@ -457,12 +457,20 @@ module tical_interp #(
   // four cycles after its register (base_now, pk_base, base4, advance5), and the phase stands on pk_phase two
   // cycles before it. A settled window reloads only on its own advance, which only a fall of ALIGN explains,
   // and a flush for RUN or a reference restart leaves the advance as the schedule made it, so neither is exempt.
-  // ALIGN is read from the top by an upward name, which leaves the ports as they are
+  // The bound holds only for two picks written one after the other on an unbroken schedule. A LAG write moves the
+  // read index, so the two picks must be successive writes. An adc_frame strobe off the frame end restarts the
+  // time base within its frame, which the specification allows, and the pick written after it jumps by the
+  // skipped slots. So the time base must have run without a jump since the older pick was written, at most
+  // 256 picks of T cycles and the pipeline before, which its position (32 f + c) shows by having moved by exactly
+  // that many cycles.
+  // ALIGN and the time base are read from the top by upward names, which leaves the ports as they are
   localparam int STEP_MIN = 23 * 2;
   localparam int STEP_MAX = 23 * (8 * T + 2);
+  localparam int PICK_AGE = 256 * T + 32;
 
   settled_window_advance: assert property (@(posedge clk) disable iff (!rst_n)
-    compare5 && !window_pending && window_full && window_aligned |->
+    compare5 && !window_pending && window_full && window_aligned && pick5 == $past(pick5, T) + 16'd1
+    && tical.tb_run && 21'({tical.tb_f, tical.tb_c} - $past({tical.tb_f, tical.tb_c}, PICK_AGE)) == 21'(PICK_AGE) |->
     !far5 && ((128 * int'(advance5) + int'($past(pk_phase, 2)) - int'($past(pk_phase, 2 + T))
     - int'($past(tical.cfg_align, 4)) + int'($past(tical.cfg_align, 4 + T))) inside {[STEP_MIN:STEP_MAX]}));
 
