@@ -275,8 +275,17 @@ Runs
        set at one run of 3 to 5 neighbouring positions. Then, in the closed
        loop, a reference reset just after word 0 of a frame: no comparison
        made after the restart uses earlier history, r is checked, and offset
-       and gain converge again.
-     -
+       and gain converge again. From release 2.0.1 the reference frames then
+       move later with ``RUN`` at 1, by a pause of ``clk_ref``, so that word 0
+       arrives 19 cycles into its core frame and then 30. At 19
+       ``FRAME_ERR`` stays clear and at 30 it is set. The frame numbers stay
+       those of the core frames, so the history runs on at both: ``FIRST_PICK``
+       stays, no pick goes uncompared, ``REF_LOST`` stays clear, r is checked
+       in 11 snapshots after each move, offset and gain stay within the
+       bounds and the trims move by one code at a time. A write of one to
+       ``FRAME_ERR`` between two arrivals clears it, and the next arrival sets
+       it again. The run ``realign`` moves ``adc_frame`` itself.
+     - word 0 at 19 and 30 cycles into the core frame
    * - ``realign``
      - From release 1.2, in the testbench from release 2.0. Closed loop converged at
        ``ALIGN`` -8192. ``ALIGN`` is raised by 64 reference samples to 0 while
@@ -286,8 +295,30 @@ Runs
        ``FIRST_PICK`` keeps the pick it had since ``RUN`` rose. Between 1 and
        2 ``LAG`` + 100 picks go uncompared, then ``SNAP_COMPARISONS`` grows
        with every pick over 30 snapshots, r is checked at the new alignment,
-       and offset and gain stay within the bounds.
-     - picks uncompared in the catch-up (47)
+       and offset and gain stay within the bounds. From release 2.0.1 ``ALIGN``
+       then spans its whole range. With ``RUN`` at 0, ``LAG`` is set to 48 and
+       ``ALIGN`` to -8192, and with ``RUN`` at 1 ``ALIGN`` rises to 8191 and
+       falls back to -8192, the converter moving with each write. At a
+       ``LAG`` of 24 the samples of a window at 8191 arrive too late, and a
+       trial made no valid comparison there. The rise keeps ``FIRST_PICK``
+       and leaves 1 to 2 ``LAG`` + 150 picks uncompared
+       while the window catches up by 128 samples. The fall reloads, and
+       ``FIRST_PICK`` moves to a pick at most 2 ``LAG`` + 150 after the last
+       one compared before the write. After each write every pick is
+       compared over 9 snapshots with r checked, offset and gain stay within
+       the bounds, and the trims move by one code at a time. Then the steps
+       are disabled with ``RUN`` still 1: the trims equal the top bits of the
+       terms, ``cor_data`` equals the correction formula for 256 cycles at a
+       latency of 6, and ``STATUS`` reads ``WINDOW_VALID`` alone. Last,
+       ``adc_frame`` and its words come 12 words early twice with ``RUN`` at 1,
+       so that word 0 of the reference arrives 19 cycles into its core frame
+       and then 31. Each early strobe ends the core frame and skips 6 picks of
+       the schedule, and the window catches up. The checks of the moves in
+       ``frames`` apply, with between 1 and 2 ``LAG`` + 100 picks uncompared,
+       ``FRAME_ERR`` clear after the first move and set after the second.
+     - picks uncompared in the catch-up (47); over the span, 110 on the rise
+       and 48 on the fall at 8.695 ns, 109 and 47 at 9.523 ns; 11 after each
+       early ``adc_frame`` at 8.695 ns
 
 Update loop
 -----------
@@ -397,6 +428,110 @@ every run passes on it in Verilator and the simulator at both grades' periods
 ``signoff/tical.toml`` and ``signoff/tical920.toml``. Simulator times are the wall time of its compile and run. Every run
 that fails stays in and is listed in ``signoff/pending``, which names no testbench run at present.
 
+Release 2.0.1 changes the testbench alone, on the RTL of release 2.0. The
+runs ``frames`` and ``realign`` take the strobe moves and the span of
+``ALIGN`` described under Runs, and all twelve runs pass in Verilator at both
+periods (sign-off runs ``final920`` and ``final840``, ``--only
+design,bench``) and in the simulator at 8.695 ns, where ``frames`` and
+``realign`` also pass at 9.523 ns. Line and branch coverage
+stay at 99.75% and 98.72% at both periods (``--only coverage``). The two
+extended runs take more simulated time, as the table below gives. Their CPU
+time on a loaded machine varies by up to a factor of two from one run to the
+next, so the least of five runs of each on one core is given. Over both
+runs it rose by 0.53 s at 8.695 ns and 0.62 s at 9.523 ns, which keeps the
+twelve runs well under the bench's limit of 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Period (ns)
+     - Simulated time, 2.0 to 2.0.1 (us)
+     - Least CPU time of five, 2.0 to 2.0.1 (s)
+   * - ``frames``
+     - 8.695
+     - 768.2 to 827.3
+     - 2.28 to 2.39
+   * - ``realign``
+     - 8.695
+     - 739.0 to 815.5
+     - 2.13 to 2.55
+   * - ``frames``
+     - 9.523
+     - 823.2 to 886.6
+     - 2.29 to 2.55
+   * - ``realign``
+     - 9.523
+     - 791.9 to 873.8
+     - 2.16 to 2.52
+
+The moves of ``adc_frame`` first ran in ``frames`` behind a plusarg and
+failed on the interpolator's assertion, at 769,566 ns at 8.695 ns and at
+824,866 ns at 9.523 ns, in the first comparison after the first move::
+
+  %Error: tical_interp.sv:464: Assertion failed in tical_tb.dut.u_interp.settled_window_advance: 'assert' failed.
+
+The early strobe restarts the frame count, the schedule skips 6 picks, and
+the next comparison's window base lies about 17 reference samples further
+on than the schedule's step of 2 to 18 sub-ADC samples allows. The window is
+then full and at its base, and the assertion held every such comparison to
+the schedule's step. Word 0 of the reference arrives 19 cycles into the core
+frame, inside 4 to 27, so the input is one that the interface description
+allows. On a copy of the RTL without the assertion the run passed at both
+periods, with 12 and 13 picks uncompared while the window caught up, and the
+simulator, which goes on after a failed assertion, passed every check of the
+bench. A write of ``LAG`` from 24 to 32 with ``RUN`` at 1, tried in a copy of
+the bench only, fired the assertion as well, since it moves the read index.
+The logic meets the specification in both cases, so the assertion was
+corrected and the logic left as it was. The assertion now holds a
+comparison to the schedule's step only where its pick and the one before it
+are successive writes and the time base has run without a jump for the
+history's whole depth (256 picks of T cycles and 32 cycles of pipeline),
+which the position 32 f + c shows by having moved by exactly that many
+cycles. ``make assertion-bad`` still stops on the assertion with both of its
+faults, at 590,943 ns as before, and synthesis of the corrected RTL gives
+the release 2.0 netlist byte for byte. The moves of ``adc_frame`` then went
+into ``realign``, which ends in the closed loop at the nominal reference
+offset, and pass there at both periods.
+
+Each new check was seen to fail on a copy of the RTL with one or two faults
+put in, run with the whole bench (``signoff run signoff/tical920.toml --only
+design,bench`` in the copy):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Fault
+     - Run
+     - First failing line of the new checks
+   * - ``FRAME_ERR`` set at c above 17 instead of 29
+     - ``frames``
+     - ``FRAME_ERR after a slip of 12 cycles: expected 0 (0000000000000000), read 1 (0000000000000001)``
+   * - window reloads on an advance above 100 samples instead of 256
+     - ``realign``
+     - ``FIRST_PICK after ALIGN rose to 8191: expected 14799 (00000000000039cf), read 15644 (0000000000003d1c)``
+   * - ``FRAME_ERR`` never set
+     - ``frames``
+     - ``FRAME_ERR after a slip of 11 cycles: expected 1 (0000000000000001), read 0 (0000000000000000)``
+   * - ``ALIGN`` writes ignored while ``RUN`` is 1
+     - ``realign``
+     - ``0 picks not compared after ALIGN moved to 8191``, then r of every snapshot and offset and gain out of bounds at 8191
+   * - ``FRAME_ERR`` not cleared by a write of one
+     - ``frames``
+     - ``FRAME_ERR written with one before the next arrival: expected 0 (0000000000000000), read 1 (0000000000000001)``
+   * - ``WINDOW_VALID`` read as 0
+     - ``realign``
+     - ``STATUS after the span of ALIGN: expected 8 (0000000000000008), read 0 (0000000000000000)``
+   * - reference timeout after 8 cycles without a word instead of ``TIMEOUT``
+     - ``frames``
+     - ``FIRST_PICK after a slip of 12 cycles: expected 10406 (00000000000028a6), read 14457 (0000000000003879)``, then ``SNAP_COMPARISONS`` in every snapshot
+
+The first two faults were put in one copy, and so were the next two and the
+two after them. The fault in the window and the timeout fail only the
+extended runs. The others also fail older checks of ``frames``,
+``realign``, ``rerun`` or ``taps``.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 14 58
@@ -447,13 +582,13 @@ that fails stays in and is listed in ``signoff/pending``, which names no testben
      - pass, 2.1 s
      - 
    * - ``frames``
-     - pass, 1.8 s
-     - pass, 1.7 s
-     - 
+     - pass, 1.8 s; from release 2.0.1 pass, 2.4 s at 8.695 ns (2.6 s at 9.523 ns)
+     - pass, 1.7 s; from release 2.0.1 pass, 1.8 s at 8.695 ns, and pass at 9.523 ns
+     - from release 2.0.1, 68 r comparisons, 305 checks
    * - ``realign``
-     - pass, 1.7 s at 8.695 ns (1.5 s at 9.523 ns); on the RTL of release 1.1 it fails the interpolator's assertion at 712,894 ns
-     - pass, 1 s at 8.695 ns (1.7 s at 9.523 ns)
-     - 47 picks uncompared in the catch-up, 39 r comparisons, 207 checks
+     - pass, 1.7 s at 8.695 ns (1.5 s at 9.523 ns); on the RTL of release 1.1 it fails the interpolator's assertion at 712,894 ns; from release 2.0.1 pass, 2.6 s at 8.695 ns (2.5 s at 9.523 ns)
+     - pass, 1 s at 8.695 ns (1.7 s at 9.523 ns); from release 2.0.1 pass, 2.1 s at 8.695 ns, and pass at 9.523 ns
+     - 47 picks uncompared in the catch-up, 39 r comparisons, 207 checks; from release 2.0.1, 110 and 48 picks uncompared on the rise and fall over the span (109 and 47 at 9.523 ns), 64 r comparisons, 420 checks
 
 The whole sign-off run ``full1`` (commit 0414623, RTL of commit e30baf9) gives
 for coverage and mutants:

@@ -14,6 +14,9 @@ module tical_adc_model
   bit frames_on = 1'b0;
   bit trims_on = 1'b1;
 
+  // the word at the port in cycle m is word m + skipped, so raising it drops words and moves adc_frame with them
+  longint skipped = 0;
+
   // injected mismatch of each sub-channel
   real offset_lsb [8];
   real gain_error [8];
@@ -66,8 +69,8 @@ module tical_adc_model
     real value;
     int skew_code;
     int bw_code;
-    skew_code = trims_on ? int'($signed(skew_history[k][history_slot(n / 8 - TRIM_LATENCY)])) : 0;
-    bw_code = trims_on ? int'($signed(bw_history[k][history_slot(n / 8 - TRIM_LATENCY)])) : 0;
+    skew_code = trims_on ? int'($signed(skew_history[k][history_slot(n / 8 - skipped - TRIM_LATENCY)])) : 0;
+    bw_code = trims_on ? int'($signed(bw_history[k][history_slot(n / 8 - skipped - TRIM_LATENCY)])) : 0;
     t = real'(n) * period_ns / 8.0 + skew_ns[k] - skew_code * SKEW_LSB_NS;
     coefficient = bw_ns2[k] - bw_code * BW_LSB_NS2;
     value = (1.0 + gain_error[k]) * (signal_value(t) + coefficient * signal_curvature(t)) + offset_lsb[k];
@@ -104,8 +107,8 @@ module tical_adc_model
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
-    adc_data <= word(cycle + 1);
-    adc_frame <= frames_on && ((cycle + 1) % 32 == 0);
+    adc_data <= word(cycle + 1 + skipped);
+    adc_frame <= frames_on && ((cycle + 1 + skipped) % 32 == 0);
   end
 
 endmodule

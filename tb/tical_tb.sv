@@ -176,12 +176,13 @@ module tical_tb;
 
   task automatic wait_frame_cycle(int position);
     next_core_edge();
-    while (cycle % 32 != position)
+    while ((cycle + adc.skipped) % 32 != position)
       next_core_edge();
   endtask
 
+  // the time base follows the words at the port, which a slip of adc_frame moves ahead of the cycle count
   function automatic longint design_cycle();
-    return cycle - 32 * core_base_frame;
+    return cycle + adc.skipped - 32 * core_base_frame;
   endfunction
 
   function automatic real reset_length();
@@ -302,13 +303,26 @@ module tical_tb;
     return now - ((now - longint'(pick)) & 64'hFFFF);
   endfunction
 
+  // picks that the schedule skipped at each slip of adc_frame, from the first pick after it on
+  int slips = 0;
+  longint slip_pick [4];
+  longint slip_skipped [4];
+
+  function automatic longint scheduled_pick(longint j);
+    longint result = j;
+    for (int i = 0; i < slips; i++)
+      if (j >= slip_pick[i])
+        result += slip_skipped[i];
+    return result;
+  endfunction
+
   function automatic void pick_window(longint j, output longint base, output int phase, output longint compare_cycle);
     longint pick_cycle;
     longint absolute;
     int sub;
     int position;
     int weighted;
-    pick_place(j, pick_cycle, sub);
+    pick_place(scheduled_pick(j), pick_cycle, sub);
     absolute = pick_cycle + 32 * core_base_frame;
     position = 8 * int'(absolute % 32) + sub;
     weighted = 23 * position + align;
@@ -1647,7 +1661,7 @@ module tical_tb;
     check_mean_convergence("skew step", 0, 1, 8, 250);
   endtask
 
-  // run 11: frame errors, and a reference reset just after word 0
+  // run 11: frame errors, a reference reset just after word 0, and the reference frames moved while running
   task automatic test_frames();
     logic [31:0] data;
     bit flagged [16];
@@ -1701,9 +1715,106 @@ module tical_tb;
     end
     run_with_snapshots(6000, 200, 0);
     check_convergence("after the reference reset", 1, 0);
+
+    // word 0 of every reference frame arrives later while running, 19 cycles into its core frame and then 30,
+    // outside the window; the run realign slips adc_frame
+    watch_trims = 1'b1;
+    slip_while_running(12, 0, 0);
+    slip_while_running(11, 1, 0);
+    watch_trims = 1'b0;
   endtask
 
-  // run 12: ALIGN raised while running, and lowered again while the window catches up
+  // adc_frame and its words come early by an even number of words, so the time base jumps at a slot boundary and
+  // the schedule skips the picks of the dropped words
+  task automatic slip_adc_frame(int words);
+    longint strobe;
+    longint pick_cycle;
+    longint first = -1;
+    longint earlier = 0;
+    int sub;
+    int count = 0;
+    wait_frame_cycle(31 - words);
+    strobe = design_cycle() + 1 + words;
+    adc.skipped += words;
+    for (int i = 0; i < slips; i++)
+      earlier += slip_skipped[i];
+    for (longint j = (strobe - words) / 2 - 4; j <= strobe / 2 + 4; j++) begin
+      pick_place(j, pick_cycle, sub);
+      if (pick_cycle >= strobe - words && pick_cycle < strobe)
+        count++;
+      if (pick_cycle >= strobe && first < 0)
+        first = j;
+    end
+    slip_pick[slips] = first - earlier - count;
+    slip_skipped[slips] = count;
+    slips++;
+    $display("  adc_frame %0d words early at design cycle %0d: %0d picks skipped, pick %0d follows", words, strobe, count,
+             slip_pick[slips - 1]);
+  endtask
+
+  // the reference frames keep their numbers, so the history runs on. A later reference needs no catch-up, since LAG
+  // leaves time for the whole window; an earlier adc_frame moves every window base ahead, and the window catches up.
+  task automatic slip_while_running(int cycles, bit outside, bit adc_side);
+    logic [31:0] data;
+    int first;
+    longint uncompared;
+    longint missed;
+    longint comparisons;
+    write_register(ADDR_STATUS, STATUS_FRAME_ERR);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    first = int'(data[15:0]);
+    uncompared = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons;
+
+    if (adc_side) begin
+      slip_adc_frame(cycles);
+    end else begin
+      ref_offset += cycles;
+      $display("  reference frames %0d cycles later, word 0 at the port %0.1f cycles after adc_frame", cycles, ref_offset);
+    end
+    wait_cycles(4 * lag + 64);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    expect_equal($sformatf("FIRST_PICK after a slip of %0d cycles", cycles), data[15:0], first);
+    missed = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons - uncompared;
+    $display("  %0d picks not compared after the slip", missed);
+    checks++;
+    if (adc_side ? (missed < 1 || missed > 2 * lag + 100) : (missed != 0))
+      fail($sformatf("%0d picks not compared after a slip of %0d cycles", missed, cycles));
+
+    comparisons = snap_comparisons;
+    for (int i = 0; i < 10; i++) begin
+      wait_cycles(200);
+      snapshot();
+      check_snapshot_ref();
+      expect_equal($sformatf("SNAP_COMPARISONS against SNAP_LAST_PICK %0d after the slip", snap_pick),
+                   snap_comparisons, ((snap_pick - first) & 16'hFFFF) + 1 - uncompared - missed);
+      checks++;
+      if (snap_comparisons == comparisons)
+        fail($sformatf("no valid comparison in the 200 cycles before the snapshot, SNAP_LAST_PICK %0d", snap_pick));
+      comparisons = snap_comparisons;
+    end
+    read_register(ADDR_STATUS, data);
+    expect_equal($sformatf("FRAME_ERR after a slip of %0d cycles", cycles), data[2], outside);
+    expect_equal($sformatf("REF_LOST after a slip of %0d cycles", cycles), data[0], 0);
+    check_convergence($sformatf("after a slip of %0d cycles", cycles), 1, 0);
+
+    // the sticky bit clears on a write of one between two arrivals, and the next arrival outside sets it again
+    if (outside) begin
+      wait (ref_index % 23 == 1);
+      wait_cycles(6);
+      write_register(ADDR_STATUS, STATUS_FRAME_ERR);
+      read_register(ADDR_STATUS, data);
+      expect_equal("FRAME_ERR written with one before the next arrival", data[2], 0);
+      wait_cycles(64);
+      read_register(ADDR_STATUS, data);
+      expect_equal("FRAME_ERR after the next arrivals outside the window", data[2], 1);
+    end
+  endtask
+
+  // run 12: ALIGN raised while running, lowered again while the window catches up, then over its whole span
   task automatic test_realign();
     logic [31:0] data;
     int first_before;
@@ -1761,6 +1872,91 @@ module tical_tb;
     read_register(ADDR_FIRST_PICK, data);
     expect_equal("FIRST_PICK at the new alignment", data[15:0], first_before);
     check_convergence("at the new alignment", 1, 0);
+
+    // ALIGN over its whole span while running, the converter moving with every write. At 8191 a window ends 88
+    // reference samples after the pick's instant, and those arrive too late for LAG at 24, where a trial had no valid
+    // comparison at all, so LAG is raised to 48 with RUN at 0 first.
+    set_run(0);
+    lag = 48;
+    write_register(ADDR_LAG, 32'(lag));
+    align = -8192;
+    reference.align = align;
+    write_register(ADDR_ALIGN, 32'(align));
+    set_run(1);
+    watch_trims = 1'b1;
+    run_with_snapshots(1500, 250, 1);
+    first_before = first_pick;
+    missed = 0;
+    realign_running(8191, first_before, missed);
+    realign_running(-8192, first_before, missed);
+    watch_trims = 1'b0;
+
+    // the outputs at the end of the span, with the steps disabled and RUN still 1
+    write_register(ADDR_CTRL, 32'h01);
+    wait_cycles(2 * lag + 40);
+    read_terms(terms);
+    check_trims(terms);
+    check_correction(terms, 256);
+    check_register("STATUS after the span of ALIGN", ADDR_STATUS, STATUS_WINDOW_VALID);
+
+    // adc_frame and its words 12 words early while running, twice: word 0 of the reference then arrives 19 cycles
+    // into its core frame, inside the window, and then 31, outside it
+    watch_trims = 1'b1;
+    slip_while_running(12, 0, 1);
+    slip_while_running(12, 1, 1);
+    watch_trims = 1'b0;
+  endtask
+
+  // a rise keeps FIRST_PICK and leaves picks uncompared while the window catches up, and a fall reloads, which moves
+  // FIRST_PICK past the write; missed counts the picks left uncompared since run_first, the first after RUN rose
+  task automatic realign_running(int target, int run_first, inout int missed);
+    logic [31:0] data;
+    int first;
+    longint last_before;
+    longint comparisons;
+    int skipped;
+    bit rise = target > align;
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    first = int'(data[15:0]);
+    last_before = full_pick(snap_pick, snap_design_cycle);
+
+    align = target;
+    reference.align = align;
+    write_register(ADDR_ALIGN, 32'(align));
+    wait_cycles(4 * lag + 300);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    if (rise) begin
+      expect_equal($sformatf("FIRST_PICK after ALIGN rose to %0d", target), data[15:0], first);
+    end else begin
+      checks++;
+      if (((data[15:0] - last_before) & 16'hFFFF) == 0 || ((data[15:0] - last_before) & 16'hFFFF) > 2 * lag + 150)
+        fail($sformatf("FIRST_PICK %0d after ALIGN fell to %0d, with SNAP_LAST_PICK %0d before", data[15:0], target,
+                       last_before));
+    end
+    skipped = ((snap_pick - run_first) & 16'hFFFF) + 1 - int'(snap_comparisons) - missed;
+    missed += skipped;
+    $display("  ALIGN %0d: %0d picks not compared, FIRST_PICK %0d", target, skipped, data[15:0]);
+    checks++;
+    if (skipped < 1 || skipped > 2 * lag + 150)
+      fail($sformatf("%0d picks not compared after ALIGN moved to %0d", skipped, target));
+
+    comparisons = snap_comparisons;
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles(200);
+      snapshot();
+      check_snapshot_ref();
+      expect_equal($sformatf("SNAP_COMPARISONS against SNAP_LAST_PICK %0d at ALIGN %0d", snap_pick, target),
+                   snap_comparisons, ((snap_pick - run_first) & 16'hFFFF) + 1 - missed);
+      checks++;
+      if (snap_comparisons == comparisons)
+        fail($sformatf("no valid comparison in the 200 cycles before the snapshot, SNAP_LAST_PICK %0d", snap_pick));
+      comparisons = snap_comparisons;
+    end
+    check_convergence($sformatf("at ALIGN %0d", target), 1, 0);
   endtask
 
   task automatic finish_bench();
