@@ -15,7 +15,10 @@ was closed: cases 32 and 33 come from the review of the speed grade plan, and
 cases 34 to 37 from a reviewer who had no part in the work and was given the
 requirements, the specification, the limits and the 2.0 plan as built (the
 classes, the clock and flow changes, the assertion). Their status is that of
-release 2.0 (``runs/release-2.0.rst``).
+release 2.0 (``runs/release-2.0.rst``). Cases 38 to 41 come from the test work
+of release 2.0.1, from a release run of release 2.0 on a machine of 15 cores
+and 47 GB, and from a reading of the README against the run records; their
+status is that of release 2.0.1 (``runs/release-2.0.1.rst``).
 Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
@@ -249,11 +252,35 @@ each status holds on release 1.1.
      - minor
      - The assertion bounds each settled comparison at full resolution: the advance with the phase, less the change of ``ALIGN`` between the two picks, lies within 23 times the schedule's 2 to 8 T + 2 samples, and a settled window may reload only on its own advance. The -12, -2 and +3 faults fire it at 24 lanes; at 12 lanes a +3 fault at the period wrap stays inside the wider bound and only the r checks catch it.
      - ``make assertion-bad`` (a fault ahead of the schedule and one behind it), every bench run
-     - fixed
+     - fixed (see case 38)
    * - 37
      - The integration notes gave the mode table, the reference window and the frame strobe's arrival window in nanoseconds of the 840 MS/s grade only; at 920 MS/s, 250 ns is 28.75 core cycles, outside the 4 to 27 cycles yet inside ``FRAME_ERR``'s 2 to 29, so the lost margin is never flagged.
      - minor
      - The integration notes give the strobe window in cycles with the nanoseconds of each grade, and the reference window and the mode table for each grade.
+     - none
+     - fixed
+   * - 38
+     - The interpolator's assertion held every settled comparison to the schedule's step, so a legal ``adc_frame`` strobe that came 12 words early while ``RUN`` was 1 (word 0 of the reference then 19 cycles into its core frame) fired it at 769,566 ns, and so did a ``LAG`` write while running, although the logic met the specification in both.
+     - serious
+     - The assertion, not the logic, was corrected: it holds a comparison to the step only for successive pick writes on a time base that ran without a jump over the history's depth. The testbench slips ``adc_frame`` while running inside and outside the arrival window (``realign``), moves the reference frames (``frames``) and takes ``ALIGN`` over its whole span and back.
+     - ``frames``, ``realign`` at both periods, ``make assertion-bad``
+     - fixed
+   * - 39
+     - No capture cycle had been simulated at gate level, and the mask that the integration notes asked of the patterns (the SRAM read-data registers) came from reasoning.
+     - minor
+     - ``make capture-sim`` loads all 16 chains of the final netlist, pulses the three clocks once and compares the unload with a second instance written directly; the flops that capture an unknown are the mask, generated into the integration notes.
+     - ``make capture-sim``, ``make capture-sim-bad``
+     - fixed: 416 flops, the tap and sample-history read registers
+   * - 40
+     - ``make signoff`` ran both grades' sign-off runs side by side at their default core counts; on a machine of 15 cores and 47 GB the kernel killed a routing tile of the 840 MS/s run (9.5 GB resident) and the target failed, although the layout was sound.
+     - serious
+     - The sign-off runs go one after the other; the own checks that need little memory run beside them. Each run's peak memory and time are recorded, and the README states the machine that the target needs.
+     - the release run ``release-2.0.1``
+     - fixed
+   * - 41
+     - The README said that the reference and register port trees delay only their inner branches, which failed sign-off's port skew bound in run g10; the release layout delays the whole trees at their pins.
+     - minor
+     - The README was read against the run records and corrected.
      - none
      - fixed
 

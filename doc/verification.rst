@@ -248,12 +248,20 @@ Runs
        is checked on the new history.
      -
    * - ``rerun``
-     - ``RUN`` cleared after convergence, all taps reloaded at 7/8 of their
-       value, ``RUN`` set again. r is checked with the new taps, and the gain
-       converges to 7/8 of its former target. Then ``ALIGN`` is lowered by 64
-       reference samples while running: ``FIRST_PICK`` moves to a pick after
-       the write, comparisons go on, and r is checked at the new alignment.
-     -
+     - After convergence ``RUN`` is cleared and set again up to 32
+       times, with one snapshot after each rise. The wait before it is
+       steered by ``SNAP_COMPARISONS`` until the snapshots have met each
+       of the first six comparisons after the refill and checked their
+       r. The run fails if one of them is not met. Then ``RUN`` is
+       cleared, all taps are reloaded at 7/8 of their value and ``RUN``
+       is set again. r is checked with the new taps, and the gain
+       converges to 7/8 of its former target. Then ``ALIGN`` is lowered
+       by 64 reference samples while running: ``FIRST_PICK`` moves to a
+       pick after the write, comparisons go on, and r is checked at the
+       new alignment.
+     - rises of ``RUN`` to meet the first six comparisons (12 at
+       8.695 ns and 15 at 9.523 ns, in the bench checks of runs ``b920`` and
+       ``b840``)
    * - ``overload``
      - After convergence the input is scaled up until about two thirds of the
        samples clip (the run fails outside 0.60 to 0.75). After 12,000 cycles
@@ -428,18 +436,25 @@ every run passes on it in Verilator and the simulator at both grades' periods
 ``signoff/tical.toml`` and ``signoff/tical920.toml``. Simulator times are the wall time of its compile and run. Every run
 that fails stays in and is listed in ``signoff/pending``, which names no testbench run at present.
 
-Release 2.0.1 changes the testbench alone, on the RTL of release 2.0. The
-runs ``frames`` and ``realign`` take the strobe moves and the span of
-``ALIGN`` described under Runs, and all twelve runs pass in Verilator at both
-periods (sign-off runs ``final920`` and ``final840``, ``--only
-design,bench``) and in the simulator at 8.695 ns, where ``frames`` and
-``realign`` also pass at 9.523 ns. Line and branch coverage
-stay at 99.75% and 98.72% at both periods (``--only coverage``). The two
-extended runs take more simulated time, as the table below gives. Their CPU
-time on a loaded machine varies by up to a factor of two from one run to the
-next, so the least of five runs of each on one core is given. Over both
-runs it rose by 0.53 s at 8.695 ns and 0.62 s at 9.523 ns, which keeps the
-twelve runs well under the bench's limit of 40 s.
+Release 2.0.1 changes the testbench and the interpolator's assertion, not
+the logic. The runs ``frames``, ``realign`` and ``rerun`` take the strobe
+moves, the span of ``ALIGN`` and the refill snapshots described under Runs
+and Mutants. All twelve runs pass in Verilator at both periods with the
+corrected assertion (sign-off runs ``f920`` and ``f840``, ``--only
+design,bench,coverage``) and in the simulator at both periods, ``reset_min``
+from a random two-state start. Line and branch coverage stay at 99.75% and
+98.72% at both periods. The extended runs take more simulated time, as the
+table below gives for ``frames`` and ``realign`` before the moves of
+``adc_frame`` joined ``realign``. CPU time on this machine varies by up to a
+factor of two from one run to the next, even for runs that did not change,
+so the least of five runs of each on one core is given. Over both runs it
+rose by 0.53 s at 8.695 ns and 0.62 s at 9.523 ns. The bench as a whole took
+38.5 s before and 53.0 s after in one pair of sign-off bench runs side by
+side on four cores each, where a run that did not change (``taps``) also
+took 3.4 s before and 7.0 s after, and the least of three runs on one core
+of ``curvature``, which did not change, rose by 9% (3.41 to 3.73 s), 3 points
+of it from the assertion. The release run gives the bench's time at both
+grades (``runs/release-2.0.1.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -683,8 +698,65 @@ and not in ``signoff/pending``. ``fresh_gap`` bit 12 stuck at 0 lies in
 ``tical_interp``, whose assertion changed, and survives as in release 1.2;
 it is equivalent (below), so no check can catch it.
 
-The survivors below come from reading the RTL and are not proved. Each
-survived the draw of run ``eco1`` too.
+Release 2.0.1 adds the refill snapshots to the run ``rerun`` and draws the
+mutants again on the unchanged 2.0 RTL, in the runs ``m840`` and ``m920``
+(``signoff run --only mutants`` of each grade).
+
+The register of window position 15 loads its own output while the window
+stands, so with bit 7 of its output inverted a sample that stands there
+flips back in every cycle. Once the window is aligned it moves in the cycle
+after each comparison and stands in the other, so every sample leaves
+position 15 right and every comparison reads it right. During the refill
+after a reload the window moves two samples in every cycle for about 100
+cycles, and each sample that lands on position 15 leaves it with bit 7
+inverted. Positions 0 to 14 hold such samples until the window has turned
+over, which takes the first five or six comparisons after the refill. No
+run aimed a snapshot there. At 840 MS/s one snapshot of ``resets`` after a
+reference reset and its refill met one of them by chance (r of pick 19209
+read 17575, expected 17564, at 880,921 ns). At 920 MS/s the 40 ns accesses
+before it end on other core cycles, and none did.
+
+The refill snapshots aim at those comparisons wherever the accesses land.
+Every rise of ``RUN`` reloads the window and is followed by one snapshot,
+and the wait before the next one is corrected from the
+``SNAP_COMPARISONS`` that it read, until comparisons 1 to 6 after the
+refill have each been met and their r checked. On a copy of the RTL with
+that bit inverted by hand the run fails at 8.695 and 9.523 ns with 4 and 5
+of its r checks wrong, and also at 8.8, 8.9, 9.1, 9.3 and 9.4 ns (1 to 6
+wrong). On the RTL it passes at both periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 840 MS/s, release 2.0
+     - 840 MS/s, run ``m840``
+     - 920 MS/s, release 2.0
+     - 920 MS/s, run ``m920``
+     - Bar
+   * - mutants caught, all modules
+     - 90.0% (27 of 30)
+     - 90.0% (27 of 30)
+     - 86.7% (26 of 30)
+     - 90.0% (27 of 30)
+     - 85% (26 of 30)
+   * - mutants caught, control logic
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+     - 70% (14 of 20)
+
+In ``m920`` the run ``rerun`` catches the window mutant, with four of the
+refill snapshots wrong::
+
+  ERROR 632108.7 ns: r of pick 8568 (phase 89, base 104284): expected 675, read 681
+
+In ``m840`` the run ``resets`` still catches it first, as in release 2.0.
+Both draws are the same as release 2.0's, and the six survivors below
+remain in both. None is proved, since the command replaced none of them,
+and the reasons come from reading the RTL. Each ran through all twelve runs
+of the bench in both draws, the refill snapshots among them, and survived.
 
 .. list-table::
    :header-rows: 1
@@ -698,22 +770,33 @@ survived the draw of run ``eco1`` too.
        than the staged count, so that entry is written again or shifted out
        before it is taken.
    * - history write select always on (``tical_ram_dp`` line 13)
-     - equivalent at the ports. Between pops the macro writes the last popped
-       word again at its own address. A popped word that is not accepted
-       comes before the time base starts, during a clear or after a restart,
-       all before the fresh base is set, so its address is written again
-       before any read.
+     - not observable at legal inputs. Between pops the macro writes the
+       last popped word again at the address of its frame. For a word 0
+       that address follows the time base's frame number, so the write
+       lands on the next frame's word 0 only if that word 0 was popped in
+       core frame cycle 31, which lies outside the arrival window of 4 to
+       27 that the integration must keep. Even then the entry lies 23 words
+       ahead of the head, and it is written again when that frame's word 0
+       arrives. A window reaches it through the 256-word ring before that
+       only with ``LAG`` near 160. A popped word that is not accepted comes
+       before the time base starts, during a clear or after a restart, all
+       before the fresh base is set, so its address is written again before
+       any read. Only the sweep of ``frames`` pops word 0 outside cycles 2
+       to 29, and it does so with ``RUN`` at 0.
    * - ``fresh_gap`` bit 12 stuck at 0 (``tical_interp`` line 165)
-     - equivalent. Only the sign bit of ``fresh_gap`` is used.
+     - equivalent. ``fresh_gap`` feeds only the test ``fresh_gap >= 0``,
+       which reads its sign bit alone.
    * - ``pending`` stuck at 0 as the condition of the window's update
        (``tical_window`` line 111)
-     - equivalent. While the window waits, its distance, fill and move stand
-       at their flush values, and every comparison in that time either
-       reloads or flushes.
+     - equivalent. While the window waits, its distance, fill and move
+       stand at their flush values of 0, and the update gives 0 again from
+       them. A comparison in that time reloads or flushes, which takes
+       precedence over the update.
    * - ``word_f == 0`` stuck at 0 (``tical_sel`` line 134)
      - equivalent at 24 lanes. The frame slot wraps every 8 frames, and the
-       frame number wraps at a multiple of 8, so the other term of
-       ``base_wrap`` already holds.
+       frame number wraps at 65,536, a multiple of 8, so the other term of
+       ``base_wrap`` already holds. No run reaches the wrap, which comes
+       after 2,097,152 core cycles.
    * - FIFO clear ignores the core reset (``tical_reffe`` line 77)
      - not observable at the ports. The only word that the clear would drop
        and the time base would still accept is word 0 of the first frame

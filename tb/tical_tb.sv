@@ -1553,6 +1553,39 @@ module tical_tb;
       fail($sformatf("FIRST_PICK %0d is not after the second restart", data[15:0]));
   endtask
 
+  // one snapshot after each rise of RUN, aimed at the first six comparisons, whose window was filled by a move in
+  // every cycle; the wait follows SNAP_COMPARISONS, because the refill time varies with the pick schedule and the period
+  task automatic refill_snapshots(int trials);
+    bit seen [1:6] = '{default: 1'b0};
+    int wait_length = 90;
+    int target = 1;
+    int t;
+    for (t = 0; t < trials && target <= 6; t++) begin
+      set_run(0);
+      wait_cycles(20);
+      set_run(1);
+      wait_cycles(wait_length);
+      snapshot();
+      check_snapshot_ref();
+      if (snap_comparisons == 0) begin
+        wait_length += 6;
+        continue;
+      end
+      check_counts();
+      if (snap_comparisons <= 6)
+        seen[snap_comparisons] = 1'b1;
+      while (target <= 6 && seen[target])
+        target++;
+      wait_length += 2 * (target - int'(snap_comparisons));
+      if (wait_length < 0)
+        wait_length = 0;
+    end
+    checks++;
+    if (target <= 6)
+      fail($sformatf("no snapshot on comparison %0d after a rise of RUN in %0d tries", target, trials));
+    $display("  refill: comparisons 1 to 6 after a rise of RUN met in %0d tries", t);
+  endtask
+
   // run 8: RUN cleared, taps reloaded, RUN set again
   task automatic test_rerun();
     logic [31:0] data;
@@ -1561,6 +1594,7 @@ module tical_tb;
     start_closed_loop();
     set_run(1);
     run_with_snapshots(16000, 2000, 1);
+    refill_snapshots(32);
     set_run(0);
     for (int a = 0; a < TAP_WORDS; a++)
       taps[a] = {16'($signed(taps[a][31:16]) - ($signed(taps[a][31:16]) >>> 3)),
