@@ -6,8 +6,9 @@ Integration notes
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. One layout serves both speed grades, 840 MS/s and 920 MS/s. The figures
 in this document come from the final database of release 2.0 (run
-``release-2.0``, ``runs/release-2.0.rst``, the layout of run g12) unless
-another run is named.
+``release-2.0``, ``runs/release-2.0.rst``, the layout of run g12), which
+release 2.0.1 rebuilt byte for byte (run ``release-2.0.1``), unless another
+run is named.
 
 Views
 -----

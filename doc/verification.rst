@@ -454,7 +454,8 @@ side on four cores each, where a run that did not change (``taps``) also
 took 3.4 s before and 7.0 s after, and the least of three runs on one core
 of ``curvature``, which did not change, rose by 9% (3.41 to 3.73 s), 3 points
 of it from the assertion. The release run gives the bench's time at both
-grades (``runs/release-2.0.1.rst``).
+grades: 35.4 s at 920 MS/s and 37.5 s at 840 MS/s for the twelve runs
+together (run ``release-2.0.1``).
 
 .. list-table::
    :header-rows: 1
@@ -753,6 +754,9 @@ refill snapshots wrong::
   ERROR 632108.7 ns: r of pick 8568 (phase 89, base 104284): expected 675, read 681
 
 In ``m840`` the run ``resets`` still catches it first, as in release 2.0.
+The release run ``release-2.0.1`` drew the mutants of both configurations on
+the final testbench and the corrected assertion and caught 27 of 30 and 17 of
+20 at both grades, with the same six survivors.
 Both draws are the same as release 2.0's, and the six survivors below
 remain in both. None is proved, since the command replaced none of them,
 and the reasons come from reading the RTL. Each ran through all twelve runs
@@ -948,11 +952,19 @@ Weak and missing checks
   from pick 4096, which release 1.2's bound of 132 samples at every comparison
   let pass; -2 and +3 fire it too. At 12 lanes the bound is 46 to 782, so a +3
   fault at the period wrap stays inside it and only the r checks catch it.
-  The assertion reads ``ALIGN`` from the top by an upward name and assumes a
-  comparison every T cycles, which a frame strobe slip while ``RUN`` is 1
-  would break; no run slips a strobe while running, and such a slip may fire
-  it on a legal input. ``realign`` raises ``ALIGN`` by 64 samples, not by the
-  whole span, and ``LAG`` and ``STEP`` are not written while running.
+  The assertion reads ``ALIGN`` and the time base from the top by upward
+  names. From release 2.0.1 it leaves out a comparison whose pick and the one
+  before it are not successive writes, or whose time base jumped within the
+  history's depth (256 picks of T cycles and 32 cycles), since an early
+  ``adc_frame`` strobe while running fired it on a legal input. Within that
+  depth after a strobe slip or a ``LAG`` write a schedule fault is caught only
+  by the r checks. ``realign`` takes ``ALIGN`` over its whole span and slips
+  ``adc_frame`` while running, and ``frames`` moves the reference frames.
+  ``LAG`` and ``STEP`` are not written while running in any run of the bench.
+  A ``LAG`` write from 24 to 32 while running, tried in a copy of ``realign``,
+  fired the assertion before its correction and no longer does; the copy's
+  later checks of ``FIRST_PICK``, which assume an unchanged ``LAG``, failed,
+  so it was not added.
 * The exact pick of ``FIRST_PICK`` after a reload is not checked, because the
   specification bounds the refill only by "up to four samples a cycle".
 * A reference clock gap shorter than ``TIMEOUT`` that stops after word 22
@@ -966,7 +978,9 @@ Weak and missing checks
   moved a sample by 0.09 LSB, below the reference's 4 LSB step, and the
   trims of a correct design wandered by up to 5 codes.
 * ``WINDOW_VALID`` is checked only in the run ``taps``.
-* Scan ports are held inactive; ``scan_out`` is not checked.
+* Scan ports are held inactive in the bench; ``scan_out`` is not checked
+  there. ``make scan-sim`` and ``make capture-sim`` run scan at gate level
+  (integration notes, Test), with one pattern and without delays.
 * No run asserts the core reset in the cycle of a tap write, so a tap
   macro's reset stage that never asserts (the access registers then reset
   only at the next clock edge) would pass the bench.

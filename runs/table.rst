@@ -250,6 +250,14 @@ of the stage, macros included.
      - not read
      - 0
      - not read
+   * - release-2.0.1
+     - GDS, views and own checks with the capture cycle, whole sign-off runs of both grades one after the other at the release bars (SIGNOFF PASS), fresh clone of commit f067632; layout and views byte for byte those of release-2.0 (``runs/release-2.0.1.rst``)
+     - +0.428 (920), +1.256 (840)
+     - 0.00
+     - 0.088
+     - not read
+     - 0
+     - not read
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
@@ -259,5 +267,5 @@ flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``ru
 The eco1 row's hold is the worst of all three modes at ff_n40C_1v95; its
 area adds the 1,911 um2 by which sign-off's cell area grew to f5-mend's. Record: ``runs/eco1.rst``.
 From g1 on, the rows are release 2.0's (``runs/g1-before.rst``, ``runs/g2-closure.rst`` and
-``runs/release-2.0.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
+``runs/release-2.0.rst``) and release 2.0.1's (``runs/release-2.0.1.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
 unless a grade is named, and hold is the worst of all three modes at ff_n40C_1v95.
