@@ -30,8 +30,8 @@ signoff-840``. Every figure, own check and hash equalled release 2.0's and
 error, ``openroad exited with -9`` on one routing tile after 849 s: the
 kernel had killed it for memory, at 9.5 GB resident, while both sign-off runs
 checked tiles and DRC side by side at their default core counts. Release
-2.0's record had given about 26 GB for the two runs together, from a reading
-during the run and not from a measured peak.
+2.0's record gave about 26 GB for the two runs together, which the measured
+peaks below exceed.
 
 ``scripts/peak_memory.py`` sums the resident memory of a command's process
 tree once a second and keeps the peak. Measured on the 2.0 layout, with the
@@ -53,7 +53,7 @@ other work of the machine beside it:
      - 119 s
      - 206 s
    * - ``make capture-sim``
-     - 2.0 GiB
+     - about 2.0 GiB
      -
      - 58 s
 
@@ -83,8 +83,9 @@ the own checks that need little memory beside them. In the release run:
      - 3,623 s
 
 The flow to GDS ran first, for 718 s, and was not measured; its stages run
-one session of the layout tool at a time on 8 threads. The rows of the sign-off runs
-count that run's process tree alone.
+one session of the layout tool at a time on 8 threads. The rows of the
+sign-off runs count that run's process tree alone, without the checks beside
+it.
 
 Sign-off
 --------
@@ -103,7 +104,8 @@ corners. The layout's figures are release 2.0's::
 
 The mutant draws are release 2.0's. At 920 MS/s the window mutant
 ``u_interp.u_window.gen_position[15].value[7]`` inverted, which survived
-release 2.0, is caught by the refill snapshots of ``rerun``, and six
+release 2.0, is caught by the refill snapshots of ``rerun`` (``mutants.csv``:
+``10,all,caught,test=rerun``), and six
 survivors remain at both grades (``doc/verification.rst``, Mutants).
 
 Own checks
