@@ -823,6 +823,12 @@ and passes only when the check fails with the expected line, which it prints.
 ``make checks-bad`` runs them all and names every one that did not fail. The
 real inputs are never written.
 
+On release 2.0.1, in the clone of its release run after ``make signoff``
+(commit f067632, the same layout), ``make checks-bad GRADE=920`` passed: all
+15 checks failed on their bad inputs, ``capture-sim-bad`` (swapped scan
+inputs and an early ``clk_reg``) and ``assertion-bad`` on the corrected
+assertion among them.
+
 On release 2.0's layout (run g12, final DEF sha256 c2b5490f...) ``make
 checks-bad GRADE=920`` ran again with the parasitics of g12's sign-off runs in a
 copy of the checkout whose RTL still held commit 745ff47's assertion. Every bad
