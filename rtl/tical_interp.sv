@@ -72,6 +72,13 @@ module tical_interp #(
   logic                        fresh6;
   logic                        fresh7;
   logic signed [9:0]           advance5;
+  logic                        stale_seen;
+  logic [15:0]                 stale_next;
+  logic signed [15:0]          stale_gap;
+  logic                        stale_clear;
+  logic                        intact5;
+  logic                        intact6;
+  logic                        intact7;
   logic                        far5;
 
   logic                        tap_enable;
@@ -178,9 +185,16 @@ module tical_interp #(
     fresh5 <= fresh4;
     pick6 <= pick5;
     fresh6 <= fresh5;
+    intact6 <= intact5;
     pick7 <= pick6;
     fresh7 <= fresh6;
+    intact7 <= intact6;
   end
+
+  // the window at B holds no sample of a word read too late, once B has passed the last such word
+  assign stale_gap = base5 - stale_next;
+  assign intact5 = !stale_seen || (stale_gap >= 0);
+  assign stale_clear = compare5 && stale_seen && (stale_gap >= 0);
 
   // tap transport, first stage at R+4
   always_ff @(posedge tap_clk or negedge rst_n) begin
@@ -376,6 +390,9 @@ module tical_interp #(
     .hist_rd_en   (hist_rd_en),
     .hist_rd_addr (hist_rd_addr),
     .hist_rd_data (hist_rd_data),
+    .stale_clear  (stale_clear),
+    .stale_seen   (stale_seen),
+    .stale_next   (stale_next),
     .count_next   (stage_count_next),
     .head         (stage_head)
   );
@@ -395,7 +412,7 @@ module tical_interp #(
   );
 
   // comparison validity in R+7, carried to the sum
-  assign window_ok = compare7 && window_full && window_aligned && fresh7 && run && !ref_lost;
+  assign window_ok = compare7 && window_full && window_aligned && fresh7 && intact7 && run && !ref_lost;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin

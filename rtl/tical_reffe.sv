@@ -49,6 +49,7 @@ module tical_reffe (
   logic [4:0]  prev_w;
   logic [4:0]  succ_w;
   logic [14:0] base_f23;
+  logic [14:0] next_f23;
   logic [14:0] frame_f23;
   logic [14:0] half_index;
   logic        word_zero;
@@ -145,12 +146,13 @@ module tical_reffe (
 
   assign clear_active = !clear_live_n;
 
-  // continuity and restart
+  // continuity of word and frame numbers, and restart
   assign pop_w = pop_word[28:24];
   assign pop_data = pop_word[23:0];
   assign word_zero = (pop_w == 5'd0);
   assign succ_w = (prev_w == 5'd22) ? 5'd0 : prev_w + 5'd1;
-  assign discont = pop_valid && locked && (pop_w != succ_w);
+  assign next_f23 = base_f23 + 15'd23;
+  assign discont = pop_valid && locked && ((pop_w != succ_w) || (word_zero && pop_f23 != next_f23));
   assign accept = pop_valid && pop_run && !clear_active && ((locked && !discont) || word_zero);
   assign base_start = accept && word_zero && (!locked || discont);
 

@@ -93,12 +93,14 @@ module tical_sel #(
   logic [7:0]    port_addr;
   logic [31:0]   port_wdata;
   logic [31:0]   ram_rdata;
-  logic          write_pending;
-  logic [PW-1:0] write_wait;
-  logic [PW-1:0] load_wait;
+  logic          write_phase;
+  logic          write_crowded;
   logic          write_next;
-  logic          pending_next;
-  logic [PW-1:0] wait_next;
+  logic [31:0]   stage_word;
+  logic [31:0]   queue_word [2];
+  logic [1:0]    queue_count;
+  logic          queue_push;
+  logic          queue_pop;
   logic [15:0]   next_j;
   logic [15:0]   write_j;
   logic          history_deep;
@@ -272,25 +274,16 @@ module tical_sel #(
   assign slope_neg = signed'(right_b) < signed'(left_b);
   assign curv_neg = 18'(signed'(right_b)) + 18'(signed'(left_b)) < (18'(signed'(centre_b)) <<< 1);
 
-  // pick word write, T - 1 - cycle cycles after the word is complete, so that
-  // writes keep one place in every slot. a pick that finds an older one still
-  // waiting takes its place, which only a frame slip can cause.
-  assign load_wait = PW'(T - 1) - stage[8].cycle;
-
-  always_comb begin
-    write_next = 1'b0;
-    pending_next = 1'b0;
-    wait_next = write_wait;
-    if (stage_valid[8]) begin
-      write_next = load_wait == '0;
-      pending_next = load_wait != '0;
-      wait_next = load_wait - PW'(1);
-    end else if (write_pending) begin
-      write_next = write_wait == '0;
-      pending_next = write_wait != '0;
-      wait_next = write_wait - PW'(1);
-    end
-  end
+  // pick word write, in the cycle before each slot's write place on the time base as it stands. an
+  // adc_frame off the frame end can crowd two picks into one place or take a place away, so a pick that
+  // finds another waiting is written in the next cycle that follows no write, or at once when two wait,
+  // and a read that such a write displaces is dropped like any read that meets a write
+  assign stage_word = {stage[8].settled, stage_over[8], curv_neg, slope_neg, stage[8].f6, stage[8].c, stage[8].k, stage[8].x};
+  assign write_phase = 32'(word_cycle) == 6 % T;
+  assign write_crowded = (queue_count == 2'd2) || (queue_count == 2'd1 && stage_valid[8] && !port_we);
+  assign write_next = (write_phase && (stage_valid[8] || queue_count != 2'd0)) || write_crowded;
+  assign queue_pop = write_next && queue_count != 2'd0;
+  assign queue_push = stage_valid[8] && !(write_next && queue_count == 2'd0);
 
   // read-back, LAG picks behind each write and in the cycle after it. after a
   // frame slip a read that meets a write, or comes within T cycles of the last
@@ -301,16 +294,14 @@ module tical_sel #(
     if (!rst_n) begin
       port_en <= 1'b0;
       port_we <= 1'b0;
-      write_pending <= 1'b0;
-      write_wait <= '0;
+      queue_count <= '0;
       next_j <= '0;
       history_deep <= 1'b0;
       read_gap <= PW'(T);
     end else begin
       port_en <= write_next || read_next;
       port_we <= write_next;
-      write_pending <= pending_next;
-      write_wait <= wait_next;
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
       if (write_next) begin
         next_j <= next_j + 16'd1;
       end
@@ -326,8 +317,20 @@ module tical_sel #(
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[8]) begin
-      port_wdata <= {stage[8].settled, stage_over[8], curv_neg, slope_neg, stage[8].f6, stage[8].c, stage[8].k, stage[8].x};
+    if (queue_pop) begin
+      queue_word[0] <= queue_word[1];
+    end
+    if (queue_push && queue_count - 2'(queue_pop) == 2'd0) begin
+      queue_word[0] <= stage_word;
+    end
+    if (queue_push && queue_count - 2'(queue_pop) == 2'd1) begin
+      queue_word[1] <= stage_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_next) begin
+      port_wdata <= (queue_count != 2'd0) ? queue_word[0] : stage_word;
     end
     if (write_next) begin
       port_addr <= next_j[7:0];

@@ -12,6 +12,9 @@ module tical_staging #(
   output logic                               hist_rd_en,
   output logic [7:0]                         hist_rd_addr,
   input  logic [31:0]                        hist_rd_data,
+  input  logic                               stale_clear,
+  output logic                               stale_seen,
+  output logic [15:0]                        stale_next,
   output logic [$clog2(DEPTH+1)-1:0]         count_next,
   output logic [HEADS*13-1:0]                head
 );
@@ -33,6 +36,7 @@ module tical_staging #(
   logic [COUNT_BITS+1:0]  reserved;
   logic [15:0]            head_gap;
   logic                   issue;
+  logic                   stale_read;
   logic [12:0]            older;
   logic [12:0]            newer;
   logic [12:0]            first_in;
@@ -51,6 +55,10 @@ module tical_staging #(
   assign head_gap = hist_head - fetch;
   assign issue = active && !head_gap[15] && (head_gap != 16'd0) && (reserved <= (COUNT_BITS+2)'(DEPTH));
 
+  // the word of index fetch + 512 overwrites this one, and the writes of this cycle and the next can bring the
+  // head to it before the read, so a read this far behind the head may return a later frame's samples
+  assign stale_read = issue && (head_gap >= 16'd505);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -62,6 +70,7 @@ module tical_staging #(
       data_pending_drop <= 1'b0;
       data_valid <= 1'b0;
       data_drop <= 1'b0;
+      stale_seen <= 1'b0;
     end else if (flush || reload) begin
       active <= reload;
       drop_first <= reload && reload_base[0];
@@ -72,6 +81,7 @@ module tical_staging #(
       data_pending_drop <= 1'b0;
       data_valid <= 1'b0;
       data_drop <= 1'b0;
+      stale_seen <= 1'b0;
     end else begin
       count <= count_next;
       hist_rd_en <= issue;
@@ -82,6 +92,11 @@ module tical_staging #(
       data_drop <= data_pending_drop;
       if (issue) begin
         drop_first <= 1'b0;
+      end
+      if (stale_read) begin
+        stale_seen <= 1'b1;
+      end else if (stale_clear) begin
+        stale_seen <= 1'b0;
       end
     end
   end
@@ -97,6 +112,9 @@ module tical_staging #(
   always_ff @(posedge clk) begin
     if (issue) begin
       hist_rd_addr <= fetch[8:1];
+    end
+    if (stale_read) begin
+      stale_next <= fetch + 16'd2;
     end
   end
 
