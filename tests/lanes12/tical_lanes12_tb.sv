@@ -629,8 +629,8 @@ module tical_lanes12_tb;
     else if (valid == 0)
       $display("  %s: no valid comparison in %0d snapshots, r unchecked", label, snapshots);
     else
-      $display("  %s: %0d of %0d snapshots with a new valid comparison, %0d with the right r, %0d comparisons", label,
-               valid, snapshots, right_count, seen);
+      $display("  %s: %0d of %0d snapshots with a new valid comparison, %0d with the right r, %0d valid comparisons in %0d cycles",
+               label, valid, snapshots, right_count, snap_comparisons, snap_cycles);
   endtask
 
   // an adc_frame strobe moved to the given cycle of the current core frame, 8 to 40
