@@ -85,7 +85,11 @@ The reference converter samples the same input at sub-ADC sample time
 (128 i - A)/23 for index i, where A is the programmed ``ALIGN``, and rounds
 x/4 to 12 bits with clipping. It records each sample that the block takes in
 (from the first ``ref_frame`` after a restart on), with its index and the
-stretch of delivery it belongs to.
+stretch of delivery it belongs to. The block numbers a reference frame after
+the core frame in which its word 0 arrives. Where a moved ``adc_frame`` puts
+that word 0 one core frame later than before, the run says so, and the model
+records the samples from that word on one frame (46 indices) higher, as a new
+stretch.
 
 The injected mismatch of the closed-loop runs is:
 
@@ -154,7 +158,9 @@ Checks in every run
   comparison whose window holds a sample that was never taken in, or
   samples of two stretches of delivery, fails.
 * After a history restart, a comparison made more than 8 cycles later on
-  samples delivered before it fails.
+  samples delivered before it fails. After a restart at a word 0 numbered two
+  above the previous frame, where the bench knows F0, so does such a
+  comparison whose window starts below F0.
 * Where every pick since the last reload is valid, ``SNAP_COMPARISONS``
   equals ``SNAP_LAST_PICK`` - ``FIRST_PICK`` + 1 in every snapshot. This also
   checks that a snapshot holds one consistent set of counts.
@@ -292,7 +298,24 @@ Runs
        in 11 snapshots after each move, offset and gain stay within the
        bounds and the trims move by one code at a time. A write of one to
        ``FRAME_ERR`` between two arrivals clears it, and the next arrival sets
-       it again. The run ``realign`` moves ``adc_frame`` itself.
+       it again. Then ``adc_frame`` comes early seven times, 13, 15, 17, 9,
+       21, 14 and 27 cycles after the last strobe, each in a core frame whose
+       number modulo 8 puts a pick in the cycle before the strobe and one in
+       the strobe's own cycle. Before each strobe the
+       reference frames are moved earlier one core cycle at a time, so that
+       word 0 arrives 5.5 cycles before the strobe and keeps its frame number.
+       Both picks must be written, numbered and compared in schedule order:
+       ``FIRST_PICK`` stays, every pick after the catch-up is compared, and r
+       is checked in four snapshots after each strobe. Last, with word 0 at
+       12.5 cycles, ``adc_frame`` comes 34 cycles after the last and later 8
+       cycles after it, before word 0 of its frame. Each moves the time base
+       a frame ahead of the reference, so its next word 0 takes a number two
+       above the previous frame's, and the history must restart there with F0
+       at 46 fr. A snapshot about 50 cycles after the strobe lands among the
+       comparisons whose windows hold the indices that were never written.
+       ``FIRST_PICK`` must move to a pick whose window starts at or above F0,
+       at most 2 ``LAG`` + 100 picks after the first such pick, and every pick
+       from it on is compared, with r checked in three snapshots.
      - word 0 at 19 and 30 cycles into the core frame
    * - ``realign``
      - From release 1.2, in the testbench from release 2.0. Closed loop converged at

@@ -22,6 +22,11 @@ module tical_ref_model
   bit accepting = 1'b0;
   int quiet_edges = 0;
 
+  // the block numbers a reference frame after the core frame in which its word 0 arrives, so an adc_frame moved while
+  // running can number the frames one up; from word renumber_at on the samples are kept one frame up, as a new stretch
+  longint renumber_at = -1;
+  int frame_shift = 0;
+
   initial begin
     ref_data = '0;
     ref_frame = 1'b0;
@@ -69,8 +74,12 @@ module tical_ref_model
       quiet_edges++;
       if (ref_frame && quiet_edges > 3)
         accepting = 1'b1;
+      if (index == renumber_at && frames_on) begin
+        frame_shift++;
+        epoch++;
+      end
       if (accepting && frames_on) begin
-        first = 46 * (index / 23) + 2 * (index % 23);
+        first = 46 * (index / 23 + frame_shift) + 2 * (index % 23);
         for (int h = 0; h < 2; h++) begin
           ref_value[int'((first + h) % RING)] = int'($signed(ref_data[12 * h +: 12]));
           ref_tag[int'((first + h) % RING)] = first + h;

@@ -305,8 +305,10 @@ module tical_tb;
 
   // picks that the schedule skipped at each slip of adc_frame, from the first pick after it on
   int slips = 0;
-  longint slip_pick [4];
-  longint slip_skipped [4];
+  longint slip_pick [16];
+  longint slip_skipped [16];
+  longint slip_strobe [16];
+  int slip_words [16];
 
   function automatic longint scheduled_pick(longint j);
     longint result = j;
@@ -329,11 +331,20 @@ module tical_tb;
     base = 46 * (absolute / 32) + floor_div(weighted, 128) - 23;
     phase = weighted - 128 * floor_div(weighted, 128);
     compare_cycle = pick_cycle + 8 + (pick_cycle % 2) + 2 * lag + 1;
+
+    // a strobe between the pick and its read-back moves the time base on by the words it skipped
+    for (int i = 0; i < slips; i++)
+      if (pick_cycle < slip_strobe[i] - slip_words[i] && compare_cycle >= slip_strobe[i] - slip_words[i])
+        compare_cycle += slip_words[i];
   endfunction
 
   // the last valid comparison against the bench's own interpolation of the samples it delivered
   longint restart_cycle = -(64'd1 << 40);
   int restart_epoch = 0;
+
+  // fresh base F0 of the last restart at a renumbered word 0, as an absolute reference index
+  longint fresh_cycle = -(64'd1 << 40);
+  longint fresh_base = -(64'd1 << 40);
 
   task automatic check_snapshot_ref();
     longint j;
@@ -347,6 +358,9 @@ module tical_tb;
     pick_window(j, base, phase, compare_cycle);
     checks++;
     ref_checks++;
+    if (compare_cycle > fresh_cycle + 8 && base < fresh_base)
+      fail($sformatf("pick %0d, compared in cycle %0d, has its window at %0d, below F0 %0d of the restart in cycle %0d", j,
+                     compare_cycle, base, fresh_base, fresh_cycle));
     if (!interpolate(base, phase, wanted)) begin
       fail($sformatf("pick %0d was compared on reference samples %0d to %0d, not delivered in one stretch", j, base, base + 47));
       return;
@@ -1697,6 +1711,9 @@ module tical_tb;
 
   // run 11: frame errors, a reference reset just after word 0, and the reference frames moved while running
   task automatic test_frames();
+    // cycles after the last strobe, and the core frame modulo 8 that puts a pick in the cycle before the strobe
+    int pair_strobes [7] = '{13, 15, 17, 9, 21, 14, 27};
+    int pair_frames [7] = '{1, 1, 1, 0, 2, 7, 2};
     logic [31:0] data;
     bit flagged [16];
     int set_count = 0;
@@ -1756,18 +1773,161 @@ module tical_tb;
     slip_while_running(12, 0, 0);
     slip_while_running(11, 1, 0);
     watch_trims = 1'b0;
+
+    // early strobes that put picks in successive cycles, then strobes that number a reference frame two above the last
+    foreach (pair_strobes[i])
+      early_strobe(pair_strobes[i], pair_frames[i]);
+    frame_jump(34, 2);
+    frame_jump(8, 1);
   endtask
 
-  // adc_frame and its words come early by an even number of words, so the time base jumps at a slot boundary and
-  // the schedule skips the picks of the dropped words
-  task automatic slip_adc_frame(int words);
+  // word 0 of a reference frame at the port, in core cycles after the start of its core frame
+  function automatic real reference_arrival();
+    return ref_offset + real'(adc.skipped) - 32.0 * real'(reference.frame_shift);
+  endfunction
+
+  // the reference moves earlier one core cycle at a time, which the FIFO absorbs, and later at once
+  task automatic move_reference(real arrival);
+    while (reference_arrival() > arrival + 0.5) begin
+      ref_offset -= 1.0;
+      wait_cycles(8);
+    end
+    ref_offset += arrival - reference_arrival();
+    wait_cycles(64);
+  endtask
+
+  // word 0 of the reference comes 5.5 cycles before the strobe and 26.5 after it, so each reference frame keeps the
+  // number of the core frame it started in
+  task automatic early_strobe(int after, int frame_mod);
+    logic [31:0] data;
+    int first;
+    longint uncompared;
+    longint missed;
+    longint comparisons;
+    move_reference(real'(after) - 5.5);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    first = int'(data[15:0]);
+    uncompared = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons;
+
+    slip_adc_frame(32 - after, frame_mod);
+    wait_cycles(4 * lag + 64);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    expect_equal($sformatf("FIRST_PICK after adc_frame %0d cycles after the last", after), data[15:0], first);
+    missed = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons - uncompared;
+    checks++;
+    if (missed < 0 || missed > 2 * lag + 100)
+      fail($sformatf("%0d picks not compared after adc_frame %0d cycles after the last", missed, after));
+
+    comparisons = snap_comparisons;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(100);
+      snapshot();
+      check_snapshot_ref();
+      expect_equal($sformatf("SNAP_COMPARISONS against SNAP_LAST_PICK %0d after adc_frame %0d cycles after the last",
+                             snap_pick, after), snap_comparisons, ((snap_pick - first) & 16'hFFFF) + 1 - uncompared - missed);
+      checks++;
+      if (snap_comparisons == comparisons)
+        fail($sformatf("no valid comparison in the 100 cycles before the snapshot, SNAP_LAST_PICK %0d", snap_pick));
+      comparisons = snap_comparisons;
+    end
+  endtask
+
+  // adc_frame 34 cycles after the last, or 8 cycles after it before word 0 of the reference: the time base gains a frame
+  // on the reference, whose next word 0 is numbered two above the last frame and restarts the history. The first
+  // snapshot lands among the comparisons whose windows hold the indices that were never written.
+  task automatic frame_jump(int after, int frame_mod);
+    logic [31:0] data;
+    int first;
+    longint strobe;
+    longint arrival;
+    longint first_fresh;
+    longint first_above;
+    longint base;
+    longint compare_cycle;
+    longint previous_pick;
+    longint comparisons;
+    int phase;
+    move_reference(12.5);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    first = int'(data[15:0]);
+
+    slip_adc_frame((64 - after) % 32, frame_mod);
+    strobe = slip_strobe[slips - 1];
+    reference.renumber_at = 23 * ((ref_index + 22) / 23);
+    arrival = longint'($floor(reference_arrival())) - 32;
+    restart_epoch = reference.epoch + 1;
+    restart_cycle = strobe + arrival;
+    fresh_cycle = restart_cycle;
+    fresh_base = 46 * (strobe / 32 + core_base_frame);
+    $display("  adc_frame %0d cycles after the last: reference word 0 %0d cycles into the frame, F0 %0d", after, arrival,
+             fresh_base);
+    wait_cycles(45);
+    snapshot();
+    check_snapshot_ref();
+    wait_cycles(4 * lag + 64);
+    snapshot();
+    check_snapshot_ref();
+
+    // FIRST_PICK moves to a pick whose window starts at or above F0
+    read_register(ADDR_FIRST_PICK, data);
+    checks++;
+    if (data[15:0] == first) begin
+      fail($sformatf("FIRST_PICK %0d kept after adc_frame %0d cycles after the last, so the history did not restart", first,
+                     after));
+    end else begin
+      first_fresh = full_pick(int'(data[15:0]), design_cycle());
+      pick_window(first_fresh, base, phase, compare_cycle);
+      checks++;
+      if (base < fresh_base || compare_cycle <= fresh_cycle)
+        fail($sformatf("FIRST_PICK %0d has its window at %0d and is compared in cycle %0d, not at or above F0 %0d after the restart in cycle %0d",
+                       first_fresh, base, compare_cycle, fresh_base, fresh_cycle));
+
+      // window bases rise with the pick number, so the picks before FIRST_PICK down to the first at F0 are uncompared
+      first_above = first_fresh;
+      do begin
+        pick_window(first_above - 1, base, phase, compare_cycle);
+        if (base >= fresh_base)
+          first_above--;
+      end while (base >= fresh_base && first_fresh - first_above <= 2 * lag + 100);
+      $display("  FIRST_PICK %0d, %0d picks after the first whose window starts at F0", first_fresh, first_fresh - first_above);
+      checks++;
+      if (first_fresh - first_above > 2 * lag + 100)
+        fail($sformatf("FIRST_PICK %0d lies more than %0d picks after the first whose window starts at F0", first_fresh,
+                       2 * lag + 100));
+    end
+
+    // every pick from FIRST_PICK on is compared
+    previous_pick = full_pick(snap_pick, snap_design_cycle);
+    comparisons = snap_comparisons;
+    for (int i = 0; i < 3; i++) begin
+      wait_cycles(150);
+      snapshot();
+      check_snapshot_ref();
+      expect_equal($sformatf("comparisons up to SNAP_LAST_PICK %0d after adc_frame %0d cycles after the last", snap_pick,
+                             after), snap_comparisons - comparisons, full_pick(snap_pick, snap_design_cycle) - previous_pick);
+      previous_pick = full_pick(snap_pick, snap_design_cycle);
+      comparisons = snap_comparisons;
+    end
+  endtask
+
+  // adc_frame and its words come early, in a core frame of the given number modulo 8 if one is given, so the time
+  // base jumps ahead and the schedule skips the picks of the dropped words
+  task automatic slip_adc_frame(int words, int frame_mod = -1);
     longint strobe;
     longint pick_cycle;
     longint first = -1;
     longint earlier = 0;
     int sub;
     int count = 0;
-    wait_frame_cycle(31 - words);
+    do
+      wait_frame_cycle(31 - words);
+    while (frame_mod >= 0 && (design_cycle() / 32) % 8 != frame_mod);
     strobe = design_cycle() + 1 + words;
     adc.skipped += words;
     for (int i = 0; i < slips; i++)
@@ -1781,6 +1941,8 @@ module tical_tb;
     end
     slip_pick[slips] = first - earlier - count;
     slip_skipped[slips] = count;
+    slip_strobe[slips] = strobe;
+    slip_words[slips] = words;
     slips++;
     $display("  adc_frame %0d words early at design cycle %0d: %0d picks skipped, pick %0d follows", words, strobe, count,
              slip_pick[slips - 1]);
