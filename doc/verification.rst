@@ -347,6 +347,12 @@ Runs
        the schedule, and the window catches up. The checks of the moves in
        ``frames`` apply, with between 1 and 2 ``LAG`` + 100 picks uncompared,
        ``FRAME_ERR`` clear after the first move and set after the second.
+       Then, with ``RUN`` at 0, ``LAG`` is set to 160, the top of its range,
+       and word 0 of the reference is moved to 4 cycles into the core frame,
+       the earliest arrival, with ``ALIGN`` still at -8192, so that the
+       window's words are the oldest in the history when they are fetched.
+       After ``RUN`` rises, 8 snapshots over 1,200 cycles must each find new
+       valid comparisons, with the count relation and r checked.
      - picks uncompared in the catch-up (47); over the span, 110 on the rise
        and 48 on the fall at 8.695 ns, 109 and 47 at 9.523 ns; 11 after each
        early ``adc_frame`` at 8.695 ns
@@ -570,6 +576,27 @@ The first two faults were put in one copy, and so were the next two and the
 two after them. The fault in the window and the timeout fail only the
 extended runs. The others also fail older checks of ``frames``,
 ``realign``, ``rerun`` or ``taps``.
+
+The early strobes and the frame jumps of ``frames`` fail on the RTL of
+release 2.0.1 at both periods, with 50 errors. After the first early strobe
+(13 cycles after the last, in a core frame of 1 modulo 8) the block numbers
+its picks one below the schedule, so r fails in every later snapshot::
+
+  ERROR 893563.7 ns: r of pick 17857 (phase 93, base 134695): expected -14993, read 20030
+
+Each strobe alone, tried in a copy of the bench only, fails the same way at
+15, 17, 9, 21 and 27 cycles after the last, and passes at 14 cycles (core
+frame 7 modulo 8). Neither frame jump restarts the history. Alone, the
+strobe 34 cycles after the last gives::
+
+  ERROR 890228.7 ns: pick 17682, compared in cycle 35451, has its window at 134165, below F0 134274 of the restart in cycle 35434
+  ERROR 890228.7 ns: pick 17682, compared in cycle 35451, used history from before the restart in cycle 35434
+  ERROR 892393.7 ns: FIRST_PICK 10390 kept after adc_frame 34 cycles after the last, so the history did not restart
+
+The run at ``LAG`` 160 in ``realign`` passes on release 2.0.1. On a copy of
+the RTL that takes a history read 470 or more samples behind the head as
+overwritten and the comparison that uses it as invalid, it fails with
+``no valid comparison since RUN rose`` in every snapshot.
 
 .. list-table::
    :header-rows: 1

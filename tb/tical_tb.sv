@@ -2101,6 +2101,17 @@ module tical_tb;
     slip_while_running(12, 0, 1);
     slip_while_running(12, 1, 1);
     watch_trims = 1'b0;
+
+    // the top of the LAG range with the earliest reference arrival and ALIGN at -8192, where the window's words are the
+    // oldest in the history when they are fetched; comparisons must still be valid there
+    set_run(0);
+    lag = 160;
+    write_register(ADDR_LAG, 32'(lag));
+    move_reference(4.0);
+    set_run(1);
+    wait_cycles(4 * lag + 200);
+    run_with_snapshots(1200, 150, 1);
+    $display("  LAG %0d, ALIGN %0d, word 0 4 cycles into the frame: %0d comparisons", lag, align, snap_comparisons);
   endtask
 
   // a rise keeps FIRST_PICK and leaves picks uncompared while the window catches up, and a fall reloads, which moves
