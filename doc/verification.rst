@@ -301,10 +301,9 @@ Runs
        it again. Then ``adc_frame`` comes early seven times, 13, 15, 17, 9,
        21, 14 and 27 cycles after the last strobe, each in a core frame whose
        number modulo 8 puts a pick in the cycle before the strobe and one in
-       the strobe's own cycle. Before each strobe the
-       reference frames are moved earlier one core cycle at a time, so that
-       word 0 arrives 5.5 cycles before the strobe and keeps its frame number.
-       Both picks must be written, numbered and compared in schedule order:
+       the strobe's own cycle. Before each strobe the reference frames are
+       moved earlier one core cycle at a time, so that word 0 arrives 5.5
+       cycles before the strobe and keeps its frame number. Both picks must be written, numbered and compared in schedule order:
        ``FIRST_PICK`` stays, every pick after the catch-up is compared, and r
        is checked in four snapshots after each strobe. Last, with word 0 at
        12.5 cycles, ``adc_frame`` comes 34 cycles after the last and later 8
@@ -580,7 +579,8 @@ extended runs. The others also fail older checks of ``frames``,
 The early strobes and the frame jumps of ``frames`` fail on the RTL of
 release 2.0.1 at both periods, with 50 errors. After the first early strobe
 (13 cycles after the last, in a core frame of 1 modulo 8) the block numbers
-its picks one below the schedule, so r fails in every later snapshot::
+its picks one below the schedule, so r fails in every later snapshot (at
+9.523 ns)::
 
   ERROR 893563.7 ns: r of pick 17857 (phase 93, base 134695): expected -14993, read 20030
 
