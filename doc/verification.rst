@@ -577,7 +577,8 @@ extended runs. The others also fail older checks of ``frames``,
 ``realign``, ``rerun`` or ``taps``.
 
 The early strobes and the frame jumps of ``frames`` fail on the RTL of
-release 2.0.1 at both periods, with 50 errors. After the first early strobe
+release 2.0.1 at both periods, with the same 50 errors in Verilator and the
+simulator. After the first early strobe
 (13 cycles after the last, in a core frame of 1 modulo 8) the block numbers
 its picks one below the schedule, so r fails in every later snapshot (at
 9.523 ns)::
