@@ -18,7 +18,10 @@ classes, the clock and flow changes, the assertion). Their status is that of
 release 2.0 (``runs/release-2.0.rst``). Cases 38 to 41 come from the test work
 of release 2.0.1, from a release run of release 2.0 on a machine of 15 cores
 and 47 GB, and from a reading of the README against the run records; their
-status is that of release 2.0.1 (``runs/release-2.0.1.rst``).
+status is that of release 2.0.1 (``runs/release-2.0.1.rst``). Cases 42 to 45
+come from runs of release 2.0.1 from the specification at both lane counts,
+and from a reading of the documents as the ground for a testbench; their
+status is that of release 2.1 (``runs/release-2.1.rst``).
 Each row gives
 the failing case, its severity, the fix that the specification now carries,
 and the test or run that covers it. The status column gives the result of the testbench runs and of the
@@ -112,7 +115,7 @@ each status holds on release 1.1.
    * - 13
      - The offset between the two frame strobes was unbounded, so a reference frame could be numbered one frame off.
      - serious
-     - The arrival of a frame's first reference word must lie 4 to 27 cycles into the core frame, ``FRAME_ERR`` flags 2 to 29 being left, and ``ALIGN`` covers 64 reference samples of converter latency.
+     - A frame's first reference word must be popped while the time base shows 4 to 27 cycles into the core frame, which needs the ``clk_ref`` edge that captures ``ref_frame`` 2.6 to 26.6 cycles after the start of the core cycle that carries ``adc_frame``; ``FRAME_ERR`` flags a pop outside 2 to 29 (a capturing edge outside 0.6 to 28.6), and ``ALIGN`` covers 64 reference samples of converter latency.
      - testbench run ``frames``
      - passes
    * - 14
@@ -282,6 +285,30 @@ each status holds on release 1.1.
      - minor
      - The README was read against the run records and corrected.
      - none
+     - fixed
+   * - 42
+     - A reference word 0 whose frame number was two above the last, after an ``adc_frame`` 34 cycles after the last or one that came before the reference's word 0 of its frame, did not restart the history: the front end compared only word numbers, and valid comparisons interpolated indices that were never written.
+     - serious
+     - A word 0 whose frame index is not the previous frame's plus one restarts the history and starts the new base.
+     - testbench run ``frames``, ``make lanes12`` (frame number jump)
+     - fixed
+   * - 43
+     - At 12 lanes a ``LAG`` above about 80 read a pick back 4 ``LAG`` cycles after its write, later than the 512-sample history holds its window's words, and the comparisons over overwritten words counted as valid; F0 trailed the head by up to 1024 samples, so the validity test could not see it.
+     - serious
+     - A history read requested 505 or more samples behind the head is marked, and a comparison is valid only once its B lies above every marked word. The interface description gives ``LAG`` per lane count (16 to 160 and 8 to 76) and its least value, T ``LAG`` at least D + A / 184 + 13 cycles.
+     - ``make lanes12`` (history age, ``LAG`` 8 to 160), testbench run ``realign`` (``LAG`` 160 with ``ALIGN`` -8192 and ``ref_frame`` 4 cycles into the frame)
+     - fixed
+   * - 44
+     - An ``adc_frame`` 13, 15 or 17 cycles after the last put two picks into successive cycles, and the newer pick took the place of the older one waiting for its write, so the pick numbers fell one behind the schedule and a pick was never compared.
+     - serious
+     - The selector writes from a queue of two on the time base as it stands, and a pick that finds another waiting has the older one written in the next cycle that follows no write.
+     - testbench run ``frames``, ``make lanes12`` (early strobes)
+     - fixed
+   * - 45
+     - The integration notes gave the ``ref_frame`` arrival window as 4 to 27 cycles, as if the crossing and the time base's lag cancelled; they add, and ``FRAME_ERR`` was set for arrivals inside the stated 2 to 29 and clear for some outside it. Several rules that a testbench needs were missing (pick 0, the write and read-back cycles and tap layout at 12 lanes, validity at R + 16, the counting cycle, colliding writes of ``ALIGN``, ``LAG``, ``STEP`` and the EN bits, the least ``LAG``).
+     - moderate
+     - The specification gives the pop time and the capturing edge's window (2.6 to 26.6 cycles, ``FRAME_ERR`` outside 0.6 to 28.6), and the specification and interface description give the missing rules.
+     - none: documents only
      - fixed
 
 Cases of the change review that hold: the gates are latch-based and open only

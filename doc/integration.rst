@@ -292,15 +292,21 @@ The ADC drives ``adc_frame`` with the word that holds sample 0 of a frame, and
 same frame. The block numbers a reference frame after the core frame in
 which its first word leaves the crossing, so that word must leave it while
 the time base shows 4 to 27 cycles into the core frame. The crossing and the
-time base's lag of two cycles nearly cancel, so ``ref_frame`` should reach the
-reference port 4 to 27 core cycles after the core cycle that carries
-``adc_frame``: 38 to 257 ns at 840 MS/s and 35 to 235 ns at 920 MS/s. The
-window is set in cycles, so a delay in nanoseconds that suits one grade can
-fall outside it at the other. The testbench places it 6.5 core periods after that
-cycle begins. An arrival outside 2 to 29 cycles sets ``FRAME_ERR``, which
-the testbench run ``frames`` shows at a frame edge. A difference in converter
-latency beyond that window is taken up by ``ALIGN``, which spans 64
-reference samples either way.
+time base's lag of two cycles add. The pop comes 3.4 to 4.4 core cycles after
+the ``clk_ref`` edge that captures ``ref_frame``, and the time base then shows
+the cycle two earlier, so the pop sees c = ceil(E + 32/23) - 1, where E is the
+time of the capturing edge in core cycles from the start of the core cycle
+that carries ``adc_frame``. For a pop at 4 to 27 that edge must come 2.6 to
+26.6 core cycles after the start of that cycle (25 to 253 ns at 840 MS/s and
+23 to 231 ns at 920 MS/s), so ``ref_frame`` should reach the reference port
+about 2 to 25 core cycles after it. The window is set in cycles, so a delay
+in nanoseconds that suits one grade can fall outside it at the other. The
+testbench places it 6.5 core periods after that cycle begins. A capturing
+edge outside 0.6 to 28.6 cycles sets ``FRAME_ERR``, which the testbench run
+``frames`` shows at a frame edge. A difference in converter latency beyond
+that window is taken up by ``ALIGN``, which spans 64 reference samples
+either way. The arrival D also sets the range of ``LAG`` (interface
+description, Register port).
 
 Trims
 -----

@@ -145,7 +145,8 @@ takes about 3 register cycles and 5 core cycles each way.
 
 Every register is in the core domain. The control registers stand at
 multiples of 4, and each tap word takes one address of its own. Reads of
-addresses not listed return 0, and writes to them are ignored.
+addresses not listed return 0, and writes to them are ignored. Bits not
+listed read 0, and a read of ``SNAP`` returns 0.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ addresses not listed return 0, and writes to them are ignored.
      - ``LAG``
      - RW
      - 24
-     - 7:0 picks between the write and the read-back of a pick (16 to 160)
+     - 7:0 picks between the write and the read-back of a pick: 16 to 160 at 24 lanes, 8 to 76 at 12 lanes (below)
    * - 0x0018
      - ``TIMEOUT``
      - RW
@@ -224,7 +225,7 @@ addresses not listed return 0, and writes to them are ignored.
      - ``FIRST_PICK``
      - RO
      - 0
-     - 15:0 j of the first valid comparison after the last reload
+     - 15:0 j of the first valid comparison after the last reload; it keeps its value until that comparison reaches its sum
    * - 0x0100 + 16k
      - ``OFFSET_k``
      - RW
@@ -249,7 +250,20 @@ addresses not listed return 0, and writes to them are ignored.
      - ``TAP_m[a]``
      - RW while ``RUN`` is 0
      - undefined
-     - word a of tap macro m (0 to 11): taps 4m + (a mod 2) in 15:0 and 4m + 2 + (a mod 2) in 31:16 of phase floor(a / 2). At 12 lanes the six macros (m = 0 to 5) hold 512 words each at 0x1000 + 512 m + a, of phase floor(a / 4); the order of the four words of a phase is not checked by any run at 12 lanes.
+     - word a of tap macro m (0 to 11): taps 4m + (a mod 2) in 15:0 and 4m + 2 + (a mod 2) in 31:16 of phase floor(a / 2). At 12 lanes the six macros (m = 0 to 5) hold 512 words each at 0x1000 + 512 m + a: taps 8m + (a mod 4) in 15:0 and 8m + 4 + (a mod 4) in 31:16 of phase floor(a / 4).
+
+``LAG`` must leave time for the reference words of a pick's window to arrive.
+With T = 48 / LANES core cycles a comparison, D the arrival of ``ref_frame``
+at its port in core cycles after the start of the core cycle that carries
+``adc_frame``, and A the ``ALIGN`` value, T ``LAG`` must be at least
+D + A / 184 + 13 core cycles, or some or all comparisons are never valid. The
+history holds 512 samples, and a window word read too late is marked and
+keeps its comparisons from being valid (specification, Window and staging).
+Up to ``LAG`` 160 at 24 lanes and 76 at 12 lanes no window word is read too
+late once the window has caught up, over the whole ``ALIGN`` range and
+arrival window. At 12 lanes ``LAG`` 80 with ``ALIGN`` -8192 and ``ref_frame``
+2 cycles after the frame start leaves most comparisons invalid. A ``LAG``
+outside the range shows as ``WINDOW_VALID`` at 0.
 
 A term write takes ``reg_wdata`` as a signed 32-bit number and saturates it
 to the term's range. A read of a signed field returns it sign-extended to 32
@@ -266,6 +280,8 @@ Colliding requests
      - Outcome
    * - A term write in the cycle in which an LMS step of the same term lands
      - the written value is kept, and that step is lost
+   * - A term write that lands before the cycle of a step of the same term
+     - the step adds to the written value
    * - A term read in that cycle
      - returns the value before the step
    * - A tap access while ``RUN`` is 1
@@ -276,8 +292,8 @@ Colliding requests
      - the bit stays set
    * - ``SNAP`` in the cycle in which a comparison is counted
      - the snapshot holds the counts before that comparison
-   * - A write to ``ALIGN``, ``LAG`` or ``STEP`` while ``RUN`` is 1
-     - takes effect at once, and comparisons in flight may use either value; write them with ``RUN`` at 0
+   * - A write to ``ALIGN``, ``LAG``, ``STEP`` or the EN bits of ``CTRL`` while ``RUN`` is 1
+     - takes effect at once: the comparisons before one point use the old value and all later ones the new; write them with ``RUN`` at 0
 
 Resets
 ------
@@ -295,7 +311,7 @@ the logic behind it is in reset.
    * - Reset alone
      - Effect
    * - ``rst_core_n``
-     - Registers, terms, counters and the time base return to their reset values, ``RUN`` is 0, ``trim_*`` return to 0, and ``cor_data`` is undefined until word m = 6 after the first core cycle out of reset. The FIFO is cleared, and the history restarts. A register request pending at the port is held until the core side is out of reset and is then performed once. Tap macro contents are kept.
+     - Registers, terms, counters and the time base return to their reset values, ``RUN`` is 0, ``trim_*`` return to 0, and ``cor_data`` is undefined until word m = 6 after the first core cycle out of reset, the cycle that begins at the second rising edge of ``clk_core`` after ``rst_core_n`` rises. The FIFO is cleared, and the history restarts. A register request pending at the port is held until the core side is out of reset and is then performed once. Tap macro contents are kept.
    * - ``rst_ref_n``
      - The reference capture and word counter reset, and the FIFO is cleared. The core side restarts the history, so term updates stop until a window lies wholly after the next ``ref_frame``. Registers and terms are kept.
    * - ``rst_reg_n``

@@ -184,9 +184,8 @@ unused, and at 8 lanes each lane would need its own macro of 768 words, so
 the RTL takes LANES of 24 or 12. At 12 lanes every phase is used, the tap
 macros are 512 words deep (address 4p + h, h = 0 to 3), and the window moves
 by up to 8 samples a comparison. The RTL asserts the
-recurrence and the advance bounds. Picks are numbered j
-from 0, the first pick after the first ``adc_frame`` following core reset, and
-j is 16-bit.
+recurrence and the advance bounds. Picks are numbered j, 16-bit, and j = 0
+is the pick in the cycle of the first ``adc_frame`` after core reset (t = 0).
 
 Selector
 --------
@@ -213,8 +212,9 @@ counts up to 255 and holds. A pick of word m is settled when the counter of
 its sub-channel is at least ``SETTLE`` in cycle m + 1.
 
 The pick word is held and written to the sample history at address j mod 256
-in the first even cycle of the schedule (t even) that is at least 9 cycles
-after the pick's word m. Its layout is:
+in the first cycle with t mod T = 0 (an even cycle at T = 2) that is at least
+9 cycles after the pick's word m, where t is the schedule position of the
+write cycle itself. Its layout is:
 
 .. list-table::
    :header-rows: 1
@@ -236,17 +236,27 @@ after the pick's word m. Its layout is:
    * - 31
      - settled
 
-The write cycle of pick j is therefore W_j = m_j + 10 for a pick taken in an
-even cycle and m_j + 9 for one taken in an odd cycle, where m_j is the cycle
-of the pick's word. Successive picks are written exactly two cycles apart.
-(A gap of 8 would put the last pick of a period and the first of the next one
-into the same cycle, because they are taken one cycle apart.)
+While the strobes are regular, the write cycle of pick j is therefore
+W_j = m_j + 8 + T - (t_j mod T), where m_j is the cycle of the pick's word and
+t_j its schedule position (m_j + 10 for an even and m_j + 9 for an odd cycle
+at T = 2), and successive picks are written exactly T cycles apart. (A gap of
+8 would put the last pick of a period and the first of the next one into the
+same cycle, because they are taken one cycle apart.)
+
+An ``adc_frame`` off the frame end can put two picks into successive cycles,
+which the rule above still writes in cycles of their own, or leave two picks
+waiting for one write cycle, when the strobe takes a cycle with t mod T = 0
+away. The selector holds up to two waiting pick words. When a pick reaches the
+write stage while another waits, the older one is written in the next cycle
+that follows no write, or at once when two are waiting, so every pick is
+written and numbered in schedule order.
 
 Reference front end
 -------------------
 
 In the reference domain ``ref_data`` and ``ref_frame`` are captured at port
-registers. A word counter w restarts at 0 on ``ref_frame`` and counts to 22.
+registers. A word counter w restarts at 0 on ``ref_frame``, counts to 22 and
+then wraps to 0, so a missing ``ref_frame`` causes no restart.
 Words are pushed into an eight-entry FIFO with Gray-coded pointers, tagged
 with w, from the first ``ref_frame`` after reference reset on. The FIFO is
 cleared while either domain's reset, synchronized into the other domain, is
@@ -263,8 +273,13 @@ index of the newest sample written.
 The time base runs from the captured strobe, so in any cycle it shows c and f
 of the word that was at the port two cycles earlier, and the front end uses
 those values. A pop of a w = 0 word while the time base shows c outside 2 to
-29 sets the sticky status bit ``FRAME_ERR``. The integration must keep that arrival inside 4 to
-27, as the integration notes derive.
+29 sets the sticky status bit ``FRAME_ERR``. The pop of word 0 comes 3.4 to
+4.4 core cycles after the ``clk_ref`` edge that captures ``ref_frame``, so it
+sees c = ceil(E + 32/23) - 1, where E is the time of that edge in core cycles
+from the start of the core cycle that carries ``adc_frame``. The integration
+must keep the pop at c = 4 to 27, that is E between 2.6 and 26.6, as the
+integration notes derive. A capturing edge outside 0.6 to 28.6 sets
+``FRAME_ERR``.
 
 History continuity. A restart happens at core reset, while the FIFO is
 cleared, when a word arrives whose w is not the successor of the previous
@@ -272,8 +287,9 @@ word's (mod 23), when a word 0 would take a frame number other than the
 previous frame's plus one, and when no word has been popped for ``TIMEOUT``
 core cycles. Words that arrive before the time base has started are
 dropped. After a restart words are dropped until a word with
-w = 0, and the fresh base F0 is set to 46 fr of that word, the index of its
-older sample. From then on F0 is advanced so that H - F0 never exceeds 1024,
+w = 0, and a word 0 that causes a restart starts the new base itself. The
+fresh base F0 is set to 46 fr of that word, the index of its older sample.
+From then on F0 is advanced so that H - F0 never exceeds 1024,
 which keeps the 16-bit comparison of a window base with F0 unambiguous,
 since the history holds only 512 samples. The live status bit ``REF_LOST`` is 1 from a timeout until the
 next word is popped.
@@ -281,10 +297,14 @@ next word is popped.
 Comparison pipeline
 -------------------
 
-Pick j is read back from the sample history in cycle R_j = W_j + 2 LAG + 1, an
-odd cycle, where ``LAG`` (16 to 160 picks) leaves time for the reference words
-of the pick's window to arrive. The pipeline then runs at a fixed cadence,
-one comparison every T cycles:
+Pick j is read back from the sample history in the cycle after pick j + ``LAG``
+is written, so R_j = W_j + T LAG + 1 while the strobes are regular (an odd
+cycle at T = 2). ``LAG`` leaves time for the reference words of the pick's
+window to arrive, and its range is given in the interface description
+(Register port). After a jump of the time base a read that would meet a
+write, or come fewer than T cycles after the previous read, is not made, and
+its pick is not compared. The pipeline then runs at a fixed cadence, one
+comparison every T cycles, as below at T = 2:
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +312,7 @@ one comparison every T cycles:
    * - Cycle
      - Register holds
    * - R
-     - sample history address of pick j (port 0, odd cycle)
+     - sample history address of pick j (port 0)
    * - R + 2
      - pick word, with the frame number rebuilt from its six stored bits
    * - R + 3
@@ -320,6 +340,10 @@ one comparison every T cycles:
    * - R + 20
      - operand registers in the correction path
 
+At 12 lanes the tap address is 4p, the lanes take taps h = 0 to 3 in R + 7 to
+R + 10 and add four products, and the adder tree has three levels, so the sum
+S is in R + 16 at both lane counts and the table holds from R + 16 on.
+
 The stored sample's correction reads the terms in R + 12, four cycles before
 the sum register, and the loop from the sum register to the operand registers
 is four cycles, within the bound of seven. A term stepped by comparison j is
@@ -333,10 +357,11 @@ Window and staging
 ------------------
 
 The window holds 48 reference samples, indices B to B + 47, with an
-over-range flag each. Lane l holds positions 2l and 2l + 1 and multiplies them
-with taps 2l and 2l + 1 of phase p in cycles h = 0 and h = 1. Each comparison
-moves the window by its advance B_j - B_(j-1) (0 to 4), shifting samples down
-by that many positions and taking the new ones from the staging buffer.
+over-range flag each. Lane l holds positions T l + h (h = 0 to T - 1) and
+multiplies each with the tap of the same number of phase p in cycle h. Each
+comparison moves the window by its advance B_j - B_(j-1) (0 to 2T), shifting
+samples down by that many positions and taking the new ones from the staging
+buffer.
 
 The staging buffer holds up to 16 samples beyond the window. It reads the
 reference history through port 1 at one word (two samples) a cycle, in index
@@ -346,13 +371,26 @@ A reload sets the fetch index to B of the current comparison rounded down to
 even, empties window and staging, and drops a first sample below B. The
 window then fills at up to four samples a cycle, and once full it moves
 towards the wanted base at up to four samples a cycle until it stands at B.
-A reload happens after every reset, at the rise of ``RUN``, at every restart of
-the history, and when B - (window base) is negative or greater than 256.
+The window is emptied after reset, while ``RUN`` is 0 and at a restart of the
+history, and reloads at the first comparison after that whose B is not below
+F0. It also reloads when B - (window base) is negative or greater than 256,
+or is emptied if that B lies below F0.
 
-A comparison is valid when, in R + 7, the window is full and stands at B, B - F0 is not negative (16-bit difference), ``RUN`` is 1
-and ``REF_LOST`` is 0. Only valid comparisons are counted in ``COMPARISONS``
-and may step a term. ``FIRST_PICK`` holds j of the first valid comparison
-after the last reload.
+A history word of index i is written over by the word of index i + 512. The
+writes of the cycle in which the staging requests a word and of the next one
+can reach it before the read, so a word whose older sample lies 505 or more
+below H at the request is marked as read too late. The mark stands until a
+comparison's B passes the word, or the window reloads or is emptied.
+
+A comparison is valid when, in R + 7, the window is full and stands at B,
+B - F0 is not negative (16-bit difference), every word marked as read too
+late lies below B, ``RUN`` is 1 and ``REF_LOST`` is 0. It counts and
+steps only if ``RUN`` is still 1 when its sum is ready in R + 16, and one in
+flight at a restart of the history may be dropped. Only valid comparisons are
+counted in ``COMPARISONS`` and may step a term. ``FIRST_PICK`` holds j of the
+first valid comparison after the last reload. When comparisons are valid
+again after ``ALIGN`` or ``LAG`` is written while running is free, and each
+valid one uses its own window.
 
 Interpolation
 -------------
@@ -364,8 +402,10 @@ Taps are 16-bit signed (16384 = 1.0). With window samples w_i of indices B + i,
 
 so that r has the scale of the corrected bus (the reference LSB is four ADC
 LSBs, and y carries two fractional bits). Tap i of phase p is stored in tap
-macro floor(i / 4) at address 2p + (i mod 2), in the low half when
-floor(i / 2) is even and in the high half when it is odd. The ideal taps
+macro floor(i / 2T) at address T p + (i mod T), in the low half when
+floor(i / T) is even and in the high half when it is odd, so word T p + h of
+macro m holds tap 2Tm + h in bits 15:0 and tap 2Tm + T + h in bits 31:16.
+The ideal taps
 interpolate the reference at index I + p/128, that is at window position
 23 + p/128.
 
@@ -420,10 +460,12 @@ Status counters
 ---------------
 
 While ``RUN`` is 1 the block counts core cycles (``CYCLES``) and valid
-comparisons (``COMPARISONS``), both cleared when ``RUN`` rises. A write to
-``SNAP`` copies both, with j and r of the last valid comparison, into the
+comparisons (``COMPARISONS``), both cleared when ``RUN`` rises. A comparison
+is counted, and its j and r taken, in R + 17. A write to ``SNAP`` copies
+both, with j and r of the last valid comparison, into the
 snapshot registers in one cycle. The comparison interval is the ratio of two
-snapshots' differences, and at 24 lanes it is 2.000 once the window is full.
+snapshots' differences, and it is T (2.000 at 24 lanes) once the window is
+full.
 
 Floorplan
 ---------

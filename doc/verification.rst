@@ -520,7 +520,7 @@ the next comparison's window base lies about 17 reference samples further
 on than the schedule's step of 2 to 18 sub-ADC samples allows. The window is
 then full and at its base, and the assertion held every such comparison to
 the schedule's step. Word 0 of the reference arrives 19 cycles into the core
-frame, inside 4 to 27, so the input is one that the interface description
+frame, inside the window of the integration notes, so the input is one that the interface description
 allows. On a copy of the RTL without the assertion the run passed at both
 periods, with 12 and 13 picks uncompared while the window caught up, and the
 simulator, which goes on after a failed assertion, passed every check of the
