@@ -123,7 +123,7 @@ $(BUILD)/route/stamp: $(BUILD)/capture/stamp FORCE
 	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place) flow/route.tcl,$(PNR_RUN) flow/route.tcl)
 
 $(BUILD)/eco/stamp: $(BUILD)/route/stamp FORCE
-	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place scan_stitch mend) flow/eco.tcl flow/tical/eco.tcl,$(PNR_RUN) flow/eco.tcl)
+	$(call stage,$< $(CONSTRAINTS) $(call flow_libs,read hooks place scan_stitch mend) flow/lib/limits.tcl flow/eco.tcl flow/tical/eco.tcl,$(PNR_RUN) flow/eco.tcl)
 
 $(BUILD)/final/stamp: $(BUILD)/eco/stamp FORCE
 	$(call stage,$< $(call flow_libs,read) flow/final.tcl,FINAL_FROM=$(BUILD)/eco/$(TOP).odb $(PNR_RUN) flow/final.tcl)

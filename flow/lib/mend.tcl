@@ -196,17 +196,38 @@ proc split_clock_driver {net source} {
   set low_mean [expr {[tcl::mathop::+ {*}[lmap item $low { lindex $item 1 }]] / double([llength $low])}]
   set high_mean [expr {[tcl::mathop::+ {*}[lmap item $high { lindex $item 1 }]] / double([llength $high])}]
   set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+  set n [llength $far]
+  set far_x [expr {[tcl::mathop::+ {*}[lmap item $far { lindex [iterm_centre [lindex $item 0]] 0 }]] / double($n)}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex [iterm_centre [lindex $item 0]] 1 }]] / double($n)}]
+  # the copy stands beside the driver, on the same input net, so that its input adds only a pin to the driver's own
+  # net, which may be a clock gate's output at its largest size, and each half of the loads keeps its share of the
+  # wire. a far half more than 400 um off gets a clock buffer halfway on the net instead, whose delay takes the place
+  # of half the wire's: beside the driver, the copy of the mended RTL's first layout drove 1.6 mm to one clock
+  # buffer, 0.5069 ns at sign-off, and a copy halfway lengthened the net of the driver's input and its mend split
+  # that net, which took 0.25 ns from the setup slack of the registers behind it
+  set far_away [expr {abs($far_x - $dx) + abs($far_y - $dy) > 400 * $units}]
   set base [string map {\\ {}} [$source getName]]
-  set name ${base}_copy
-  for {set n 1} {[$block findInst $name] ne "NULL"} {incr n} {
-    set name ${base}_copy$n
+  set suffix [expr {$far_away ? "repeater" : "copy"}]
+  set name ${base}_$suffix
+  for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} {
+    set name ${base}_$suffix$k
   }
-  set copy [odb::dbInst_create $block $master $name]
+  if {$far_away} {
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::mend_clock_repeater_master] $name]
+    set feed $net
+    set x [expr {($dx + $far_x) / 2.0}]
+    set y [expr {($dy + $far_y) / 2.0}]
+  } else {
+    set copy [odb::dbInst_create $block $master $name]
+    set feed [$input getNet]
+    set x $dx
+    set y $dy
+  }
   set copy_net [odb::dbNet_create $block ${name}_out]
   $copy_net setSigType CLOCK
   foreach iterm [$copy getITerms] {
-    if {[[$iterm getMTerm] getName] eq [[$input getMTerm] getName]} {
-      $iterm connect [$input getNet]
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $copy_net
     }
@@ -219,12 +240,9 @@ proc split_clock_driver {net source} {
     $load connect $copy_net
     [$load getInst] setDoNotTouch $held
   }
-  set n [llength $far]
   global_connect
-  # the copy stands beside the driver: its input adds only a pin to the driver's own net, which may be a clock
-  # gate's output at its largest size, and each half of the loads keeps its share of the wire
-  list $name [list [expr {$dx / $units}] [expr {$dy / $units}]] $n \
-    [list [[$input getNet] getName] [$net getName] [$copy_net getName]]
+  list $name [list [expr {$x / $units}] [expr {$y / $units}]] $n \
+    [list [$feed getName] [$net getName] [$copy_net getName]]
 }
 
 # returns the names of the nets whose wires must be routed again
@@ -245,17 +263,17 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
     # a cell added to a net of the clock trees, whose cells the tree builder and the trunk name, would add its
     # delay to one branch of a balanced tree; where a tree buffer is at its largest size, a copy of it beside it,
     # on the same input net, takes the farther half of its loads, so that every register keeps the same number
-    # of cells between it and the gate (a smaller leaf would slow the clock pins that it drives instead)
+    # of cells between it and the gate (a smaller leaf would slow the clock pins that it drives instead); only a
+    # far half beyond 400 um gets a clock buffer halfway, where it stands in for half the wire
     if {[regexp {^(clkbuf_|clk_core_trunk_)} [$source getName]] || [regexp {__sdlclkp_} [[$source getMaster] getName]]} {
       set split [split_clock_driver $net $source]
       if {$split ne {}} {
-        lassign $split name location moved nets
-        lappend ::mend_cells [list $name {*}$location]
+        lassign $split added location moved nets
+        lappend ::mend_cells [list $added {*}$location]
         foreach name $nets {
           dict set touched $name 1
         }
-        puts [format "mend: clock net %s, a copy of its driver at (%.1f, %.1f) takes %d of its %d loads" $key \
-          {*}$location $moved [expr {[llength [$net getITerms]] - 1 + $moved}]]
+        puts [format "mend: clock net %s, %s at (%.1f, %.1f) takes %d of its loads" $key $added {*}$location $moved]
         incr count
       } else {
         puts "mend: net $key is a clock net; left to the clock tree"

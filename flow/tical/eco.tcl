@@ -1,3 +1,6 @@
+# the clock buffer that the mend puts halfway on a clock net to far loads
+set mend_clock_repeater_master sky130_fd_sc_hd__clkbuf_16
+
 # the last repair, on the routed design: timing, slew and load on the kit's extraction, routed and extracted
 # again after each round; a round that ends worse is taken back
 set rules $extraction_rules
@@ -11,12 +14,27 @@ puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [
 
 # a mended net can put its driver's own input net over a limit, which the next pass mends
 for {set pass 1} {$pass <= $mend_passes} {incr pass} {
-  mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
+  set mended [mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules]
   if {$mend_timer eq "openroad"} {
     openroad_limits $rules 200
   }
   set over [limit_violations $mend_margin]
   puts [format "eco: mend pass %d, setup %.3f ns, hold %.3f ns, %d pins over a limit or within the margin" $pass \
     [sta::worst_slack -max] [sta::worst_slack -min] $over]
-  if {$over == 0} break
+  if {$over == 0 || $mended == 0} break
+}
+
+# a mended clock net moves the clock pins of its registers, and a mended signal net lies on some path: the first
+# layouts of the mended RTL went from +0.106 ns after the repair to -0.176 and -0.158 ns after the mend, at
+# u_interp.tap_rdata[17], whose gated clock the mend had split; sizing alone gained nothing there, so a round of
+# the routed repair for setup follows, and a mend pass for any pin that it put over a limit
+set setup_rounds 3
+for {set round 1} {$round <= $setup_rounds && [sta::worst_slack -max] < $eco_target} {incr round} {
+  repair_routed_setup 1 $eco_target $eco_electrical_margin $rules
+  mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
+  if {$mend_timer eq "openroad"} {
+    openroad_limits $rules 200
+  }
+  puts [format "eco: setup round %d, setup %.3f ns, hold %.3f ns, %d pins over a limit or within the margin" \
+    $round [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations $mend_margin]]
 }
