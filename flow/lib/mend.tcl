@@ -201,11 +201,12 @@ proc split_clock_driver {net source} {
   set far_y [expr {[tcl::mathop::+ {*}[lmap item $far { lindex [iterm_centre [lindex $item 0]] 1 }]] / double($n)}]
   # the copy stands beside the driver, on the same input net, so that its input adds only a pin to the driver's own
   # net, which may be a clock gate's output at its largest size, and each half of the loads keeps its share of the
-  # wire. a far half more than 400 um off gets a clock buffer halfway on the net instead, whose delay takes the place
+  # wire. a far half more than 1 mm off gets a clock buffer halfway on the net instead, whose delay takes the place
   # of half the wire's: beside the driver, the copy of the mended RTL's first layout drove 1.6 mm to one clock
   # buffer, 0.5069 ns at sign-off, and a copy halfway lengthened the net of the driver's input and its mend split
-  # that net, which took 0.25 ns from the setup slack of the registers behind it
-  set far_away [expr {abs($far_x - $dx) + abs($far_y - $dy) > 400 * $units}]
+  # that net, which took 0.25 ns from the setup slack of the registers behind it. copies beside their drivers met
+  # the limit for far halves of about 0.5 mm, and buffers on those branches cost 0.9 ns of hold
+  set far_away [expr {abs($far_x - $dx) + abs($far_y - $dy) > 1000 * $units}]
   set base [string map {\\ {}} [$source getName]]
   set suffix [expr {$far_away ? "repeater" : "copy"}]
   set name ${base}_$suffix
@@ -264,7 +265,7 @@ proc mend_limit_pins {margin buffer_master repeater_master} {
     # delay to one branch of a balanced tree; where a tree buffer is at its largest size, a copy of it beside it,
     # on the same input net, takes the farther half of its loads, so that every register keeps the same number
     # of cells between it and the gate (a smaller leaf would slow the clock pins that it drives instead); only a
-    # far half beyond 400 um gets a clock buffer halfway, where it stands in for half the wire
+    # far half beyond 1 mm gets a clock buffer halfway, where it stands in for half the wire
     if {[regexp {^(clkbuf_|clk_core_trunk_)} [$source getName]] || [regexp {__sdlclkp_} [[$source getMaster] getName]]} {
       set split [split_clock_driver $net $source]
       if {$split ne {}} {

@@ -109,9 +109,12 @@ proc scan_units {flops domain_name} {
     if {$driver eq "NULL" || [is_port $driver]} continue
     set source [$driver getInst]
     if {[is_tie $driver]} {
+      # a reset synchronizer's first stage: a constant D and a reset or set from a port or from logic of ports,
+      # such as the FIFO clear, the AND of the two domains' resets
       lassign [source_of [$flop findITerm RESET_B]] reset
       lassign [source_of [$flop findITerm SET_B]] set
-      if {($reset ne "NULL" && [is_port $reset]) || ($set ne "NULL" && [is_port $set])} {
+      if {($reset ne "NULL" && ([is_port $reset] || ![is_tie $reset]))
+          || ($set ne "NULL" && ([is_port $set] || ![is_tie $set]))} {
         lappend first_stages $flop
       }
     } elseif {[is_scan_flop $source]} {

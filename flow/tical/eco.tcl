@@ -26,10 +26,12 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
 
 # a mended clock net moves the clock pins of its registers, and a mended signal net lies on some path: the first
 # layouts of the mended RTL went from +0.106 ns after the repair to -0.176 and -0.158 ns after the mend, at
-# u_interp.tap_rdata[17], whose gated clock the mend had split; sizing alone gained nothing there, so a round of
-# the routed repair for setup follows, and a mend pass for any pin that it put over a limit
+# u_interp.tap_rdata[17], whose gated clock the mend had split, and another to -0.027 ns of hold; sizing alone
+# gained nothing, so a round of the routed repair follows while setup or hold is under the target, and a mend
+# pass for any pin that it put over a limit
 set setup_rounds 3
-for {set round 1} {$round <= $setup_rounds && [sta::worst_slack -max] < $eco_target} {incr round} {
+for {set round 1} {$round <= $setup_rounds
+    && ([sta::worst_slack -max] < $eco_target || [sta::worst_slack -min] < $eco_target)} {incr round} {
   repair_routed_setup 1 $eco_target $eco_electrical_margin $rules
   mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
   if {$mend_timer eq "openroad"} {

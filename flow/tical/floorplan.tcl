@@ -30,9 +30,16 @@ set site_width [expr {[$row_site getWidth] / $units}]
 set row_height [expr {[$row_site getHeight] / $units}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
-set slice [expr {$core_width - $fixed_width}]
 set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+# the die stays within the specification's 5,920,000 um2, which the mended RTL's synthesis would pass at 55%
+# (5,923,200 um2), so the core then narrows a site at a time and its utilization rises a little
+set die_area_limit 5920000.0
+while {($core_width + 2 * $core_x0) * ($core_height + 2 * $core_y0) > $die_area_limit} {
+  set core_width [expr {$core_width - $site_width}]
+  set core_height [expr {round($core_width / $core_aspect / $row_height) * $row_height}]
+}
+set slice [expr {$core_width - $fixed_width}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 initialize_floorplan -site $site \
