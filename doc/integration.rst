@@ -344,7 +344,7 @@ this one.
 Test
 ----
 
-``tical`` is full scan. Each of its 10,253 flops is a scan flop on one of 16
+``tical`` is full scan. Each of its 10,321 flops is a scan flop on one of 16
 chains, chain i from ``scan_in[i]`` to ``scan_out[i]`` on the west side. The
 SRAMs are on no chain. ``capture`` is a timed mode from release 1.2 on.
 
@@ -388,14 +388,14 @@ horizontal stripe of the ``clk_core`` flops, chain 0 the northernmost, and
 the ``clk_ref`` flops of a stripe form one run between two ``clk_core``
 flops. The two stages of a synchronizer stay together, first stage first.
 
-The table is the chain listing of the release 2.0 layout, which ``make
+The table is the chain listing of the release 2.1 layout, which ``make
 place`` writes to ``build/flow/place/scan_chains.txt``, with the clock of each
 flop taken from the timer on the final netlist in the chain order that ``make
-capture-sim`` traces. Segments are listed from ``scan_in`` with their length in
-flops. The chains hold 10,253 flops and 36 lockup latches. ``make scan-sim``
-traces every chain of the routed netlist against the listing and shifts a
-pattern through all 16 in the simulator (1,286 shift cycles, run
-``release-2.0``).
+capture-sim`` traces; ``make chain-table`` prints it. Segments are listed from
+``scan_in`` with their length in flops. The chains hold 10,321 flops and 38
+lockup latches. ``make scan-sim`` traces every chain of the routed netlist
+against the listing and shifts a pattern through all 16 in the simulator
+(1,292 shift cycles, run ``release-2.1``).
 
 .. list-table::
    :header-rows: 1
@@ -405,69 +405,69 @@ pattern through all 16 in the simulator (1,286 shift cycles, run
      - Flops
      - Lockup latches
    * - 0
-     - ``clk_reg`` 4, ``clk_core`` 98, ``clk_ref`` 279, ``clk_core`` 256, ``clk_reg`` 5
-     - 642
+     - ``clk_reg`` 4, ``clk_core`` 110, ``clk_ref`` 279, ``clk_core`` 248, ``clk_reg`` 5
+     - 646
      - ``scan_lockup_0`` to ``scan_lockup_3``
    * - 1
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
-     - ``scan_lockup_4``, ``scan_lockup_5``
+     - ``clk_reg`` 4, ``clk_core`` 307, ``clk_ref`` 2, ``clk_core`` 327, ``clk_reg`` 5
+     - 645
+     - ``scan_lockup_4`` to ``scan_lockup_7``
    * - 2
-     - ``clk_reg`` 4, ``clk_core`` 220, ``clk_ref`` 4, ``clk_core`` 408, ``clk_reg`` 4
-     - 640
-     - ``scan_lockup_6`` to ``scan_lockup_9``
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
+     - 645
+     - ``scan_lockup_8``, ``scan_lockup_9``
    * - 3
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
-     - ``scan_lockup_10``, ``scan_lockup_11``
+     - ``clk_reg`` 4, ``clk_core`` 203, ``clk_ref`` 2, ``clk_core`` 431, ``clk_reg`` 5
+     - 645
+     - ``scan_lockup_10`` to ``scan_lockup_13``
    * - 4
-     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 4
-     - 641
-     - ``scan_lockup_12``, ``scan_lockup_13``
-   * - 5
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
+     - 645
      - ``scan_lockup_14``, ``scan_lockup_15``
-   * - 6
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
-     - 640
+   * - 5
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 5
+     - 645
      - ``scan_lockup_16``, ``scan_lockup_17``
-   * - 7
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
+   * - 6
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
+     - 645
      - ``scan_lockup_18``, ``scan_lockup_19``
-   * - 8
-     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 5
-     - 642
+   * - 7
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 5
+     - 645
      - ``scan_lockup_20``, ``scan_lockup_21``
-   * - 9
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
-     - 640
+   * - 8
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - 646
      - ``scan_lockup_22``, ``scan_lockup_23``
-   * - 10
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
+   * - 9
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
+     - 644
      - ``scan_lockup_24``, ``scan_lockup_25``
-   * - 11
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
-     - 640
+   * - 10
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - 646
      - ``scan_lockup_26``, ``scan_lockup_27``
-   * - 12
-     - ``clk_reg`` 4, ``clk_core`` 633, ``clk_reg`` 6
-     - 643
+   * - 11
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
+     - 644
      - ``scan_lockup_28``, ``scan_lockup_29``
-   * - 13
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 3
-     - 639
+   * - 12
+     - ``clk_reg`` 5, ``clk_core`` 637, ``clk_reg`` 4
+     - 646
      - ``scan_lockup_30``, ``scan_lockup_31``
-   * - 14
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 5
-     - 641
+   * - 13
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
+     - 644
      - ``scan_lockup_32``, ``scan_lockup_33``
-   * - 15
-     - ``clk_reg`` 4, ``clk_core`` 632, ``clk_reg`` 4
-     - 640
+   * - 14
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - 646
      - ``scan_lockup_34``, ``scan_lockup_35``
+   * - 15
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
+     - 644
+     - ``scan_lockup_36``, ``scan_lockup_37``
 
 A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) stands at every change of clock
 on a chain. It is placed beside the last flop before the change and takes
@@ -477,8 +477,8 @@ value half a period after the launching edge and holds it over the next
 rising edge. The flop after it, on another clock tree, then has about half a
 tester period of hold margin, far more than the difference between the
 trees' insertion delays. Every chain has one latch where it enters
-``clk_core`` from ``clk_reg`` and one where it returns, and chains 0 and 2
-have two more around their ``clk_ref`` run.
+``clk_core`` from ``clk_reg`` and one where it returns, and chains 0, 1 and
+3 have two more around their ``clk_ref`` run.
 
 Test ports
 ~~~~~~~~~~
@@ -540,9 +540,9 @@ In ``shift`` the tester must:
 - apply ``scan_in`` and strobe ``scan_out`` within their budgets against
   ``clk_reg``.
 
-A load takes 643 shift cycles, the length of the longest chain, and unloads
-the previous response at the same time. A chain of 639 to 642 flops takes its
-first four to one bits as fill. The functional outputs toggle while the chains
+A load takes 646 shift cycles, the length of the longest chain, and unloads
+the previous response at the same time. A chain of 644 or 645 flops takes its
+first two bits or first bit as fill. The functional outputs toggle while the chains
 shift.
 
 Capture
@@ -589,8 +589,8 @@ one test clock.
 
    * - Time from the last shift edge of the load
      - Step
-   * - -25,680 to 0 ns
-     - 643 shift edges load every chain, ``scan_en`` high, functional inputs low
+   * - -25,800 to 0 ns
+     - 646 shift edges load every chain, ``scan_en`` high, functional inputs low
    * - 15 ns
      - ``scan_en`` low, functional inputs at the pattern's values
    * - 80 ns
@@ -598,10 +598,10 @@ one test clock.
    * - 95 ns
      - ``scan_en`` high, functional inputs low
    * - 100 ns
-     - first ``scan_out`` strobe, then the next load of 643 shift edges, each followed 20 ns later by a strobe
+     - first ``scan_out`` strobe, then the next load of 646 shift edges, each followed 20 ns later by a strobe
 
 Each flop and each functional input takes one bit of a hashed pattern with a
-fixed seed, and the chains shorter than 643 flops take zeros first. Seed 4 is
+fixed seed, and the chains shorter than 646 flops take zeros first. Seed 4 is
 used because its capture edge changes ``u_regs_port.req_level``, which
 ``clk_core`` samples through its request synchronizer (``u_regs.u_req_sync``),
 so a ``clk_reg`` edge ahead of the others changes what the synchronizer takes.
@@ -620,9 +620,8 @@ and the mask, ``doc/capture_mask.txt``. A missing file, a line that it cannot
 read or a simulation that does not finish fails it too. It also counts the
 flops that the load left other than the pattern and those unloaded other than
 their Q after the capture edge, which tell a shift fault from a capture fault.
-Run ``capture-sim`` on the release 2.0 final netlist (sha256
-``905b38ff0955``) gave these figures in 43 s on four cores, trace included,
-with 2.0 GB of memory at most.
+Run ``capture-sim`` on the release 2.1 final netlist (sha256
+``e346d30ffc5a``) gave these figures in 47 s on four cores, trace included.
 
 .. list-table::
    :header-rows: 1
@@ -630,11 +629,11 @@ with 2.0 GB of memory at most.
    * - Flops
      - Count
    * - unloaded
-     - 10,253
+     - 10,321
    * - unloaded as unknown
-     - 416
+     - 384
    * - unknown in the expected response
-     - 416
+     - 384
    * - differing from a known expected value
      - 0
    * - loaded other than the pattern
@@ -642,7 +641,7 @@ with 2.0 GB of memory at most.
    * - unloaded other than captured
      - 0
 
-The unknown flops are the read registers of the twelve tap macros and of the
+The unknown flops are the read registers of eleven tap macros and of the
 sample history macro, which load on every capture edge. The macros' contents
 are unknown from the start, and during the load each macro reads and writes
 at the random addresses that the chains pass through its registers, with
@@ -652,8 +651,10 @@ the capture edge is unknown. The read register of the reference history
 ``u_reffe.rd_pend``. Seed 4 leaves it clear, so that register keeps its loaded
 value. Seeds 1 and 3 set it, and it captured a known word, because the read
 address of the last shift cycle had been written with known data during the
-load. Seeds 1 to 5 all gave the same 416 flops. The mask is the unknown list
-of seed 4, so it is exact only for that pattern. A pattern set that does not
+load. With seed 4 the read register of tap macro 9 captured a known word as
+well on the release 2.1 netlist. On release 2.0's netlist seeds 1 to 5 all
+gave 416 flops, tap macro 9 among them. The mask is the unknown list of seed 4
+on the netlist named below, so it is exact only for that pattern and netlist. A pattern set that does not
 simulate the macros through the load must still mask all 14 read registers.
 ``make capture-mask`` reruns the simulation and writes the mask file and the
 table below.
@@ -661,7 +662,7 @@ table below.
 .. capture mask: start
 
 The table is written by ``make capture-mask``
-(seed 4, netlist sha256 ``905b38ff0955``).
+(seed 4, netlist sha256 ``50cf11286b22``).
 
 .. list-table::
    :header-rows: 1
@@ -686,8 +687,6 @@ The table is written by ``make capture-mask``
      - 32
    * - ``u_interp.gen_tap[8].word[*]``
      - 32
-   * - ``u_interp.gen_tap[9].word[*]``
-     - 32
    * - ``u_interp.gen_tap[10].word[*]``
      - 32
    * - ``u_interp.gen_tap[11].word[*]``
@@ -695,7 +694,7 @@ The table is written by ``make capture-mask``
    * - ``u_sel.read_word[*]``
      - 32
    * - total
-     - 416
+     - 384
 
 .. capture mask: end
 

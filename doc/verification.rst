@@ -485,6 +485,17 @@ of it from the assertion. The release run gives the bench's time at both
 grades: 35.4 s at 920 MS/s and 37.5 s at 840 MS/s for the twelve runs
 together (run ``release-2.0.1``).
 
+Release 2.1 mends three faults of the RTL (review cases 42 to 44) and adds
+their checks to ``frames`` and ``realign`` (below) and to the 12-lane
+simulation (``tests/lanes12/README.rst``). All twelve runs pass on the
+mended RTL in Verilator and in the simulator at both periods, and the
+unchanged testbench of release 2.0.1 passes on it too. ``frames`` fails on
+release 2.0.1's RTL with 50 errors at both periods, as given under Runs. In
+the sign-off command's bench on 7 cores beside the flow, the twelve runs
+took 31.6 s together at 8.695 ns, and line and branch coverage were 99.51%
+and 98.45% (run ``b920``); the release run gives both grades' figures
+(``runs/release-2.1.rst``).
+
 .. list-table::
    :header-rows: 1
 

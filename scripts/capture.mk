@@ -14,7 +14,7 @@ CAPTURE_DOC := doc/integration.rst
 capture_files = --order $(CAPTURE)/order.txt --result $(CAPTURE)/result.txt --log $(CAPTURE)/sim.log \
   --mask $(CAPTURE_MASK) --report $(CAPTURE)/report.txt
 
-.PHONY: capture-sim capture-sim-run capture-mask capture-sim-bad
+.PHONY: capture-sim capture-sim-run capture-mask capture-sim-bad chain-table
 
 # trace, bench files and simulation; the netlists are copied first, so that the flow may go on meanwhile
 capture-sim-run: $(GATE_MODELS) $(SRAM_LIB)
@@ -44,6 +44,14 @@ capture-sim: capture-sim-run
 # the mask is the unknown list of one capture run, written into its file and the integration notes
 capture-mask: capture-sim-run
 	python3 scripts/capture_check.py mask $(capture_files) --netlist $(CAPTURE)/$(TOP).v --seed $(CAPTURE_SEED) --doc $(CAPTURE_DOC)
+
+# the chain table of the integration notes (Test, Chains): the clock of each flop in the traced order of a capture
+# run, in runs of one clock, with the placement's listing of flops and lockup latches
+chain-table: capture-sim-run
+	@CELL_LIB=$(CHECK_SLOW_LIB) SRAM_LIB=$(SRAM_LIB) CHAIN_NETLIST=$(CAPTURE)/$(TOP).v CHAIN_ORDER=$(CAPTURE)/order.txt \
+	  CHAIN_OUT=$(CAPTURE)/chain_clocks.txt $(CHECK_PIN) sta -no_init -no_splash -exit scripts/chain_table.tcl \
+	  > $(CAPTURE)/chain_table.log 2>&1; status=$$?; grep -E '^chain table' $(CAPTURE)/chain_table.log; [ $$status -eq 0 ] || exit 1
+	@python3 scripts/chain_table.py --clocks $(CAPTURE)/chain_clocks.txt --listing $(BUILD)/place/scan_chains.txt
 
 # bad inputs, each in its own folder: two flops of chain 5 with their scan inputs swapped, simulated with the
 # pattern ordered by the unchanged netlist's chains, and the capture pulse of clk_reg half a period early
