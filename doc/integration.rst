@@ -395,7 +395,7 @@ capture-sim`` traces; ``make chain-table`` prints it. Segments are listed from
 ``scan_in`` with their length in flops. The chains hold 10,321 flops and 38
 lockup latches. ``make scan-sim`` traces every chain of the routed netlist
 against the listing and shifts a pattern through all 16 in the simulator
-(1,292 shift cycles, run ``release-2.1``).
+(1,294 shift cycles, run ``release-2.1``).
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +409,7 @@ against the listing and shifts a pattern through all 16 in the simulator
      - 646
      - ``scan_lockup_0`` to ``scan_lockup_3``
    * - 1
-     - ``clk_reg`` 4, ``clk_core`` 307, ``clk_ref`` 2, ``clk_core`` 327, ``clk_reg`` 5
+     - ``clk_reg`` 4, ``clk_core`` 309, ``clk_ref`` 2, ``clk_core`` 325, ``clk_reg`` 5
      - 645
      - ``scan_lockup_4`` to ``scan_lockup_7``
    * - 2
@@ -417,7 +417,7 @@ against the listing and shifts a pattern through all 16 in the simulator
      - 645
      - ``scan_lockup_8``, ``scan_lockup_9``
    * - 3
-     - ``clk_reg`` 4, ``clk_core`` 203, ``clk_ref`` 2, ``clk_core`` 431, ``clk_reg`` 5
+     - ``clk_reg`` 4, ``clk_core`` 210, ``clk_ref`` 2, ``clk_core`` 424, ``clk_reg`` 5
      - 645
      - ``scan_lockup_10`` to ``scan_lockup_13``
    * - 4
@@ -453,12 +453,12 @@ against the listing and shifts a pattern through all 16 in the simulator
      - 644
      - ``scan_lockup_28``, ``scan_lockup_29``
    * - 12
-     - ``clk_reg`` 5, ``clk_core`` 637, ``clk_reg`` 4
-     - 646
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 6
+     - 647
      - ``scan_lockup_30``, ``scan_lockup_31``
    * - 13
-     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
-     - 644
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 3
+     - 643
      - ``scan_lockup_32``, ``scan_lockup_33``
    * - 14
      - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
@@ -540,9 +540,9 @@ In ``shift`` the tester must:
 - apply ``scan_in`` and strobe ``scan_out`` within their budgets against
   ``clk_reg``.
 
-A load takes 646 shift cycles, the length of the longest chain, and unloads
-the previous response at the same time. A chain of 644 or 645 flops takes its
-first two bits or first bit as fill. The functional outputs toggle while the chains
+A load takes 647 shift cycles, the length of the longest chain, and unloads
+the previous response at the same time. A chain of 643 to 646 flops takes its
+first four to one bits as fill. The functional outputs toggle while the chains
 shift.
 
 Capture
@@ -589,8 +589,8 @@ one test clock.
 
    * - Time from the last shift edge of the load
      - Step
-   * - -25,800 to 0 ns
-     - 646 shift edges load every chain, ``scan_en`` high, functional inputs low
+   * - -25,840 to 0 ns
+     - 647 shift edges load every chain, ``scan_en`` high, functional inputs low
    * - 15 ns
      - ``scan_en`` low, functional inputs at the pattern's values
    * - 80 ns
@@ -598,10 +598,10 @@ one test clock.
    * - 95 ns
      - ``scan_en`` high, functional inputs low
    * - 100 ns
-     - first ``scan_out`` strobe, then the next load of 646 shift edges, each followed 20 ns later by a strobe
+     - first ``scan_out`` strobe, then the next load of 647 shift edges, each followed 20 ns later by a strobe
 
 Each flop and each functional input takes one bit of a hashed pattern with a
-fixed seed, and the chains shorter than 646 flops take zeros first. Seed 4 is
+fixed seed, and the chains shorter than 647 flops take zeros first. Seed 4 is
 used because its capture edge changes ``u_regs_port.req_level``, which
 ``clk_core`` samples through its request synchronizer (``u_regs.u_req_sync``),
 so a ``clk_reg`` edge ahead of the others changes what the synchronizer takes.
@@ -621,7 +621,8 @@ read or a simulation that does not finish fails it too. It also counts the
 flops that the load left other than the pattern and those unloaded other than
 their Q after the capture edge, which tell a shift fault from a capture fault.
 Run ``capture-sim`` on the release 2.1 final netlist (sha256
-``e346d30ffc5a``) gave these figures in 47 s on four cores, trace included.
+``dc690ef1af0e``) gave these figures in under a minute on four cores, trace
+included.
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +632,9 @@ Run ``capture-sim`` on the release 2.1 final netlist (sha256
    * - unloaded
      - 10,321
    * - unloaded as unknown
-     - 384
+     - 410
    * - unknown in the expected response
-     - 384
+     - 410
    * - differing from a known expected value
      - 0
    * - loaded other than the pattern
@@ -641,20 +642,23 @@ Run ``capture-sim`` on the release 2.1 final netlist (sha256
    * - unloaded other than captured
      - 0
 
-The unknown flops are the read registers of eleven tap macros and of the
-sample history macro, which load on every capture edge. The macros' contents
-are unknown from the start, and during the load each macro reads and writes
-at the random addresses that the chains pass through its registers, with
-write data that becomes known only as the chains fill, so their read data at
-the capture edge is unknown. The read register of the reference history
-(``u_reffe.hist_rd_data``) loads only where the pattern sets
-``u_reffe.rd_pend``. Seed 4 leaves it clear, so that register keeps its loaded
-value. Seeds 1 and 3 set it, and it captured a known word, because the read
-address of the last shift cycle had been written with known data during the
-load. With seed 4 the read register of tap macro 9 captured a known word as
-well on the release 2.1 netlist. On release 2.0's netlist seeds 1 to 5 all
-gave 416 flops, tap macro 9 among them. The mask is the unknown list of seed 4
-on the netlist named below, so it is exact only for that pattern and netlist. A pattern set that does not
+The unknown flops are the read registers of the tap macros and of the
+sample history macro, which load on every capture edge, and that of the
+reference history where the pattern loads it. The macros' contents are
+unknown from the start, and during the load each macro reads and writes at
+the random addresses that the chains pass through its registers, with write
+data that becomes known only as the chains fill, so their read data at the
+capture edge is mostly unknown. The read register of the reference history
+(``u_reffe.hist_rd_data``, whose bits 31 to 26 are always 0) loads only where
+the pattern sets ``u_reffe.rd_pend``. The pattern depends on the chain order,
+so the unknown set changes with the layout. On the release 2.1 netlist
+seed 4 sets ``rd_pend`` and leaves 410 flops unknown: the reference history's
+26 data bits, and every tap macro's read register but tap macro 9's, which
+captured a known word because the read address of the last shift cycle had
+been written with known data during the load. On release 2.0's netlist seeds
+1 to 5 all gave 416 flops, all twelve tap macros' and the sample history's.
+The mask is the unknown list of seed 4 on the netlist named below, so it is
+exact only for that pattern and netlist. A pattern set that does not
 simulate the macros through the load must still mask all 14 read registers.
 ``make capture-mask`` reruns the simulation and writes the mask file and the
 table below.
@@ -662,7 +666,7 @@ table below.
 .. capture mask: start
 
 The table is written by ``make capture-mask``
-(seed 4, netlist sha256 ``50cf11286b22``).
+(seed 4, netlist sha256 ``dc690ef1af0e``).
 
 .. list-table::
    :header-rows: 1
@@ -691,10 +695,12 @@ The table is written by ``make capture-mask``
      - 32
    * - ``u_interp.gen_tap[11].word[*]``
      - 32
+   * - ``u_reffe.hist_rd_data[*]``
+     - 26
    * - ``u_sel.read_word[*]``
      - 32
    * - total
-     - 384
+     - 410
 
 .. capture mask: end
 
@@ -747,7 +753,7 @@ corners.
 
 ``scan_en`` must change between 10 and 20 ns after a clock edge at the pins,
 after the last shift edge of a load and again after the capture edge, so that
-it settles at every ``SCE`` pin of the 10,253 flops and every test enable of
+it settles at every ``SCE`` pin of the 10,321 flops and every test enable of
 the 85 clock gates before the next edge. The capture and shift constraints
 hold ``scan_en`` by case analysis, so sign-off does not time it. ``make
 scan-enable`` times the paths from the pin with that window against all three
