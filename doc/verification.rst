@@ -875,6 +875,42 @@ of the bench in both draws, the refill snapshots among them, and survived.
        with word 0 of that frame pushed during the clear, was tried and did
        not fail on the mutant.
 
+Release 2.1 changes the RTL, so the draw is new. In the whole sign-off run
+of the release 2.1 layout at 920 MS/s (run m5-die) it caught 28 of 30
+(93.3%, two hung runs counted as caught, two others proved equivalent and
+one set aside) and 15 of 20 in control logic (75.0%, two proved
+equivalent), over the bars of 26 and 14. The release run gives both grades'
+draws (``runs/release-2.1.rst``). Seven survive. Four are those of the table
+above (the history write select, ``fresh_gap`` bit 12, ``pending`` in the
+window's update and ``word_f == 0``), one is the FIFO clear that ignores the
+core reset, above too, and two are new. None is proved, and the reasons come
+from reading the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - ``locked`` stuck at 1 (``tical_reffe`` line 163)
+     - not observable at legal inputs since the frame number test of release
+       2.1. The clear of ``locked`` at a timeout let the first word 0 after
+       a stop start a fresh base, which the second stop of ``refstop``
+       checked. That word 0 now takes a frame number at least eight above
+       the last, since the timeout is 256 cycles, so the frame number test
+       restarts the history and starts the base with ``locked`` held at 1 as
+       well. After reset the first word popped is a word 0 that does not
+       follow word 0, which restarts it too.
+   * - ``head_gap`` bit 15 stuck at 0 in the staging's request (``tical_staging``
+       line 56)
+     - not observable in any valid comparison. The mutant lets the staging
+       read words beyond the head. Such a read has a gap of at least 32,768 as
+       an unsigned number, so it is marked as read too late, and no
+       comparison whose window holds the word is valid. The staging reads
+       past the head only where a window base lies beyond it, which happens
+       with ``LAG`` under its least value, where no comparison is valid
+       either.
+
 Checks on bad inputs
 --------------------
 
