@@ -1,14 +1,13 @@
 Integration notes
 =================
 
-``tical`` is a flat hardened block of 4,524.10 x 1,308.32 um (core 4,503.86 x
+``tical`` is a flat hardened block of 4,524.56 x 1,308.32 um (core 4,504.32 x
 1,286.56 um) that sits between the sub-ADC array to the north and the output
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. One layout serves both speed grades, 840 MS/s and 920 MS/s. The figures
-in this document come from the final database of release 2.0 (run
-``release-2.0``, ``runs/release-2.0.rst``, the layout of run g12), which
-release 2.0.1 rebuilt byte for byte (run ``release-2.0.1``), unless another
-run is named.
+in this document come from the final database of release 2.1 (run
+``release-2.1``, ``runs/release-2.1.rst``, the layout of run m5-die), unless
+another run or release is named.
 
 Views
 -----
@@ -273,9 +272,9 @@ Core clock
 ``clk_core`` must be the sample clock divided by eight, and ``clk_ref`` must
 be frequency-locked to it at 23/32 of its rate, at either grade. Their phase
 is free. On the routed design with the flow's extraction at ss_100C_1v60
-(``make clock-report``, release 2.0), the core tree's insertion delay is
-4.341 ns and its skew 0.628 ns, from 3.712 ns at one tap macro's reset stage to
-4.341 ns at another's. The specification allows at most
+(``make clock-report``), the core tree's insertion delay is 4.277 ns and its
+skew 0.556 ns, from 3.721 ns at an adder tree register to 4.277 ns at a tap
+macro's read register. The specification allows at most
 4.5 ns and 0.7 ns at both grades, to match the neighbouring blocks on the
 sample buses; no useful skew is used. The gated branches aim at 0.2 ns of
 slew at the slow corner, which keeps every register clock pin under sign-off's

@@ -1040,6 +1040,25 @@ to 70% on the placed layout.
 Weak and missing checks
 -----------------------
 
+* The mark of a history read (505 samples behind the head) is checked only
+  through its effect: at 12 lanes ``LAG`` 100 to 160 give no valid
+  comparison, ``LAG`` 76 at the worst corner gives valid and right ones, and
+  ``realign`` ends at ``LAG`` 160 with ``ALIGN`` -8192 at 24 lanes. The gaps
+  of steady reads at the 24-lane corner (501 and 503 samples, the earliest
+  arrival) come from a probe of the staging that is not kept.
+* After a frame number jump, ``frames`` and the 12-lane bench require only
+  that ``FIRST_PICK`` moves to a window at or above the new F0 within
+  2 ``LAG`` + 100 picks; the first valid comparison came 50 picks (about
+  2 ``LAG`` + 2) after the first pick at the new base. The specification does
+  not bound that delay.
+* The selector's queue of two was run with ``adc_frame`` strobes 8 to 31
+  cycles after the last at both lane counts; no run brings two strobes
+  closer, and no check reads the write cycle of a pick, only its number and
+  its r.
+* The 12-lane bench places each comparison 8 cycles after the write of
+  pick j + ``LAG`` and holds a comparison within 24 cycles of a restart to
+  neither F0. In its frame number step the terms step but are not compared
+  with expected values.
 * A term write or read in exactly the cycle of an LMS step cannot be placed
   from the ports. The run ``registers`` writes offsets and gains far from
   their values while the loop runs and fails a write that is lost, which a
