@@ -258,6 +258,54 @@ of the stage, macros included.
      - not read
      - 0
      - not read
+   * - m1-mend
+     - the mended RTL (release 2.1) through the release 2.0.1 flow, GDS; ``--only parasitics,slack,electrical`` (``runs/release-2.1.rst``)
+     - -0.184
+     - -0.18
+     - 0.067
+     - not read
+     - 0
+     - not read
+   * - m2-copies
+     - m1-mend, clock copies halfway to far loads
+     - -0.165
+     - -0.17
+     - 0.067
+     - not read
+     - 0
+     - not read
+   * - m3-buffers
+     - m1-mend, a clock buffer halfway to far loads and a routed repair round after the mend
+     - +0.205
+     - 0.00
+     - 0.067
+     - not read
+     - 0
+     - not read
+   * - m4-chains
+     - m3-buffers, hold in the repair round's condition, the FIFO clear's synchronizer kept together; whole run: goals failed on the die area (5,923,200 um2)
+     - +0.033
+     - 0.00
+     - 0.043
+     - not read
+     - 0
+     - 818,540
+   * - m5-die
+     - m4-chains with the die held within 5,920,000 um2 and clock buffers only beyond 1 mm; whole run (record updated from it)
+     - +0.452
+     - 0.00
+     - 0.084
+     - not read
+     - 0
+     - 826,637
+   * - release-2.1
+     - GDS, views and own checks, whole sign-off runs of both grades at the release bars (SIGNOFF PASS), fresh clone of commit e9a0937; own checks ref-timing and view-checks failed at both grades (``runs/release-2.1.rst``)
+     - +0.452 (920), +1.280 (840)
+     - 0.00
+     - 0.084
+     - not read
+     - 0
+     - not read
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
@@ -267,5 +315,5 @@ flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``ru
 The eco1 row's hold is the worst of all three modes at ff_n40C_1v95; its
 area adds the 1,911 um2 by which sign-off's cell area grew to f5-mend's. Record: ``runs/eco1.rst``.
 From g1 on, the rows are release 2.0's (``runs/g1-before.rst``, ``runs/g2-closure.rst`` and
-``runs/release-2.0.rst``) and release 2.0.1's (``runs/release-2.0.1.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
+``runs/release-2.0.rst``), release 2.0.1's (``runs/release-2.0.1.rst``) and, from m1-mend on, release 2.1's (``runs/release-2.1.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
 unless a grade is named, and hold is the worst of all three modes at ff_n40C_1v95.
