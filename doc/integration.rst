@@ -236,9 +236,10 @@ Reference converter window
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers. Timed from the ``clk_ref`` pin on the routed layout of release
-2.0 with sign-off's extracted parasitics (``make ref-timing``), the insertion to
-the port registers is 3.33 to 3.69 ns at ss_100C_1v60 and 1.26 to 1.39 ns at
-ff_n40C_1v95, derates included; it holds the chain that matches the tree to
+2.1 with sign-off's extracted parasitics (``make ref-timing``), the insertion to
+the port registers is 3.275 to 3.631 ns at ss_100C_1v60 and 1.247 to 1.383 ns
+at ff_n40C_1v95, derates included (release 2.0: 3.33 to 3.69 ns and 1.26 to
+1.39 ns); it holds the chain that matches the tree to
 the core tree for ``capture`` (``doc/plan.rst``, Floorplan). The converter's
 outputs must respect this window after its clock edge at the ``clk_ref`` pin:
 
@@ -252,15 +253,18 @@ outputs must respect this window after its clock edge at the ``clk_ref`` pin:
    * - 840 MS/s (13.25 ns)
      - 2.60 ns
      - 13.50 ns
-     - 2.584 to 13.547 ns, 10.963 ns
+     - 2.776 to 13.619 ns, 10.843 ns
    * - 920 MS/s (12.098 ns)
      - 2.60 ns
      - 12.35 ns
-     - 2.584 to 12.395 ns, 9.811 ns
+     - 2.776 to 12.467 ns, 9.691 ns
 
-The first end is set at ss_100C_1v60 (1.051 ns at ff_n40C_1v95), the second at
-ff_n40C_1v95 (14.128 and 12.976 ns at ss_100C_1v60). ``make ref-timing`` fails
-where a layout's window does not hold the published one. Release 1.2 gave
+The first end is set at ss_100C_1v60 (1.126 ns at ff_n40C_1v95), the second at
+ff_n40C_1v95 (14.357 and 13.205 ns at ss_100C_1v60). ``make ref-timing`` fails
+where a layout's window does not hold the published one, and it fails on the
+release 2.1 layout at both grades: its window starts 0.176 ns after the
+published 2.60 ns (release 2.0: 2.584 ns). The published window stands as
+the interface's promise, and release 2.1 does not meet its start. Release 1.2 gave
 1.595 to 13.224 ns at 840 MS/s, 0.67 ns wider: the chain takes 1.7 ns at the
 slow corner but 0.6 ns at the fast one, which is the cost in ``func`` of
 fixing ``capture`` at its cause. Paths into the port registers do not touch an
