@@ -1040,6 +1040,10 @@ to 70% on the placed layout.
 Weak and missing checks
 -----------------------
 
+* On the release 2.1 netlist the capture cycle check with seed 4 passes a
+  ``clk_reg`` capture edge half a period early (``make capture-sim-bad``
+  fails on that input), since the new chain order loads ``req_level`` so that
+  the capture edge leaves it as it was. No other seed was tried.
 * The mark of a history read (505 samples behind the head) is checked only
   through its effect: at 12 lanes ``LAG`` 100 to 160 give no valid
   comparison, ``LAG`` 76 at the worst corner gives valid and right ones, and
