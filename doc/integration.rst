@@ -604,11 +604,14 @@ one test clock.
      - first ``scan_out`` strobe, then the next load of 647 shift edges, each followed 20 ns later by a strobe
 
 Each flop and each functional input takes one bit of a hashed pattern with a
-fixed seed, and the chains shorter than 647 flops take zeros first. Seed 4 is
-used because its capture edge changes ``u_regs_port.req_level``, which
-``clk_core`` samples through its request synchronizer (``u_regs.u_req_sync``),
-so a ``clk_reg`` edge ahead of the others changes what the synchronizer takes.
-Seeds 1 to 3 leave ``req_level`` as loaded and cannot show that fault. The
+fixed seed, and the chains shorter than 647 flops take zeros first. Seed 4
+was chosen on release 2.0's netlist because its capture edge changed
+``u_regs_port.req_level``, which ``clk_core`` samples through its request
+synchronizer (``u_regs.u_req_sync``), so a ``clk_reg`` edge ahead of the
+others changed what the synchronizer takes. On the release 2.1 netlist the
+chain order loads the pattern so that seed 4 leaves ``req_level`` as loaded,
+and the check no longer shows that fault (``make capture-sim-bad`` fails on
+it). The
 expected response comes from a second instance of the netlist in the same
 testbench, whose clocks stay low until the capture edge. Its flops are written
 directly with the bits that the load must leave, and its 14 macros' read data
