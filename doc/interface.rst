@@ -262,8 +262,9 @@ keeps its comparisons from being valid (specification, Window and staging).
 Up to ``LAG`` 160 at 24 lanes and 76 at 12 lanes no window word is read too
 late once the window has caught up, over the whole ``ALIGN`` range and
 arrival window. At 12 lanes ``LAG`` 80 with ``ALIGN`` -8192 and ``ref_frame``
-2 cycles after the frame start leaves most comparisons invalid. A ``LAG``
-outside the range shows as ``WINDOW_VALID`` at 0.
+2 cycles after the frame start leaves most comparisons invalid. Outside the
+range some or all comparisons can be invalid, which shows as ``WINDOW_VALID``
+at 0.
 
 A term write takes ``reg_wdata`` as a signed 32-bit number and saturates it
 to the term's range. A read of a signed field returns it sign-extended to 32
