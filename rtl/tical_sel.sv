@@ -33,6 +33,7 @@ module tical_sel #(
   localparam int PW = $clog2(T + 1);
   localparam int FRAME_SLOTS = 32 / T;
   localparam int FRAME_REST = 32 % T;
+  localparam bit FREE_CYCLE = T > 2;
 
   typedef struct packed {
     logic [2:0]    k;
@@ -99,6 +100,8 @@ module tical_sel #(
   logic [31:0]   stage_word;
   logic [31:0]   queue_word [2];
   logic [1:0]    queue_count;
+  logic [1:0]    queue_late;
+  logic [1:0]    late_kept;
   logic          queue_push;
   logic          queue_pop;
   logic [15:0]   next_j;
@@ -275,12 +278,12 @@ module tical_sel #(
   assign curv_neg = 18'(signed'(right_b)) + 18'(signed'(left_b)) < (18'(signed'(centre_b)) <<< 1);
 
   // pick word write, in the cycle before each slot's write place on the time base as it stands. an
-  // adc_frame off the frame end can crowd two picks into one place or take a place away, so a pick that
-  // finds another waiting is written in the next cycle that follows no write, or at once when two wait,
-  // and a read that such a write displaces is dropped like any read that meets a write
+  // adc_frame off the frame end can crowd two picks into one place or take a place away. a pick that has
+  // missed its place is written in the next cycle that follows no write; at T = 2 no such cycle comes while
+  // picks arrive, so it takes the next cycle without a write of its own and the read of that cycle is dropped
   assign stage_word = {stage[8].settled, stage_over[8], curv_neg, slope_neg, stage[8].f6, stage[8].c, stage[8].k, stage[8].x};
   assign write_phase = 32'(word_cycle) == 6 % T;
-  assign write_crowded = (queue_count == 2'd2) || (queue_count == 2'd1 && stage_valid[8] && !port_we);
+  assign write_crowded = (queue_count == 2'd2) || (queue_count != 2'd0 && queue_late[0] && (!FREE_CYCLE || !port_we));
   assign write_next = (write_phase && (stage_valid[8] || queue_count != 2'd0)) || write_crowded;
   assign queue_pop = write_next && queue_count != 2'd0;
   assign queue_push = stage_valid[8] && !(write_next && queue_count == 2'd0);
@@ -313,6 +316,15 @@ module tical_sel #(
       end else if (read_gap != PW'(T)) begin
         read_gap <= read_gap + PW'(1);
       end
+    end
+  end
+
+  // waiting picks past a write place
+  assign late_kept = queue_pop ? {1'b0, queue_late[1]} : queue_late;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      queue_late[i] <= write_phase || (late_kept[i] && !(queue_push && 32'(queue_count - 2'(queue_pop)) == i));
     end
   end
 
