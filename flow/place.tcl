@@ -25,7 +25,8 @@ global_placement -incremental -timing_driven -density $place_density
 place_at_macro_outputs
 estimate_parasitics -placement
 keep_port_buffers
-buffer_ports
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer_master
 # resets, scan_en and the wide enables reach thousands of pins: a fanout bound has repair build them trees
 # rather than chains of repeaters
 set_max_fanout $max_fanout [current_design]

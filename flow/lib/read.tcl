@@ -23,6 +23,10 @@ proc read_constraints {} {
   # the flow times both modes in one: the shift enable and scan data stay free so that shift paths get
   # repair too, while scan_mode stays low, since no mode times a reset through its bypass
   unset_case_analysis [get_ports {scan_en scan_in[*]}]
+  # hold from the clock's pin edge, beside the constraints' own from the mean arrival
+  foreach {clock ports start} $::port_hold_windows {
+    set_input_delay -clock $clock -min $start -add_delay [get_ports $ports]
+  }
   source $::kit/setRC.tcl
   set_dont_use $::dont_use
 }

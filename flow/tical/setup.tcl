@@ -67,6 +67,9 @@ set place_density 0.5
 set estimate_electrical_margin 20
 set placement_padding 1
 set max_fanout 24
+# the timing models read an output's delay at 10 fF by straight lines between loads some 31 fF apart; the
+# smallest buffer's delay bends enough there to reach the view check's 30 ps at ss_100C_1v60, a buf_4's far less
+set output_buffer_master sky130_fd_sc_hd__buf_4
 set reset_trunk_master sky130_fd_sc_hd__buf_16
 # a buf_16 drives about this much of the trunk's met3 and met4 well within the 0.5 ns slew limit at ss_100C_1v60;
 # spans of 540 um read 0.55 ns in sign-off's extraction
@@ -95,6 +98,10 @@ set clock_balance_limit 24
 # hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
 set hold_margin 0.1
 set setup_margin 0.1
+# the reference converter may change its outputs from 2.60 ns after the clk_ref edge at the block's pin
+# (integration notes, Reference converter window). The constraints take the ports from the tree's mean arrival,
+# which leaves that start to the layout, so the flow adds a hold check from the pin edge 0.1 ns inside it
+set port_hold_windows {clk_ref {ref_data[*] ref_frame} 2.5}
 
 # routing
 # met1 carries the rails and the pins, met4 the straps; the adjustments hold back what those take
