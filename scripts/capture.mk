@@ -4,9 +4,10 @@ CAPTURE := $(CHECKS)/capture
 CAPTURE_NETLIST ?= $(CHECK_NETLIST)
 # the netlist whose traced chains order the pattern; by default the simulated one
 CAPTURE_ORDER_NETLIST ?=
-# the pattern of seed 4 changes req_level at the capture edge, so a clk_reg edge ahead of clk_core's shows at
-# u_regs.u_req_sync.meta; seeds 1 to 3 leave req_level as loaded and miss that fault
 CAPTURE_SEED ?= 4
+# the register port's request is loaded as set and its acknowledge as seen, so req_level falls at the capture
+# edge and a clk_reg edge ahead of clk_core's shows at u_regs.u_req_sync.meta, whatever the chain order
+CAPTURE_LOADS := u_regs_port.req_level=1 u_regs_port.u_ack_sync.q=1
 CAPTURE_CLOCK_ORDER ?= together
 CAPTURE_MASK := doc/capture_mask.txt
 CAPTURE_DOC := doc/integration.rst
@@ -31,7 +32,7 @@ capture-sim-run: $(GATE_MODELS) $(SRAM_LIB)
 	status=$$?; grep -E '^capture chains|FAIL|chain elements follow|no port|ends on|inverts|on no chain' $(CAPTURE)/trace.log; \
 	[ $$status -eq 0 ] || exit 1; \
 	python3 scripts/capture_check.py bench --order $(CAPTURE)/order.txt --macros $(CAPTURE)/macros.txt --out $(CAPTURE) \
-	  --seed $(CAPTURE_SEED) --clock-order $(CAPTURE_CLOCK_ORDER) || exit 1; \
+	  --seed $(CAPTURE_SEED) $(addprefix --load ,$(CAPTURE_LOADS)) --clock-order $(CAPTURE_CLOCK_ORDER) || exit 1; \
 	$(call simulate,tical_capture_tb,$(CAPTURE)/capture.f,$(GATE_MODELS) $(CAPTURE)/$(TOP).v tests/capture/tical_capture_tb.sv) \
 	  > $(CAPTURE)/sim.log 2>&1; \
 	status=$$?; grep -E '^capture|rror' $(CAPTURE)/sim.log; \

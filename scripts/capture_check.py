@@ -57,6 +57,17 @@ def write_bench(arguments):
               for index, (chain, position, inverted, _) in enumerate(flops)]
     lines.append("endfunction")
     lines.append("")
+    lines.append("function automatic void fixed_loads();")
+    for setting in arguments.load:
+        name, _, bit = setting.rpartition("=")
+        if not name or bit not in ("0", "1"):
+            fail(f"load setting {setting} not understood, give NAME=0 or NAME=1")
+        found = [index for index, (*_, flop) in enumerate(flops) if flop.split("$")[0] == name]
+        if len(found) != 1:
+            fail(f"load setting {setting} names {len(found)} flops of the chains, not one")
+        lines.append(f"  load_state[{found[0]}] = 1'b{bit};")
+    lines.append("endfunction")
+    lines.append("")
     lines.append("function automatic void read_device();")
     lines += [f"  device_state[{index}] = dut.{escaped(name)}.Q;" for index, (*_, name) in enumerate(flops)]
     lines.append("endfunction")
@@ -80,7 +91,8 @@ def write_bench(arguments):
     options = [f"+incdir+{out}", f"+seed={arguments.seed}", f"+result={out / 'result.txt'}",
                f"+clock_order={arguments.clock_order}"]
     (out / "capture.f").write_text("\n".join(options) + "\n")
-    print(f"capture bench: {len(flops)} flops, {len(macros)} macros, seed {arguments.seed}, clocks {arguments.clock_order}")
+    fixed = f", loaded {' '.join(arguments.load)}" if arguments.load else ""
+    print(f"capture bench: {len(flops)} flops, {len(macros)} macros, seed {arguments.seed}{fixed}, clocks {arguments.clock_order}")
 
 
 def read_result(path, flops):
@@ -233,6 +245,7 @@ def main():
     bench.add_argument("--out", required=True)
     bench.add_argument("--seed", type=int, required=True)
     bench.add_argument("--clock-order", default="together")
+    bench.add_argument("--load", action="append", default=[], help="NAME=BIT, a flop's bit in place of the pattern's")
     bench.set_defaults(run=write_bench)
     for name, run in (("check", check), ("mask", write_mask)):
         command = commands.add_parser(name)

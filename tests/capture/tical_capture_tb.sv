@@ -156,6 +156,7 @@ module tical_capture_tb;
       chain_flop[flop_chain[index]][flop_position[index]] = index;
       load_state[index] = pattern(seed, flop_chain[index], flop_position[index]);
     end
+    fixed_loads();
 
     // load: the bit for position p enters at shift cycle longest - 1 - p; shorter chains take fill first
     for (int cycle = 0; cycle < longest; cycle++) begin
