@@ -22,8 +22,39 @@ foreach inst [$block getInsts] {
 if {[dict size $stages] != 12 || [dict size $bypasses] != 12} {
   error "reset trunk: [dict size $stages] tap macro reset stages and [dict size $bypasses] bypass multiplexers found, 12 each expected"
 }
+# synthesis can split a fanout between copies of one gate, so a pin on a copy's net joins tap macro 0's net
+proc driver_inputs {driver} {
+  if {$driver eq "NULL" || [is_port $driver]} {
+    return $driver
+  }
+  set inst [$driver getInst]
+  set inputs [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  return $inputs
+}
+
 foreach {kind pins} [list stage $stages bypass $bypasses] {
   set source($kind) [[dict get $pins 0] getNet]
+  set source_driver [net_driver $source($kind)]
+  dict for {macro pin} $pins {
+    set net [$pin getNet]
+    if {$net eq $source($kind) || $source_driver eq "NULL"} continue
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![is_port $driver] && [driver_inputs $driver] eq [driver_inputs $source_driver]} {
+      $pin disconnect
+      $pin connect $source($kind)
+      puts "reset trunk: $kind of tap macro $macro moved from [$net getName] to [$source($kind) getName], a copy of its driver"
+      if {[llength [$net getITerms]] == 1} {
+        set copy [$driver getInst]
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $net
+      }
+    }
+  }
   dict for {macro pin} $pins {
     if {[$pin getNet] ne $source($kind)} {
       error "reset trunk: $kind of tap macro $macro is not on the net of tap macro 0"
