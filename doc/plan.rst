@@ -246,10 +246,15 @@ same cycle, because they are taken one cycle apart.)
 An ``adc_frame`` off the frame end can put two picks into successive cycles,
 which the rule above still writes in cycles of their own, or leave two picks
 waiting for one write cycle, when the strobe takes a cycle with t mod T = 0
-away. The selector holds up to two waiting pick words. When a pick reaches the
-write stage while another waits, the older one is written in the next cycle
-that follows no write, or at once when two are waiting, so every pick is
-written and numbered in schedule order.
+away. The selector holds up to two waiting pick words, and every pick is
+written and numbered in schedule order. Two waiting picks are written at once.
+A pick still waiting after a write cycle has passed is written in the next
+cycle that follows no write. At T = 2 no such cycle comes while picks arrive,
+so it is written in the next cycle without a write of its own, and the read
+that would follow the previous write is not made. The picks taken in the 32
+cycles from such a strobe can be written a cycle or two off W_j, and every
+later pick is written in W_j. A strobe off the frame end thus costs at most
+two reads at T = 2 and one at T = 4, whose picks are not compared.
 
 Reference front end
 -------------------
