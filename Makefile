@@ -347,7 +347,7 @@ ci-layout:
 	signoff run signoff/tical920.toml --early $(BUILD)/place/$(TOP).def
 	$(MAKE) ci-flow
 	$(MAKE) ihp-equiv port-isolation
-	$(MAKE) scan-sim capture-sim xprop lanes12 CHECK_STAGE=final
+	$(MAKE) scan-sim capture-sim xprop lanes12 selector-strobes CHECK_STAGE=final
 	# the final netlist proved equal to the RTL directly, and in two steps through the placed netlist
 	$(MAKE) equiv equiv-chain CHECK_STAGE=final EQUIV_WALL=900
 	for grade in $(GRADES); do $(MAKE) clock-report reset-paths GRADE=$$grade || exit 1; done
@@ -362,7 +362,7 @@ ci-layout:
 GRADES := 840 920
 grade_spef = build/signoff/$(SIGNOFF_CONFIGURATION_$(1))/parasitics/$(2).spef
 GRADE_CHECKS := clock-report reset-paths ref-timing shift-crossings scan-enable view-checks
-SIGNOFF_CHECKS := utilization scan-sim capture-sim xprop equiv equiv-chain port-compare port-isolation
+SIGNOFF_CHECKS := utilization scan-sim capture-sim xprop selector-strobes equiv equiv-chain port-compare port-isolation
 MEASURE := python3 scripts/peak_memory.py
 FAILED := build/signoff/failed.txt
 

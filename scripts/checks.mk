@@ -154,12 +154,53 @@ lanes12:
 	echo "lanes12: took $$(( $$(date +%s) - start )) s, log $(LANES12)/sim.log"; \
 	test $$status -eq 0
 
+# selector write cycles after adc_frame strobes off the frame end, on the selector alone at both lane counts
+SELECTOR := build/selector
+SELECTOR_PATCH := tests/selector/waiting_pick.patch
+SELECTOR_SOURCES := tests/selector/tical_sel_strobe_tb.sv rtl/sky130/tical_ram_sp.sv
+SELECTOR_VERILATOR = $(CHECK_PIN) verilator --binary --timing --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tical_sel_strobe_tb -o bench
+
+# one run: $(1) name, $(2) folder of tical_sel.sv, $(3) lanes
+define selector_run
+$(SELECTOR_VERILATOR) -GLANES=$(3) --Mdir $(SELECTOR)/$(1) $(SELECTOR_SOURCES) $(2)/tical_sel.sv $(SELECTOR)/$(SRAM).v \
+  > $(SELECTOR)/$(1).build.log 2>&1 || { tail -20 $(SELECTOR)/$(1).build.log; echo "selector strobes: FAIL, $(1) does not build"; exit 1; }; \
+$(CHECK_PIN) $(SELECTOR)/$(1)/bench > $(SELECTOR)/$(1).log 2>&1; \
+grep -m5 -E '^ERROR|^selector strobes' $(SELECTOR)/$(1).log
+endef
+
+selector_passed = grep -q '^selector strobes: PASS' $(SELECTOR)/$(1).log && ! grep -q '^ERROR' $(SELECTOR)/$(1).log
+
+.PHONY: selector-strobes selector-strobes-bad selector-macro
+selector-macro:
+	@rm -rf $(SELECTOR)
+	@mkdir -p $(SELECTOR)
+	@sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $(SRAM_VIEWS)/verilog/$(SRAM).v > $(SELECTOR)/$(SRAM).v
+	@grep -q 'parameter VERBOSE = 0 ;' $(SELECTOR)/$(SRAM).v || { echo "selector strobes: FAIL, no VERBOSE parameter in $(SRAM)"; exit 1; }
+
+selector-strobes: selector-macro
+	@$(call selector_run,lanes24,rtl,24)
+	@$(call selector_run,lanes12,rtl,12)
+	@$(call selector_passed,lanes24) && $(call selector_passed,lanes12) \
+	  || { echo "selector strobes: FAIL, see $(SELECTOR)/lanes24.log and lanes12.log"; exit 1; }
+
+# a copy whose waiting pick is written only when another pick arrives after a cycle without a write
+selector-strobes-bad: selector-macro
+	@mkdir -p $(SELECTOR)/bad
+	@cp -r rtl $(SELECTOR)/bad/rtl
+	@patch -s -d $(SELECTOR)/bad -p1 < $(SELECTOR_PATCH) || { echo "selector-strobes-bad: FAIL, $(SELECTOR_PATCH) does not apply"; exit 1; }
+	@$(call selector_run,bad24,$(SELECTOR)/bad/rtl,24); \
+	if $(call selector_passed,bad24); then echo "selector-strobes-bad: FAIL, the check passed the bad input"; exit 1; fi; \
+	grep -q -E '^ERROR: pick [0-9]+, taken [0-9]+ cycles after the strobe, written' $(SELECTOR)/bad24.log \
+	  || { echo "selector-strobes-bad: FAIL, the check failed for another cause"; exit 1; }; \
+	echo "selector-strobes-bad: PASS, the check fails on the bad input"
+
 # bad inputs
 # each target puts one fault into a copy of its check's real input, and passes only when the check fails
 # on it with the expected line, which it prints
 BAD_CHECKS := check-bad clock-report-bad utilization-bad scan-sim-bad xprop-bad port-compare-bad \
   port-isolation-bad ref-timing-bad equiv-bad equiv-chain-bad parasitics-bad scan-enable-bad grade-design-bad \
-  assertion-bad capture-sim-bad
+  assertion-bad capture-sim-bad selector-strobes-bad
 
 .PHONY: checks-bad $(BAD_CHECKS)
 
