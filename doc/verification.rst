@@ -351,10 +351,25 @@ Runs
        the earliest arrival, with ``ALIGN`` still at -8192, so that the
        window's words are the oldest in the history when they are fetched.
        After ``RUN`` rises, 8 snapshots over 1,200 cycles must each find new
-       valid comparisons, with the count relation and r checked.
+       valid comparisons, with the count relation and r checked. Word 0 then
+       moves to 2.7 cycles, 0.1 cycles inside the start of the arrival
+       window, and every comparison over 1,500 cycles must still be valid.
+       There ``adc_frame`` comes early ten times: 3, 1, 7, 2, 4, 5 and 6
+       cycles after the last in core frames of 0 modulo 8, where the previous
+       frame takes its last pick in its cycle 31 and the new one picks in its
+       cycles 0 and 2, and 3, 6 and 2 cycles after the last in frames of 4, 7
+       and 3 modulo 8. Word 0 must be popped in the frame before the strobe
+       and in the one that the strobe starts, so it is first moved to 1.8
+       cycles before the strobe's cycle, which leaves it 30.2 cycles into the
+       new frame, and then moved back to 2.7 cycles one core cycle at a time.
+       After a further 4 ``LAG`` + 64 cycles ``FIRST_PICK`` must stay, at
+       most 2 ``LAG`` + 100 picks may have gone uncompared, and over the next
+       3,000 cycles six snapshots must each find new valid comparisons, every
+       pick compared and r checked.
      - picks uncompared in the catch-up (47); over the span, 110 on the rise
        and 48 on the fall at 8.695 ns, 109 and 47 at 9.523 ns; 11 after each
-       early ``adc_frame`` at 8.695 ns
+       early ``adc_frame`` at 8.695 ns; 189 to 273 after each strobe at 2.7
+       cycles with the selector mended (Status)
 
 Update loop
 -----------
@@ -610,6 +625,37 @@ the RTL that takes a history read 470 or more samples behind the head as
 overwritten and the comparison that uses it as invalid, it fails with
 ``no valid comparison since RUN rose`` in every snapshot.
 
+The early strobes at 2.7 cycles joined ``realign`` after release 2.1, and
+``realign`` now fails on its RTL at both periods, with 42 errors at 9.523 ns
+and 43 at 8.695 ns, the same lines in Verilator and the simulator. Every
+check before the strobes passes, and every comparison at 2.7 cycles before
+the first strobe is valid. After each of the seven strobes in frames of 0
+modulo 8 only 56 to 57% of the picks are compared in the six snapshots, and
+each snapshot fails its count, the first at 9.523 ns with::
+
+  ERROR 1002838.7 ns: SNAP_COMPARISONS against SNAP_LAST_PICK 25554 after adc_frame 3 cycles after the last: expected 2727 (0000000000000aa7), read 2617 (0000000000000a39)
+
+At 8.695 ns the strobe 1 cycle after the last also leaves more picks
+uncompared in the catch-up than the bound allows::
+
+  ERROR 971548.7 ns: 461 picks not compared after adc_frame 1 cycles after the last
+
+r is right in every snapshot, and the strobes in frames of 4, 7 and 3 modulo
+8 pass. On a copy of the RTL with the selector mended all twelve runs pass at
+both periods in Verilator and the simulator. The 189 to 273 picks left
+uncompared there after each strobe are read back from about 150 to 450
+cycles after it, as snapshots every 94 cycles showed in a copy of the bench.
+They are picks in flight at the strobe and the first after it. Once the
+converter is back at 2.7 cycles the head stands about 40 samples further on,
+so the windows of the picks taken before the strobe lie too far below it,
+and the window then catches up. ``realign`` is listed in ``signoff/pending``
+while it fails. The 12-lane simulation has the same strobes at ``LAG`` 76
+(``tests/lanes12/README.rst``), and they pass on release 2.1.
+
+The strobes add 463 us of simulated time to ``realign`` at 9.523 ns (963 to
+1,425 us) and 436 us at 8.695 ns (898 to 1,333 us), 3.8% of the twelve runs'
+12,142 us and 11,351 us before.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 14 14 58
@@ -664,8 +710,8 @@ overwritten and the comparison that uses it as invalid, it fails with
      - pass, 1.7 s; from release 2.0.1 pass, 1.8 s at 8.695 ns, and pass at 9.523 ns
      - from release 2.0.1, 68 r comparisons, 305 checks
    * - ``realign``
-     - pass, 1.7 s at 8.695 ns (1.5 s at 9.523 ns); on the RTL of release 1.1 it fails the interpolator's assertion at 712,894 ns; from release 2.0.1 pass, 2.6 s at 8.695 ns (2.5 s at 9.523 ns)
-     - pass, 1 s at 8.695 ns (1.7 s at 9.523 ns); from release 2.0.1 pass, 2.1 s at 8.695 ns, and pass at 9.523 ns
+     - pass, 1.7 s at 8.695 ns (1.5 s at 9.523 ns); on the RTL of release 1.1 it fails the interpolator's assertion at 712,894 ns; from release 2.0.1 pass, 2.6 s at 8.695 ns (2.5 s at 9.523 ns); with the strobes at 2.7 cycles it fails on release 2.1 (Status above)
+     - pass, 1 s at 8.695 ns (1.7 s at 9.523 ns); from release 2.0.1 pass, 2.1 s at 8.695 ns, and pass at 9.523 ns; with the strobes at 2.7 cycles it fails on release 2.1
      - 47 picks uncompared in the catch-up, 39 r comparisons, 207 checks; from release 2.0.1, 110 and 48 picks uncompared on the rise and fall over the span (109 and 47 at 9.523 ns), 64 r comparisons, 420 checks
 
 The whole sign-off run ``full1`` (commit 0414623, RTL of commit e30baf9) gives

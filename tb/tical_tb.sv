@@ -2010,7 +2010,8 @@ module tical_tb;
     end
   endtask
 
-  // run 12: ALIGN raised while running, lowered again while the window catches up, then over its whole span
+  // run 12: ALIGN raised while running, lowered again while the window catches up, then over its whole span, and
+  // adc_frame early at the top of the LAG range
   task automatic test_realign();
     logic [31:0] data;
     int first_before;
@@ -2112,6 +2113,9 @@ module tical_tb;
     wait_cycles(4 * lag + 200);
     run_with_snapshots(1200, 150, 1);
     $display("  LAG %0d, ALIGN %0d, word 0 4 cycles into the frame: %0d comparisons", lag, align, snap_comparisons);
+
+    // early strobes there, each followed by the catch-up and 3,000 cycles in which every pick must be compared
+    corner_strobes();
   endtask
 
   // a rise keeps FIRST_PICK and leaves picks uncompared while the window catches up, and a fall reloads, which moves
@@ -2164,6 +2168,73 @@ module tical_tb;
       comparisons = snap_comparisons;
     end
     check_convergence($sformatf("at ALIGN %0d", target), 1, 0);
+  endtask
+
+  // adc_frame 1 to 7 cycles after the last at the top of the LAG range, with ALIGN at -8192 and word 0 of the reference at
+  // the start of its window, so that the window's words are the oldest in the history when they are fetched
+
+  // 0.1 cycles inside the start of the arrival window
+  localparam real EARLIEST_ARRIVAL = 2.7;
+
+  task automatic corner_strobes();
+    int strobe_after [10] = '{3, 1, 7, 2, 4, 5, 6, 3, 6, 2};
+    int strobe_frames [10] = '{0, 0, 0, 0, 0, 0, 0, 4, 7, 3};
+    move_reference(EARLIEST_ARRIVAL);
+    wait_cycles(4 * lag + 64);
+    run_with_snapshots(1500, 250, 1);
+    $display("  LAG %0d, ALIGN %0d, word 0 %0.1f cycles into the frame: %0d comparisons, all valid", lag, align,
+             EARLIEST_ARRIVAL, snap_comparisons);
+
+    foreach (strobe_after[i])
+      strobe_at_lag_limit(strobe_after[i], strobe_frames[i]);
+  endtask
+
+  // word 0 of the reference must be popped in the frame before the strobe and in the one it starts, so it is moved to
+  // after - 1.8 cycles first, which leaves it 30.2 cycles into the new frame. It then moves back one cycle at a time.
+  task automatic strobe_at_lag_limit(int after, int frame_mod);
+    logic [31:0] data;
+    int first;
+    longint uncompared;
+    longint missed;
+    longint comparisons;
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    first = int'(data[15:0]);
+    uncompared = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons;
+
+    // keep the early position short
+    do
+      wait_frame_cycle(16);
+    while ((design_cycle() / 32) % 8 != (frame_mod + 4) % 8);
+    move_reference(real'(after) - 1.8);
+    slip_adc_frame(32 - after, frame_mod);
+    move_reference(EARLIEST_ARRIVAL);
+
+    wait_cycles(4 * lag + 64);
+    snapshot();
+    check_snapshot_ref();
+    read_register(ADDR_FIRST_PICK, data);
+    expect_equal($sformatf("FIRST_PICK after adc_frame %0d cycles after the last", after), data[15:0], first);
+    missed = ((snap_pick - first) & 16'hFFFF) + 1 - snap_comparisons - uncompared;
+    $display("  %0d picks not compared after adc_frame %0d cycles after the last, in a frame of %0d modulo 8", missed,
+             after, frame_mod);
+    checks++;
+    if (missed < 0 || missed > 2 * lag + 100)
+      fail($sformatf("%0d picks not compared after adc_frame %0d cycles after the last", missed, after));
+
+    comparisons = snap_comparisons;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(500);
+      snapshot();
+      check_snapshot_ref();
+      expect_equal($sformatf("SNAP_COMPARISONS against SNAP_LAST_PICK %0d after adc_frame %0d cycles after the last",
+                             snap_pick, after), snap_comparisons, ((snap_pick - first) & 16'hFFFF) + 1 - uncompared - missed);
+      checks++;
+      if (snap_comparisons == comparisons)
+        fail($sformatf("no valid comparison in the 500 cycles before the snapshot, SNAP_LAST_PICK %0d", snap_pick));
+      comparisons = snap_comparisons;
+    end
   endtask
 
   task automatic finish_bench();

@@ -699,6 +699,64 @@ module tical_lanes12_tb;
              $size(strobe_gap), successive, moved);
   endtask
 
+  // early strobes at the corner of the LAG range, 1 to 7 cycles after the last
+  int corner_gap [8] = '{3, 1, 7, 2, 4, 5, 6, 3};
+  int corner_frame [8] = '{0, 0, 0, 0, 0, 0, 0, 8};
+
+  task automatic corner_strobes();
+    set_run(32'h0);
+    set_lag(76);
+    set_align(-8192);
+    move_reference(2.7);
+    set_run(32'h1);
+    wait_cycles(T * lag + 300);
+    every_pick_compared("before the early strobes");
+    foreach (corner_gap[i]) begin
+      strobe_after(corner_gap[i], corner_frame[i]);
+
+      // word 0 then comes too late in the new frame, so the converter is moved back across a reference reset
+      move_reference(2.7);
+      wait_cycles(T * lag + 300);
+      every_pick_compared($sformatf("adc_frame %0d cycles after the last, frame %0d of 32", corner_gap[i], corner_frame[i]));
+    end
+  endtask
+
+  // adc_frame comes gap cycles after the last, in a frame of the given number modulo 32
+  task automatic strobe_after(int gap, int frame);
+    next_core_edge();
+    while (!(base_c == (gap + 30) % 32 && (base_f + (gap == 1)) % 32 == frame))
+      next_core_edge();
+    adc.skipped = adc.skipped + 32 - gap;
+  endtask
+
+  // every pick between the first snapshot and each of six later ones, 500 cycles apart, is compared
+  task automatic every_pick_compared(string label);
+    longint start;
+    longint start_cycle;
+    longint comparisons;
+    longint pick;
+    bit right;
+    snapshot();
+    check_last_comparison(label, right);
+    start = snap_comparisons;
+    start_cycle = snap_cycles;
+    comparisons = snap_comparisons;
+    pick = last_pick;
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(500);
+      snapshot();
+      check_last_comparison(label, right);
+      expect_equal($sformatf("%s: comparisons up to SNAP_LAST_PICK %0d", label, snap_pick), snap_comparisons - comparisons,
+                   last_pick - pick);
+      checks++;
+      if (snap_comparisons == comparisons)
+        fail($sformatf("%s: no valid comparison in the 500 cycles before the snapshot", label));
+      comparisons = snap_comparisons;
+      pick = last_pick;
+    end
+    $display("  %s: %0d comparisons in %0d cycles", label, snap_comparisons - start, snap_cycles - start_cycle);
+  endtask
+
   // late or early strobe that numbers the next word 0 two above the last
   task automatic frame_jump(int new_align, int position, int delay);
     bit right;
@@ -921,6 +979,10 @@ module tical_lanes12_tb;
     // adc_frame early while running
     $display("  early strobes");
     early_strobes();
+
+    // early strobes at LAG 76, ALIGN -8192 and the earliest arrival
+    $display("  early strobes at the corner of the LAG range");
+    corner_strobes();
     finish_bench();
   end
 
