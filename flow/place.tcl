@@ -27,6 +27,18 @@ estimate_parasitics -placement
 keep_port_buffers
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer_master
+# the repairs would size the output buffers down for area
+set output_buffers {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  foreach pin [[$port getNet] getITerms] {
+    if {[$pin isOutputSignal] && [[[$pin getInst] getMaster] getName] eq $output_buffer_master} {
+      lappend output_buffers [[$pin getInst] getName]
+    }
+  }
+}
+set_dont_touch [get_cells $output_buffers]
+puts "placement: [llength $output_buffers] output buffers kept at [string map {sky130_fd_sc_hd__ {}} $output_buffer_master]"
 # resets, scan_en and the wide enables reach thousands of pins: a fanout bound has repair build them trees
 # rather than chains of repeaters
 set_max_fanout $max_fanout [current_design]

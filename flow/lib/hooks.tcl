@@ -68,8 +68,8 @@ proc repair_routed_design {rounds setup_margin hold_margin electrical_margin rul
 
 # repairs setup on the routed design after the mend, where the paths left are few and short of a little slack,
 # and routes the changes; OpenROAD's repair has no price of area against slack to raise
-proc repair_routed_setup {rounds setup_margin electrical_margin rules} {
-  repair_routed_design $rounds $setup_margin $setup_margin $electrical_margin $rules
+proc repair_routed_setup {rounds setup_margin hold_margin electrical_margin rules} {
+  repair_routed_design $rounds $setup_margin $hold_margin $electrical_margin $rules
 }
 
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {

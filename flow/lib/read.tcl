@@ -23,9 +23,12 @@ proc read_constraints {} {
   # the flow times both modes in one: the shift enable and scan data stay free so that shift paths get
   # repair too, while scan_mode stays low, since no mode times a reset through its bypass
   unset_case_analysis [get_ports {scan_en scan_in[*]}]
-  # hold from the clock's pin edge, beside the constraints' own from the mean arrival
-  foreach {clock ports start} $::port_hold_windows {
+  # windows from the clock's pin edge, beside the constraints' budgets from the mean arrival: the earliest change
+  # after an edge, and the latest change after the next edge
+  foreach {clock ports start end} [expr {[info exists ::clock_tree_built] ? $::port_windows : {}}] {
+    set period [get_property [get_clocks $clock] period]
     set_input_delay -clock $clock -min $start -add_delay [get_ports $ports]
+    set_input_delay -clock $clock -max [expr {$period + $end}] -add_delay [get_ports $ports]
   }
   source $::kit/setRC.tcl
   set_dont_use $::dont_use

@@ -8,7 +8,7 @@ extract_for_timing $rules
 puts [format "eco: before, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/eco/electrical_before.txt
 
-repair_routed_design $eco_rounds $eco_target $eco_target $eco_electrical_margin $rules
+repair_routed_design $eco_rounds $eco_target $eco_hold_target $eco_electrical_margin $rules
 
 puts [format "eco: after, setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
 
@@ -31,8 +31,8 @@ for {set pass 1} {$pass <= $mend_passes} {incr pass} {
 # pass for any pin that it put over a limit
 set setup_rounds 3
 for {set round 1} {$round <= $setup_rounds
-    && ([sta::worst_slack -max] < $eco_target || [sta::worst_slack -min] < $eco_target)} {incr round} {
-  repair_routed_setup 1 $eco_target $eco_electrical_margin $rules
+    && ([sta::worst_slack -max] < $eco_target || [sta::worst_slack -min] < $eco_hold_target)} {incr round} {
+  repair_routed_setup 1 $eco_target $eco_hold_target $eco_electrical_margin $rules
   mend_routed_limits $mend_margin $mend_buffer_master $mend_repeater_master $rules
   if {$mend_timer eq "openroad"} {
     openroad_limits $rules 200

@@ -98,10 +98,14 @@ set clock_balance_limit 24
 # hold repair at the fast corner keeps this much over the SDC's uncertainty, for what routing and extraction change
 set hold_margin 0.1
 set setup_margin 0.1
-# the reference converter may change its outputs from 2.60 ns after the clk_ref edge at the block's pin
-# (integration notes, Reference converter window). The constraints take the ports from the tree's mean arrival,
-# which leaves that start to the layout, so the flow adds a hold check from the pin edge 0.1 ns inside it
-set port_hold_windows {clk_ref {ref_data[*] ref_frame} 2.5}
+# the reference converter may change its outputs from 2.60 ns after the clk_ref edge at the block's pin and holds
+# them stable until 0.25 ns after the next edge (integration notes, Reference converter window). The constraints
+# take the ports from the tree's mean arrival, which leaves that window to the layout, so the flow also times the
+# ports from the pin edge once the tree is built, with hold from 2.55 ns and setup to 0.37 ns after the next edge.
+# The setup side keeps hold repair from delaying the ports past the window's end. Sign-off's extraction read the
+# window's start up to 0.13 ns later and its end 0.07 ns earlier than the flow's timing, and hold repair left the
+# start 0.13 ns earlier than asked, so the start is asked at about the published time
+set port_windows {clk_ref {ref_data[*] ref_frame} 2.55 0.37}
 
 # routing
 # met1 carries the rails and the pins, met4 the straps; the adjustments hold back what those take
@@ -126,8 +130,11 @@ array set rcx_rules [list \
 set extraction_rules $rcx_rules(ss_100C_1v60)
 
 # eco
-# the last repair aims a little over zero at both corners, for what sign-off's extraction adds
-set eco_target 0.02
+# the last repair aims a little over zero at both corners, for what sign-off's extraction adds: on one tap read
+# data path sign-off read 0.054 ns less setup slack than the flow. Hold aims lower, since each hold delay on a
+# reference port takes setup slack from the window's end
+set eco_target 0.06
+set eco_hold_target 0.02
 set eco_rounds 3
 # percent of each slew and capacitance limit kept in hand: sign-off's extraction read up to 2 % more load
 # than the flow's (28.0 fF against 27.6 at one SRAM output)
