@@ -28,8 +28,8 @@ proc repair_routed_design {rounds setup_margin hold_margin electrical_margin rul
 # after the mend the routed repair of the mended RTL's layout stopped at -0.158 ns on one register-port path,
 # since each further step cost more area than 1.2 % of area per 1 % of period allows (RSZ-9933); the core has
 # 234 % of the cells' area free, so these rounds price 1 % of period at 20 % of area, and the price is restored
-proc repair_routed_setup {rounds setup_margin electrical_margin rules} {
+proc repair_routed_setup {rounds setup_margin hold_margin electrical_margin rules} {
   set_opt_config -area_per_period 20
-  repair_routed_design $rounds $setup_margin $setup_margin $electrical_margin $rules
+  repair_routed_design $rounds $setup_margin $hold_margin $electrical_margin $rules
   set_opt_config -area_per_period 1.2
 }
