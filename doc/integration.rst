@@ -347,7 +347,7 @@ this one.
 Test
 ----
 
-``tical`` is full scan. Each of its 10,321 flops is a scan flop on one of 16
+``tical`` is full scan. Each of its 10,323 flops is a scan flop on one of 16
 chains, chain i from ``scan_in[i]`` to ``scan_out[i]`` on the west side. The
 SRAMs are on no chain. ``capture`` is a timed mode from release 1.2 on.
 
@@ -391,14 +391,14 @@ horizontal stripe of the ``clk_core`` flops, chain 0 the northernmost, and
 the ``clk_ref`` flops of a stripe form one run between two ``clk_core``
 flops. The two stages of a synchronizer stay together, first stage first.
 
-The table is the chain listing of the release 2.1 layout, which ``make
+The table is the chain listing of the release 2.2 layout, which ``make
 place`` writes to ``build/flow/place/scan_chains.txt``, with the clock of each
 flop taken from the timer on the final netlist in the chain order that ``make
 capture-sim`` traces; ``make chain-table`` prints it. Segments are listed from
-``scan_in`` with their length in flops. The chains hold 10,321 flops and 38
+``scan_in`` with their length in flops. The chains hold 10,323 flops and 36
 lockup latches. ``make scan-sim`` traces every chain of the routed netlist
 against the listing and shifts a pattern through all 16 in the simulator
-(1,294 shift cycles, run ``release-2.1``).
+(1,292 shift cycles, run ``release-2.2``).
 
 .. list-table::
    :header-rows: 1
@@ -408,69 +408,69 @@ against the listing and shifts a pattern through all 16 in the simulator
      - Flops
      - Lockup latches
    * - 0
-     - ``clk_reg`` 4, ``clk_core`` 110, ``clk_ref`` 279, ``clk_core`` 248, ``clk_reg`` 5
+     - ``clk_reg`` 4, ``clk_core`` 112, ``clk_ref`` 279, ``clk_core`` 246, ``clk_reg`` 5
      - 646
      - ``scan_lockup_0`` to ``scan_lockup_3``
    * - 1
-     - ``clk_reg`` 4, ``clk_core`` 309, ``clk_ref`` 2, ``clk_core`` 325, ``clk_reg`` 5
-     - 645
-     - ``scan_lockup_4`` to ``scan_lockup_7``
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - 646
+     - ``scan_lockup_4``, ``scan_lockup_5``
    * - 2
-     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
-     - 645
-     - ``scan_lockup_8``, ``scan_lockup_9``
+     - ``clk_reg`` 4, ``clk_core`` 254, ``clk_ref`` 4, ``clk_core`` 378, ``clk_reg`` 4
+     - 644
+     - ``scan_lockup_6`` to ``scan_lockup_9``
    * - 3
-     - ``clk_reg`` 4, ``clk_core`` 210, ``clk_ref`` 2, ``clk_core`` 424, ``clk_reg`` 5
-     - 645
-     - ``scan_lockup_10`` to ``scan_lockup_13``
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - 646
+     - ``scan_lockup_10``, ``scan_lockup_11``
    * - 4
      - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
      - 645
-     - ``scan_lockup_14``, ``scan_lockup_15``
+     - ``scan_lockup_12``, ``scan_lockup_13``
    * - 5
      - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 5
      - 645
-     - ``scan_lockup_16``, ``scan_lockup_17``
+     - ``scan_lockup_14``, ``scan_lockup_15``
    * - 6
      - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
      - 645
-     - ``scan_lockup_18``, ``scan_lockup_19``
+     - ``scan_lockup_16``, ``scan_lockup_17``
    * - 7
      - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 5
      - 645
-     - ``scan_lockup_20``, ``scan_lockup_21``
+     - ``scan_lockup_18``, ``scan_lockup_19``
    * - 8
-     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
+     - ``clk_reg`` 5, ``clk_core`` 637, ``clk_reg`` 4
      - 646
-     - ``scan_lockup_22``, ``scan_lockup_23``
+     - ``scan_lockup_20``, ``scan_lockup_21``
    * - 9
-     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
-     - 644
-     - ``scan_lockup_24``, ``scan_lockup_25``
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
+     - 645
+     - ``scan_lockup_22``, ``scan_lockup_23``
    * - 10
+     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 5
+     - 645
+     - ``scan_lockup_24``, ``scan_lockup_25``
+   * - 11
+     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 4
+     - 645
+     - ``scan_lockup_26``, ``scan_lockup_27``
+   * - 12
      - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
      - 646
-     - ``scan_lockup_26``, ``scan_lockup_27``
-   * - 11
+     - ``scan_lockup_28``, ``scan_lockup_29``
+   * - 13
      - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
      - 644
-     - ``scan_lockup_28``, ``scan_lockup_29``
-   * - 12
-     - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 6
-     - 647
      - ``scan_lockup_30``, ``scan_lockup_31``
-   * - 13
-     - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 3
-     - 643
-     - ``scan_lockup_32``, ``scan_lockup_33``
    * - 14
      - ``clk_reg`` 4, ``clk_core`` 637, ``clk_reg`` 5
      - 646
-     - ``scan_lockup_34``, ``scan_lockup_35``
+     - ``scan_lockup_32``, ``scan_lockup_33``
    * - 15
      - ``clk_reg`` 4, ``clk_core`` 636, ``clk_reg`` 4
      - 644
-     - ``scan_lockup_36``, ``scan_lockup_37``
+     - ``scan_lockup_34``, ``scan_lockup_35``
 
 A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) stands at every change of clock
 on a chain. It is placed beside the last flop before the change and takes
@@ -543,9 +543,9 @@ In ``shift`` the tester must:
 - apply ``scan_in`` and strobe ``scan_out`` within their budgets against
   ``clk_reg``.
 
-A load takes 647 shift cycles, the length of the longest chain, and unloads
-the previous response at the same time. A chain of 643 to 646 flops takes its
-first four to one bits as fill. The functional outputs toggle while the chains
+A load takes 646 shift cycles, the length of the longest chain, and unloads
+the previous response at the same time. A chain of 644 or 645 flops takes its
+first two bits or its first bit as fill. The functional outputs toggle while the chains
 shift.
 
 Capture
@@ -593,7 +593,7 @@ one test clock.
    * - Time from the last shift edge of the load
      - Step
    * - -25,840 to 0 ns
-     - 647 shift edges load every chain, ``scan_en`` high, functional inputs low
+     - 646 shift edges load every chain, ``scan_en`` high, functional inputs low
    * - 15 ns
      - ``scan_en`` low, functional inputs at the pattern's values
    * - 80 ns
@@ -601,17 +601,16 @@ one test clock.
    * - 95 ns
      - ``scan_en`` high, functional inputs low
    * - 100 ns
-     - first ``scan_out`` strobe, then the next load of 647 shift edges, each followed 20 ns later by a strobe
+     - first ``scan_out`` strobe, then the next load of 646 shift edges, each followed 20 ns later by a strobe
 
 Each flop and each functional input takes one bit of a hashed pattern with a
-fixed seed, and the chains shorter than 647 flops take zeros first. Seed 4
-was chosen on release 2.0's netlist because its capture edge changed
-``u_regs_port.req_level``, which ``clk_core`` samples through its request
-synchronizer (``u_regs.u_req_sync``), so a ``clk_reg`` edge ahead of the
-others changed what the synchronizer takes. On the release 2.1 netlist the
-chain order loads the pattern so that seed 4 leaves ``req_level`` as loaded,
-and the check no longer shows that fault (``make capture-sim-bad`` fails on
-it). The
+fixed seed (4), and the chains shorter than 646 flops take zeros first. Two
+flops are loaded with fixed values in place of the pattern's:
+``u_regs_port.req_level`` as set and ``u_regs_port.u_ack_sync.q`` as seen,
+so the register port's request falls at the capture edge. ``clk_core``
+samples it through the request synchronizer (``u_regs.u_req_sync``), so a
+``clk_reg`` edge ahead of the others changes what the synchronizer takes,
+whatever the chain order. The
 expected response comes from a second instance of the netlist in the same
 testbench, whose clocks stay low until the capture edge. Its flops are written
 directly with the bits that the load must leave, and its 14 macros' read data
@@ -626,8 +625,8 @@ and the mask, ``doc/capture_mask.txt``. A missing file, a line that it cannot
 read or a simulation that does not finish fails it too. It also counts the
 flops that the load left other than the pattern and those unloaded other than
 their Q after the capture edge, which tell a shift fault from a capture fault.
-Run ``capture-sim`` on the release 2.1 final netlist (sha256
-``dc690ef1af0e``) gave these figures in under a minute on four cores, trace
+Run ``capture-sim`` on the release 2.2 final netlist (sha256
+``ced399136a1e``) gave these figures in under a minute on four cores, trace
 included.
 
 .. list-table::
@@ -636,11 +635,11 @@ included.
    * - Flops
      - Count
    * - unloaded
-     - 10,321
+     - 10,323
    * - unloaded as unknown
-     - 410
+     - 403
    * - unknown in the expected response
-     - 410
+     - 403
    * - differing from a known expected value
      - 0
    * - loaded other than the pattern
@@ -657,14 +656,15 @@ data that becomes known only as the chains fill, so their read data at the
 capture edge is mostly unknown. The read register of the reference history
 (``u_reffe.hist_rd_data``, whose bits 31 to 26 are always 0) loads only where
 the pattern sets ``u_reffe.rd_pend``. The pattern depends on the chain order,
-so the unknown set changes with the layout. On the release 2.1 netlist
-seed 4 sets ``rd_pend`` and leaves 410 flops unknown: the reference history's
-26 data bits, and every tap macro's read register but tap macro 9's, which
-captured a known word because the read address of the last shift cycle had
-been written with known data during the load. On release 2.0's netlist seeds
-1 to 5 all gave 416 flops, all twelve tap macros' and the sample history's.
-The mask is the unknown list of seed 4 on the netlist named below, so it is
-exact only for that pattern and netlist. A pattern set that does not
+so the unknown set changes with the layout. On the release 2.2 netlist the
+pattern sets ``rd_pend`` and leaves 403 flops unknown: 19 of the reference
+history's data bits, the sample history's read word, and every tap macro's
+read register but tap macro 11's, which captured a known word because the
+read address of the last shift cycle had been written with known data during
+the load. On release 2.0's netlist seeds 1 to 5 all gave 416 flops, all
+twelve tap macros' and the sample history's. The mask is the unknown list of
+the pattern on the netlist named below, so it is exact only for that pattern
+and netlist. A pattern set that does not
 simulate the macros through the load must still mask all 14 read registers.
 ``make capture-mask`` reruns the simulation and writes the mask file and the
 table below.
@@ -672,7 +672,7 @@ table below.
 .. capture mask: start
 
 The table is written by ``make capture-mask``
-(seed 4, netlist sha256 ``dc690ef1af0e``).
+(seed 4, netlist sha256 ``ced399136a1e``).
 
 .. list-table::
    :header-rows: 1
@@ -697,16 +697,16 @@ The table is written by ``make capture-mask``
      - 32
    * - ``u_interp.gen_tap[8].word[*]``
      - 32
+   * - ``u_interp.gen_tap[9].word[*]``
+     - 32
    * - ``u_interp.gen_tap[10].word[*]``
      - 32
-   * - ``u_interp.gen_tap[11].word[*]``
-     - 32
    * - ``u_reffe.hist_rd_data[*]``
-     - 26
+     - 19
    * - ``u_sel.read_word[*]``
      - 32
    * - total
-     - 410
+     - 403
 
 .. capture mask: end
 
@@ -759,7 +759,7 @@ corners.
 
 ``scan_en`` must change between 10 and 20 ns after a clock edge at the pins,
 after the last shift edge of a load and again after the capture edge, so that
-it settles at every ``SCE`` pin of the 10,321 flops and every test enable of
+it settles at every ``SCE`` pin of the 10,323 flops and every test enable of
 the 85 clock gates before the next edge. The capture and shift constraints
 hold ``scan_en`` by case analysis, so sign-off does not time it. ``make
 scan-enable`` times the paths from the pin with that window against all three
