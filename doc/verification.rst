@@ -641,16 +641,34 @@ uncompared in the catch-up than the bound allows::
   ERROR 971548.7 ns: 461 picks not compared after adc_frame 1 cycles after the last
 
 r is right in every snapshot, and the strobes in frames of 4, 7 and 3 modulo
-8 pass. On a copy of the RTL with the selector mended all twelve runs pass at
-both periods in Verilator and the simulator. The 189 to 273 picks left
-uncompared there after each strobe are read back from about 150 to 450
-cycles after it, as snapshots every 94 cycles showed in a copy of the bench.
-They are picks in flight at the strobe and the first after it. Once the
-converter is back at 2.7 cycles the head stands about 40 samples further on,
-so the windows of the picks taken before the strobe lie too far below it,
-and the window then catches up. ``realign`` is listed in ``signoff/pending``
-while it fails. The 12-lane simulation has the same strobes at ``LAG`` 76
-(``tests/lanes12/README.rst``), and they pass on release 2.1.
+8 pass. On the RTL of release 2.2, whose selector writes a waiting pick in
+the next cycle without a write, all twelve runs pass at both periods in
+Verilator and the simulator. The 189 to 273 picks left uncompared there after
+each strobe are read back from about 150 to 450 cycles after it, as
+snapshots every 94 cycles showed in a copy of the bench. They are picks in
+flight at the strobe and the first after it. Once the converter is back at
+2.7 cycles the head stands about 40 samples further on, so the windows of the
+picks taken before the strobe lie too far below it, and the window then
+catches up. The 12-lane simulation has the same strobes at ``LAG`` 76
+(``tests/lanes12/README.rst``), and they pass on release 2.1 and 2.2.
+
+``make selector-strobes`` runs the selector alone at both lane counts under
+``adc_frame`` strobes 1 to 31 cycles after the last at each frame position
+modulo 8, 248 strobes a lane count, each followed by 12 regular frames, with
+``LAG`` 20. Every pick taken 32 or more cycles after a strobe must be
+written in the cycle that regular strobes give it, and a strobe may cost at
+most two reads at 24 lanes and one at 12 (Specification, Selector). On the
+RTL of release 2.2 it passes with at most 2 and 1 reads lost and no pick off
+its cycle. ``make selector-strobes-bad`` applies
+``tests/selector/waiting_pick.patch``, the waiting-pick rule of release 2.1,
+to a copy of the RTL, and the check fails at 24 lanes::
+
+  ERROR: pick 786, taken 33 cycles after the strobe, written 2 cycles off its regular write cycle
+
+with 2,814 picks written 2 cycles late; at 12 lanes that rule passes the
+check. The bench reads the selector's own pick and write strobes, so it
+checks the write cycles against the schedule that the selector keeps, not
+against an independent model of the time base.
 
 The strobes add 463 us of simulated time to ``realign`` at 9.523 ns (963 to
 1,425 us) and 436 us at 8.695 ns (898 to 1,333 us), 3.8% of the twelve runs'
