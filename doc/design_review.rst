@@ -301,13 +301,31 @@ each status holds on release 1.1.
    * - 44
      - An ``adc_frame`` 13, 15 or 17 cycles after the last put two picks into successive cycles, and the newer pick took the place of the older one waiting for its write, so the pick numbers fell one behind the schedule and a pick was never compared.
      - serious
-     - The selector writes from a queue of two on the time base as it stands, and a pick that finds another waiting has the older one written in the next cycle that follows no write.
+     - The selector writes from a queue of two on the time base as it stands (case 46 gives the rule for a waiting pick).
      - testbench run ``frames``, ``make lanes12`` (early strobes)
      - fixed
    * - 45
      - The integration notes gave the ``ref_frame`` arrival window as 4 to 27 cycles, as if the crossing and the time base's lag cancelled; they add, and ``FRAME_ERR`` was set for arrivals inside the stated 2 to 29 and clear for some outside it. Several rules that a testbench needs were missing (pick 0, the write and read-back cycles and tap layout at 12 lanes, validity at R + 16, the counting cycle, colliding writes of ``ALIGN``, ``LAG``, ``STEP`` and the EN bits, the least ``LAG``).
      - moderate
      - The specification gives the pop time and the capturing edge's window (2.6 to 26.6 cycles, ``FRAME_ERR`` outside 0.6 to 28.6), and the specification and interface description give the missing rules.
+     - none: documents only
+     - fixed
+   * - 46
+     - At 24 lanes an ``adc_frame`` 1 to 7 cycles after the last could leave a pick waiting for good. A waiting pick was written only when another arrived after a cycle without a write, which at T = 2 never comes while picks arrive, so every later pick was written one slot late until a later strobe. At ``LAG`` 160 with ``ALIGN`` -8192 and word 0 of the reference 2.7 cycles into its frame, its reads came 505 or more samples behind the head and about a third of the comparisons were invalid.
+     - serious
+     - A pick still waiting after a write cycle has passed is written in the next cycle that follows no write, at T = 2 in the next cycle without a write of its own, whose read is not made. The specification gives what a strobe off the frame end costs: at most two reads at 24 lanes and one at 12.
+     - testbench run ``realign`` (ten early strobes at ``LAG`` 160), ``make selector-strobes`` (248 strobes a lane count), ``make lanes12`` (early strobes at ``LAG`` 76)
+     - fixed
+   * - 47
+     - The layout of release 2.1 failed three own checks that release 2.0.1's had passed: the reference port window started 2.776 ns after the ``clk_ref`` pin edge, after the published 2.60 ns; one Liberty clock-to-output figure (``trim_skew[55]``, ss_100C_1v60) lay 30.5 ps from the routed timing, over 30 ps; and the capture cycle check's pattern no longer changed ``req_level`` on the new chain order, so a ``clk_reg`` edge half a period early passed it.
+     - moderate
+     - The flow times the reference ports from the pin edge on both sides of the published window, the outputs keep a buf_4 whose delay the model's straight-line reading follows, and the capture pattern loads the register port's request as set and its acknowledge as seen.
+     - ``make ref-timing``, ``make view-checks`` and ``make capture-sim-bad`` in ``make signoff`` and ``make checks-bad``
+     - fixed
+   * - 48
+     - The interface description said that a ``LAG`` outside its range shows as ``WINDOW_VALID`` at 0; some settings outside the range leave every comparison valid.
+     - minor
+     - The sentence says that some or all comparisons can be invalid outside the range.
      - none: documents only
      - fixed
 

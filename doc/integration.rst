@@ -5,9 +5,9 @@ Integration notes
 1,286.56 um) that sits between the sub-ADC array to the north and the output
 block to the south. It is routed on met1 to met4 under a met4 and met5 power
 grid. One layout serves both speed grades, 840 MS/s and 920 MS/s. The figures
-in this document come from the final database of release 2.1 (run
-``release-2.1``, ``runs/release-2.1.rst``, the layout of run m5-die), unless
-another run or release is named.
+in this document come from the final database of release 2.2 (run
+``release-2.2``, ``runs/release-2.2.rst``), unless another run or release is
+named.
 
 Views
 -----
@@ -133,7 +133,7 @@ taken at zero input and clock transition and at the constraints' 10 fF load,
 with the views' parasitics.
 The analysis leaves out clock uncertainty as the models do, and it times the
 outputs without derates. The table gives ss_100C_1v60 on the final database
-of f5-mend. Setup and hold are the time before and
+of release 2.2. Setup and hold are the time before and
 after the clock edge at the pin, in ns. No path in the table passes an SRAM,
 so none of these figures rests on the SRAM's typical-only view.
 
@@ -148,98 +148,99 @@ so none of these figures rests on the SRAM's typical-only view.
    * - ``adc_data[0]``
      - ``clk_core``
      - setup, hold
-     - -2.194, 3.025
-     - -2.194, 3.025
+     - -1.762, 2.653
+     - -1.762, 2.653
    * - ``adc_data[111]``
      - ``clk_core``
      - setup, hold
-     - -1.823, 2.683
-     - -1.823, 2.683
+     - -1.867, 2.734
+     - -1.867, 2.734
    * - ``adc_frame``
      - ``clk_core``
      - setup, hold
-     - -2.445, 3.121
-     - -2.445, 3.121
+     - -1.664, 2.534
+     - -1.664, 2.534
    * - ``ref_data[0]``
      - ``clk_ref``
      - setup, hold
-     - 0.026, 0.639
-     - 0.026, 0.639
+     - -1.282, 2.166
+     - -1.282, 2.166
    * - ``ref_data[23]``
      - ``clk_ref``
      - setup, hold
-     - -0.094, 0.747
-     - -0.094, 0.747
+     - -1.362, 2.246
+     - -1.362, 2.246
    * - ``ref_frame``
      - ``clk_ref``
      - setup, hold
-     - -0.474, 1.159
-     - -0.474, 1.159
+     - -1.348, 2.376
+     - -1.348, 2.376
    * - ``reg_req``
      - ``clk_reg``
      - setup, hold
-     - 0.223, 0.414
-     - 0.223, 0.414
+     - -1.955, 2.925
+     - -1.955, 2.925
    * - ``reg_addr[15]``
      - ``clk_reg``
      - setup, hold
-     - -0.184, 0.708
-     - -0.184, 0.708
+     - -1.710, 2.564
+     - -1.710, 2.564
    * - ``reg_wdata[0]``
      - ``clk_reg``
      - setup, hold
-     - 0.463, 0.211
-     - 0.463, 0.211
+     - -2.386, 3.032
+     - -2.386, 3.032
    * - ``cor_data[0]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.170, 5.044
-     - 5.185, 5.058
+     - 5.115, 5.094
+     - 5.118, 5.101
    * - ``cor_data[127]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.261, 5.097
-     - 5.266, 5.105
+     - 5.230, 5.111
+     - 5.232, 5.122
    * - ``trim_skew[55]``
      - ``clk_core``
      - clock to output, max and min
-     - 5.190, 5.143
-     - 5.207, 5.158
+     - 5.297, 5.082
+     - 5.301, 5.096
    * - ``reg_ack``
      - ``clk_reg``
      - clock to output, max and min
-     - 5.140, 4.889
-     - 5.149, 4.911
+     - 5.235, 5.197
+     - 5.238, 5.207
    * - ``reg_rdata[0]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.797, 4.688
-     - 4.806, 4.710
+     - 6.871, 6.757
+     - 6.873, 6.767
    * - ``reg_rdata[31]``
      - ``clk_reg``
      - clock to output, max and min
-     - 4.916, 4.715
-     - 4.933, 4.731
+     - 7.691, 7.635
+     - 7.695, 7.645
 
 Setup and hold agree to 0.1 ps at all three corners. The model's clock-to-output is
-early by 4 to 22 ps at ss_100C_1v60, 2 to 12 ps at tt_025C_1v80 and 2 to 7
-ps at ff_n40C_1v95. Its tables hold only four loads (1.6, 33.5, 96 and 275 fF),
-so it reads 10 fF by straight-line interpolation across the first, curved
-interval. The check holds the models to 30 ps. That is less than the 50 ps hold
-uncertainty that the specification sets at every boundary. The error makes the
-earliest output change earlier, which is pessimistic for hold at the
-chip. It also makes the latest one earlier by at most 17 ps, which the 0.3 ns
-setup uncertainty covers.
+early by 2 to 14 ps at ss_100C_1v60 and 1 to 7 ps at tt_025C_1v80, and from
+5 ps early to 1 ps late at ff_n40C_1v95. Every output is driven by a
+``sky130_fd_sc_hd__buf_4`` beside its pin, and the model's tables hold four
+loads (about 2, 24, 326 and 1,192 fF), so it reads 10 fF by straight-line
+interpolation across the first, curved interval, where a buf_4's delay
+bends far less than the smallest buffer's. The check holds the models to 30 ps. That is less than
+the 50 ps hold uncertainty that the specification sets at every boundary.
+The error makes the earliest output change earlier, which is pessimistic for
+hold at the chip. It also makes the latest one earlier by at most 5 ps, which
+the 0.3 ns setup uncertainty covers.
 
 Reference converter window
 --------------------------
 
 The reference port budget counts from the mean arrival of ``clk_ref`` at its
 port registers. Timed from the ``clk_ref`` pin on the routed layout of release
-2.1 with sign-off's extracted parasitics (``make ref-timing``), the insertion to
-the port registers is 3.275 to 3.631 ns at ss_100C_1v60 and 1.247 to 1.383 ns
-at ff_n40C_1v95, derates included (release 2.0: 3.33 to 3.69 ns and 1.26 to
-1.39 ns); it holds the chain that matches the tree to
+2.2 with sign-off's extracted parasitics (``make ref-timing``), the insertion to
+the port registers is 3.530 to 3.913 ns at ss_100C_1v60 and 1.320 to 1.464 ns
+at ff_n40C_1v95, derates included; it holds the chain that matches the tree to
 the core tree for ``capture`` (``doc/plan.rst``, Floorplan). The converter's
 outputs must respect this window after its clock edge at the ``clk_ref`` pin:
 
@@ -253,22 +254,22 @@ outputs must respect this window after its clock edge at the ``clk_ref`` pin:
    * - 840 MS/s (13.25 ns)
      - 2.60 ns
      - 13.50 ns
-     - 2.776 to 13.619 ns, 10.843 ns
+     - 2.438 to 13.539 ns, 11.101 ns
    * - 920 MS/s (12.098 ns)
      - 2.60 ns
      - 12.35 ns
-     - 2.776 to 12.467 ns, 9.691 ns
+     - 2.438 to 12.387 ns, 9.949 ns
 
-The first end is set at ss_100C_1v60 (1.126 ns at ff_n40C_1v95), the second at
-ff_n40C_1v95 (14.357 and 13.205 ns at ss_100C_1v60). ``make ref-timing`` fails
-where a layout's window does not hold the published one, and it fails on the
-release 2.1 layout at both grades: its window starts 0.176 ns after the
-published 2.60 ns (release 2.0: 2.584 ns). The published window stands as
-the interface's promise, and release 2.1 does not meet its start. Release 1.2 gave
-1.595 to 13.224 ns at 840 MS/s, 0.67 ns wider: the chain takes 1.7 ns at the
-slow corner but 0.6 ns at the fast one, which is the cost in ``func`` of
-fixing ``capture`` at its cause. Paths into the port registers do not touch an
-SRAM.
+The first end is set at ss_100C_1v60 (1.005 ns at ff_n40C_1v95), the second at
+ff_n40C_1v95 (14.092 and 12.940 ns at ss_100C_1v60), both at the port registers
+of ``ref_frame`` and ``ref_data[9]``. ``make ref-timing`` fails where a layout's
+window does not hold the published one. The layout meets the published
+window by 0.162 ns at its start and by 0.037 and 0.039 ns at its end. The
+flow times the ports from the pin edge as well as from the mean arrival, with
+hold from 2.55 ns and setup to 0.37 ns after the next edge, since the delay
+that hold repair puts on the port paths moves both ends of the window and the
+chain at the clock pin takes 1.7 ns at the slow corner but 0.6 ns at the fast
+one. Paths into the port registers do not touch an SRAM.
 
 Core clock
 ----------

@@ -67,8 +67,9 @@ set place_density 0.5
 set estimate_electrical_margin 20
 set placement_padding 1
 set max_fanout 24
-# the timing models read an output's delay at 10 fF by straight lines between loads some 31 fF apart; the
-# smallest buffer's delay bends enough there to reach the view check's 30 ps at ss_100C_1v60, a buf_4's far less
+# the timing models read an output's delay at 10 fF by a straight line between the first two loads of their
+# table; the smallest buffer's delay bends enough there to reach the view check's 30 ps at ss_100C_1v60, a
+# buf_4's far less
 set output_buffer_master sky130_fd_sc_hd__buf_4
 set reset_trunk_master sky130_fd_sc_hd__buf_16
 # a buf_16 drives about this much of the trunk's met3 and met4 well within the 0.5 ns slew limit at ss_100C_1v60;
