@@ -975,6 +975,15 @@ from reading the RTL:
        with ``LAG`` under its least value, where no comparison is valid
        either.
 
+Release 2.2 changes the selector, so the draw is new again. In the whole
+sign-off runs of the release 2.2 layout in the workspace (``full920`` and
+``full840``) it caught 28 of 30 (93.3%) and 15 of 20 in control logic
+(75.0%) at both grades, and the seven survivors are the same as release
+2.1's, with the same reasons. The draw put no mutant into the selector's
+new waiting-pick logic (``queue_late`` and the crowded write); the bad input
+of ``make selector-strobes`` takes the rule back to release 2.1's, and only
+the checks named above test it.
+
 Checks on bad inputs
 --------------------
 
@@ -984,6 +993,15 @@ own under ``build/checks``, puts one fault into the copy, runs the check on it
 and passes only when the check fails with the expected line, which it prints.
 ``make checks-bad`` runs them all and names every one that did not fail. The
 real inputs are never written.
+
+On release 2.2's layout in the workspace, with the parasitics of the whole
+920 MS/s sign-off run ``full920`` (``make checks-bad
+PARASITICS_RUN=build/signoff/full920 SIGNOFF_OUT=build/signoff/full920``),
+all 16 checks failed on their bad inputs, ``selector-strobes-bad`` and both
+inputs of ``capture-sim-bad`` among them. The early ``clk_reg`` edge fails
+the capture cycle check at ``u_regs.u_req_sync.meta`` (unloaded 0, expected
+1), since the pattern now loads the register port's request as set and its
+acknowledge as seen.
 
 On release 2.0.1, in the clone of its release run after ``make signoff``
 (commit f067632, the same layout), ``make checks-bad GRADE=920`` passed: all
@@ -1104,10 +1122,9 @@ to 70% on the placed layout.
 Weak and missing checks
 -----------------------
 
-* On the release 2.1 netlist the capture cycle check with seed 4 passes a
-  ``clk_reg`` capture edge half a period early (``make capture-sim-bad``
-  fails on that input), since the new chain order loads ``req_level`` so that
-  the capture edge leaves it as it was. No other seed was tried.
+* The capture cycle check catches a ``clk_reg`` capture edge half a period
+  early only at the request synchronizer, whose input the pattern sets to
+  change; an early ``clk_ref`` edge is not among its bad inputs.
 * The mark of a history read (505 samples behind the head) is checked only
   through its effect: at 12 lanes ``LAG`` 100 to 160 give no valid
   comparison, ``LAG`` 76 at the worst corner gives valid and right ones, and
@@ -1119,10 +1136,12 @@ Weak and missing checks
   2 ``LAG`` + 100 picks; the first valid comparison came 50 picks (about
   2 ``LAG`` + 2) after the first pick at the new base. The specification does
   not bound that delay.
-* The selector's queue of two was run with ``adc_frame`` strobes 8 to 31
-  cycles after the last at both lane counts; no run brings two strobes
-  closer, and no check reads the write cycle of a pick, only its number and
-  its r.
+* ``make selector-strobes`` reads the write cycle of each pick on the
+  selector alone, against the schedule that the selector's own pick and
+  write strobes give, not against an independent model of the time base. At
+  the block's ports strobes 1 to 7 cycles after the last run only in
+  ``realign`` and the 12-lane bench, at the corner of the ``LAG`` range, and
+  no run brings two strobes within 8 cycles twice in a row.
 * The 12-lane bench places each comparison 8 cycles after the write of
   pick j + ``LAG`` and holds a comparison within 24 cycles of a restart to
   neither F0. In its frame number step the terms step but are not compared
