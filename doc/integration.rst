@@ -277,9 +277,9 @@ Core clock
 ``clk_core`` must be the sample clock divided by eight, and ``clk_ref`` must
 be frequency-locked to it at 23/32 of its rate, at either grade. Their phase
 is free. On the routed design with the flow's extraction at ss_100C_1v60
-(``make clock-report``), the core tree's insertion delay is 4.277 ns and its
-skew 0.556 ns, from 3.721 ns at an adder tree register to 4.277 ns at a tap
-macro's read register. The specification allows at most
+(``make clock-report``), the core tree's insertion delay is 4.391 ns and its
+skew 0.627 ns, from 3.764 ns at an adder tree register to 4.391 ns at the
+interpolator's tap read register (``u_interp.tap_data``). The specification allows at most
 4.5 ns and 0.7 ns at both grades, to match the neighbouring blocks on the
 sample buses; no useful skew is used. The gated branches aim at 0.2 ns of
 slew at the slow corner, which keeps every register clock pin under sign-off's

@@ -489,7 +489,7 @@ measured size.
    * - Item
      - Value
    * - Core
-     - 4,504.32 x 1,286.56 um (3.50 to 1), die 4,524.56 x 1,308.32 um (release 2.1)
+     - 4,504.32 x 1,286.56 um (3.50 to 1), die 4,524.56 x 1,308.32 um (release 2.2)
    * - Macros
      - 14 x sky130_sram_1kbyte_1rw1r_32x256_8, 479.78 x 397.5 um, in two rows of seven
    * - Columns west to east
@@ -580,8 +580,8 @@ leaves the router room. The pins, macro rows and orientations stay those of
 release 1.2, and the outline follows the netlist at 55% and 3.5 to 1 as
 before, within the die area bound of 5,920,000 um2: where 55% would give a
 larger die, the core narrows a site at a time until the die fits, and its
-utilization rises a little. Synthesis of the release 2.1 RTL at 115 MHz gives
-522,391 um2 of cells, which at 55% would give a die of 5,923,200 um2, so the
+utilization rises a little. Synthesis of the release 2.2 RTL at 115 MHz gives
+521,977 um2 of cells, which at 55% would give a die over 5,920,000 um2, so the
 core is 4,504.32 x 1,286.56 um (die 5,919,572 um2, 55.1%), with the correction
 slice 575.86 um wide.
 

@@ -3,11 +3,22 @@ Release run release-2.2
 
 Release 2.2 mends one fault of release 2.1's selector at 24 lanes and lays
 the mended RTL out again, with the layout mends that release 2.1's failed
-own checks called for. ``make signoff`` in a fresh clone of commit @COMMIT@
+own checks called for. ``make signoff`` in a fresh clone of commit 6f41238
 with an empty ``HOME`` rebuilt the layout from the RTL to GDS at
 ``GRADE=920``, ran ``signoff run signoff/tical920.toml --release`` and then
 ``signoff run signoff/tical.toml --release``, wrote the hand-off views and
-ran the own checks. @RESULT@
+ran the own checks. It took 77 minutes (4,644 s) beside a CI run of the
+same commit, and both sign-off runs and every own check passed::
+
+   SIGNOFF PASS tical920: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tical: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   make signoff: PASS, both sign-off runs, 6 own checks at both grades and 9 once
+
+The clone lay outside the project's workspace, so ``lock`` reported N/A; CI
+and the workspace runs ``full920`` and ``full840`` compared the locked copy
+and passed it. A fresh clone of the same commit passed ``.ci/run`` with an
+empty ``HOME`` in 1,275 s beside the release run, and its final DEF was the
+release run's byte for byte (sha256 c6cd40f0...; GDS c126efe6...).
 
 RTL fault
 ---------
@@ -93,4 +104,60 @@ sign-off's parasitics: on n2-ends the flow read the window's start 0.126 ns
 earlier and its end 0.067 ns later. Hold repair leaves the start about
 0.13 ns earlier than asked, so the flow asks for it at 2.55 ns.
 
-@SIGNOFF@
+Sign-off
+--------
+
+Both verdicts are **SIGNOFF PASS** at the release bars, with ``record`` and
+``goals`` passing, in ``func``, ``shift`` and ``capture`` at all three
+corners::
+
+   tical920  period_ns 8.695  setup_slack_ns 0.404  hold_slack_ns 0.038  power_mw 162.54  ir_drop_pct 0.066
+   tical     period_ns 9.523  setup_slack_ns 1.185  hold_slack_ns 0.038  power_mw 154.76  ir_drop_pct 0.063
+   both      hold_slack_capture_ss/tt/ff_ns 0.319 0.109 0.038  setup_slack_capture_ss_ns 15.902
+             clock_slew_ps 132.1  clock_skew_ns 0.722 (sign-off's, all pins, both edges)  utilisation_pct 61.07
+             cell_area_um2 817,334  synth_cells 52,372  die 5,919,572 um2
+   mutants   920 MS/s 28 of 30, 15 of 20 in control; 840 MS/s 28 of 30, 15 of 20
+   bench     twelve runs 40.7 s together (920 MS/s), 42.9 s (840 MS/s); lines 99.51%, branches 98.46%
+   memory    tical920 25.4 GiB, 1,739 s; tical 23.7 GiB, 1,750 s; make signoff after the flow 25.4 GiB
+
+The 840 MS/s run notes ``the runs took 43 s in all; over 40 s makes gatesim
+and mutants slow``; with a CI run on the same machine the bench read 2 to
+3 s more than in the workspace's whole runs (39.9 and 40.5 s).
+
+Own checks
+----------
+
+At both grades::
+
+   clock report      insertion 4.391 ns (at most 4.5), skew 0.627 ns (at most 0.7)
+   reset paths       840: recovery +4.289 ns, +1.276 ns from the pin; 920: +3.461 ns, +0.448 ns
+   reference window  920: 2.438 to 12.387 ns, published 2.60 to 12.35 ns; 840: 2.438 to 13.539 ns,
+                     published 2.60 to 13.50 ns; insertion 3.530 to 3.913 ns (ss), 1.320 to 1.464 ns (ff)
+   shift crossings   PASS at every corner
+   scan_en timing    PASS at ss_100C_1v60 and ff_n40C_1v95, 10,408 SCE and TE pins
+   view checks       LEF PASS; Liberty PASS at all three corners (within 13.4 ps at ss_100C_1v60,
+                     trim_skew[55] 4.2 ps); views' timing within 50 ps in 9 mode and corner pairs
+
+Once::
+
+   utilization       60.3% placed, 61.0% routed
+   scan shift        16 chains, 1,292 shift cycles
+   capture cycle     10,323 flops unloaded, 403 unknown and equal to the mask, 0 differing
+   four-state reset  PASS on the RTL, the synthesized and the final netlist
+   selector strobes  PASS at 24 and 12 lanes
+   equivalence       final netlist against the RTL, and through the placed netlist: PASS
+   port checks       records identical (IHP reference against the routed netlist); no IHP file in the build
+
+The reset stages' recovery from the reset pin fell from +2.278 to +0.448 ns
+at 920 MS/s against release 2.1; the check passes, and the cause was not
+traced. The core clock's insertion and skew rose from 4.277 and 0.556 ns to
+4.391 and 0.627 ns.
+
+``make checks-bad`` in the workspace on the same layout, with the
+parasitics of ``full920``, saw all 16 checks fail on their bad inputs.
+
+Not run
+-------
+
+No ECO or metal change was needed; the layout is the flow's. The staging
+probe behind the mark's margin (505 samples) was not run again on this RTL.

@@ -306,6 +306,46 @@ of the stage, macros included.
      - not read
      - 0
      - not read
+   * - n1-window
+     - the release 2.2 RTL; ``ref_*`` hold timed from the ``clk_ref`` pin edge at 2.5 ns; outputs buffered with buf_4; ``--only parasitics,slack,electrical`` (``runs/release-2.2.rst``)
+     - +0.058
+     - 0.00
+     - 0.087
+     - not read
+     - 0
+     - not read
+   * - n2-ends
+     - both ends of the reference window timed from the pin edge; output buffers dont-touch; ``--only parasitics,slack,electrical``
+     - -0.074
+     - -0.07
+     - 0.033
+     - not read
+     - 0
+     - not read
+   * - n3-targets
+     - the window asked from 2.45 to 0.37 ns after the next edge; routed repair aimed at 0.06 ns for setup and hold; stopped in the ECO stage (flow: -0.080 ns)
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+   * - n4-split
+     - the window asked from 2.55 ns; routed repair aimed at 0.06 ns for setup and 0.02 ns for hold; whole runs ``full920`` and ``full840`` (SIGNOFF PASS, recorded into ``runs/signoff.csv``)
+     - +0.404 (920), +1.185 (840)
+     - 0.00
+     - 0.038
+     - not read
+     - 0
+     - 817,334
+   * - release-2.2
+     - GDS, views and own checks, whole sign-off runs of both grades at the release bars (SIGNOFF PASS), fresh clone of commit 6f41238; every own check passed (``runs/release-2.2.rst``)
+     - +0.404 (920), +1.185 (840)
+     - 0.00
+     - 0.038
+     - not read
+     - 0
+     - 817,334
 
 From f4-gates on, global routing's overflow count was not read from its log, which prints none; its
 congestion report after repair lists 1,310 (f4-gates) and 1,423 (f5-mend) gcell edges over the adjusted
@@ -315,5 +355,5 @@ flow's ECO stage and ``make clock-report``. Records: ``runs/full4.rst`` and ``ru
 The eco1 row's hold is the worst of all three modes at ff_n40C_1v95; its
 area adds the 1,911 um2 by which sign-off's cell area grew to f5-mend's. Record: ``runs/eco1.rst``.
 From g1 on, the rows are release 2.0's (``runs/g1-before.rst``, ``runs/g2-closure.rst`` and
-``runs/release-2.0.rst``), release 2.0.1's (``runs/release-2.0.1.rst``) and, from m1-mend on, release 2.1's (``runs/release-2.1.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
+``runs/release-2.0.rst``), release 2.0.1's (``runs/release-2.0.1.rst``), from m1-mend on release 2.1's (``runs/release-2.1.rst``) and from n1-window on release 2.2's (``runs/release-2.2.rst``); "flow" marks the flow's own timing, the rest is sign-off's at 920 MS/s
 unless a grade is named, and hold is the worst of all three modes at ff_n40C_1v95.
